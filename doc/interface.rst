@@ -261,7 +261,8 @@ returns 0. A write to a register that cannot be written, or to a node above 4, c
 node above 4 comes back with its placeholder.
 
 After its reset, a node passes flits on without decoding them until it has seen one idle cycle, so a frame cut by the
-reset is dropped and the next one is decoded correctly.
+reset is dropped and the next one is decoded correctly. The first cycle after the release does not count as idle,
+because the register ahead of the node may still show its reset value.
 
 Node 0 registers
 ~~~~~~~~~~~~~~~~
@@ -336,16 +337,19 @@ Slice node registers
      - ``WORDS``
      - Words sent on the slice's own stream
 
-Counters and ``TOP_STATUS`` are copied from the core into the ring domain continuously, so a read returns a value
-that is at most about 20 ``ring_clk`` cycles old. The configuration registers read back what the ring last wrote.
+Counters are copied from the core into the ring domain continuously, so a read returns a value that is at most about
+20 ``ring_clk`` cycles old. ``TOP_STATUS`` is kept in the ring domain itself, and the configuration registers read back
+what the ring last wrote.
 
 Configuration
 ~~~~~~~~~~~~~
 
 A write to a configuration register is held in the ring domain and passed to the core by a request and acknowledge;
 ``busy`` is set from the write's data flit until the core has taken it, and several writes that meet a transfer in
-flight are passed together once it ends. The core keeps the values as pending. The configuration of a batch is the
-pending set at the rising edge at which the batch's first primitive is accepted. After ``prim_last`` is accepted,
+flight are passed together once it ends. Every transfer carries all four configuration registers as the ring holds
+them, so after a ring reset alone the first write also sends the reset values of the other three. The core keeps the
+values as pending. The configuration of a batch is the pending set held just before the rising edge at which the
+batch's first primitive is accepted; a transfer that lands on that same edge applies to the next batch. After ``prim_last`` is accepted,
 ``prim_ready`` stays low until that batch's binning has started, so the next batch's configuration cannot be taken
 before it.
 
@@ -376,7 +380,9 @@ Both resets are asserted asynchronously and released synchronously inside the bl
        values. The core keeps its pending and active configuration.
 
 During its reset, a port neither offers nor accepts a transfer: ``prim_ready``, ``tile_valid`` and
-``ring_out_valid`` are low and ``ring_in_valid`` is ignored. After a core reset the first primitive is accepted
+``ring_out_valid`` are low and ``ring_in_valid`` is ignored. ``prim_ready``, ``tile_valid`` and ``ring_out_valid``
+fall before the next rising edge of their clock after the reset is asserted, because each is gated by a reset
+synchroniser beside its port. After a core reset the first primitive is accepted
 once the slices have cleared their bins, about 140 cycles after the release. After a core reset alone, write the
 configuration again. A transfer between the clocks that a reset of either side cuts is repeated or dropped whole.
 
@@ -507,8 +513,11 @@ Chain flit
 
 A configuration flit holds ``T0`` to ``T2`` in setup bits ``15:0``, ``31:16`` and ``47:32``, W - 1 in ``52:48`` and
 H - 1 in ``57:53``. Every batch begins with one, and its parity is that of the batch's first pass. The top sends
-``end_pass`` and ``end_batch`` on a flit of their own, with an empty mask. The chain never stalls, and every slice
-sees the same flits in the same order, two cycles later than its west neighbour.
+``end_pass`` and ``end_batch`` on a flit of their own, with an empty mask. After every end flit, the top sends nothing
+more until all four status lanes show that pass's parity, so no flit reaches a slice during its readout and the next
+batch's configuration flit never meets the last pass of the batch before it. A primitive cut by a pass end has its
+setup sent again, in any free slot, on its first flit of the new pass. The chain never stalls, and every slice sees
+the same flits in the same order, two cycles later than its west neighbour.
 
 Status lane
 -----------

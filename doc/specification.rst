@@ -1,0 +1,243 @@
+Jimma-Tiler specification
+=========================
+
+Jimma-Tiler sorts the opaque primitives of a batch into per-bin lists, ordered coarsely by depth, and streams each
+bin's list to one of four raster pipes. Bins are 64 x 64 pixels and a batch covers up to 32 x 32 of them. The bins are
+interleaved 2 x 2 over four identical slices, so every slice owns up to 256 bins and every 2 x 2 window of bins holds
+one bin of each slice. The top buffers primitives, walks each one over its bin bounds one window per cycle, and sends
+the setup with each window's touch mask down a chain that passes through the slices. Each slice culls or appends its
+bin's update, and at the end of a pass reads its bins out front to back.
+
+Ports, words, registers and the exact arithmetic are given in the interface document (Jimma-Tiler interface). This
+document explains how the block does it and derives its sizes and margins. Figures marked as estimates are replaced by
+measured ones from the runs named in runs/.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``jimma_tiler``
+   * - Slice partition, hardened once and placed four times
+     - ``tiler_slice``, instances ``u_slice0`` to ``u_slice3`` from west to east
+   * - Core clock
+     - ``core_clk``, 1066.67 ps (937.5 MHz) in ``func``, 10 ns in ``shift``
+   * - Register-ring clock
+     - ``ring_clk``, 10 ns in both modes, asynchronous to ``core_clk``
+   * - Resets
+     - ``core_rst_n``, ``ring_rst_n``, asynchronous assertion, active low
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_enable`` at 1)
+   * - Sizing parameter
+     - ``SETUP_SLOTS`` in ``tiler_pkg``, 4 (3 to 5 allowed)
+
+Operation
+---------
+
+Top
+~~~
+
+1. Input register. A primitive is taken when ``prim_valid`` and ``prim_ready`` are high. ``prim_ready`` comes from a
+   register and drops while the buffer has fewer free entries than the transfers that can still arrive. It is also
+   ANDed with the output of the core reset synchroniser, which is cleared asynchronously, so it falls as soon as
+   ``core_rst_n`` does and no transfer is taken at the first edge of a reset.
+2. Primitive buffer. 256 entries of 384 bits in three ``fakeram_256x128`` macros. The macros are single port, so each
+   cycle is either a write or a read, and a bypass register lets a primitive pass when the buffer is empty and the
+   walker is idle. The sustained rate is one primitive every two cycles.
+3. Bin walker. The walker steps over 2 x 2 windows of bins starting at the primitive's minimum bin, row by row, one
+   window per cycle. Starting at the primitive's own corner rather than at an even bin matters: a primitive over bins
+   x = 1 to 4 and y = 1 to 2 takes two windows, where even-aligned windows would take six. The three edge functions
+   are stepped incrementally, and each of the four bins is tested at its trivial-reject corner. The touch mask is
+   then limited to the primitive's bin bounds and to the batch, because a window at an odd bound holds bins outside
+   them that can still pass the edge tests.
+4. Chain flit register. One flit per cycle carries the window, its touch mask, the slot number, the pass parity and
+   the end marks. The setup rides on the primitive's first flit of each pass and is written into a setup slot in every
+   slice. Every batch begins with a configuration flit that carries the thresholds and the batch size, so all four
+   slices switch configuration on the same flit.
+5. Slot tracking. The chain never stalls and keeps flit order, so all slices see the same flit sequence at a fixed
+   offset. A slot can be written again by a flit sent three cycles after the last flit of the primitive that used it,
+   because the coverage unit reads the slot in the three cycles after the flit arrives, whatever the chain latency.
+6. Pass control. The top counts the updates that it sends to each slice in the pass. Before a window that would take
+   any slice past 1,024 updates it sends an end-of-pass flit, waits until every slice reports that pass read out, and
+   resends that window in a new pass, with the primitive's setup in any free slot. After ``prim_last`` it sends
+   end-of-pass and end-of-batch on one flit, also when the last primitive touched nothing. After every end flit the
+   top sends nothing until every slice has reported that pass read out, so the next batch's configuration flit never
+   reaches a slice that is still reading out the batch before it.
+7. East column. The four streams leave through skid registers, and the ring through a register. The column has its
+   own reset synchronisers, fed from the reset pins along the south corridor, so that ``tile_valid`` and
+   ``ring_out_valid`` fall with their resets. The resets that pass through the slices arrive up to five cycles later.
+
+Slice
+~~~~~
+
+1. Chain. The flit is registered at the west edge and again at the east edge, so each slice adds two cycles. The
+   resets, the ring and the scan chains take the same west-to-east path.
+2. Setup slots. ``SETUP_SLOTS`` x 350 flops, each slot behind its own clock gate and written by the flit that carries
+   the setup.
+3. Coverage unit, three stages. It reads the edge functions from the slot in its first stage, the depth plane in the
+   second and the depth range and index in the third, so the setup is never copied down the pipeline. It finds full
+   coverage and the conservative depth range of the slice's bin in the window, and picks the bucket.
+4. Append pipeline. It reads the bin word, culls an update whose near depth lies behind the bound, takes the next
+   entry, prepends it to its bucket's list and, for a covering update, lowers the bound to the update's far depth.
+   An update of the same bin in the next cycle gets the new word by forwarding, because the SRAM read of that update
+   sees the old word. The loop of bound compare, bucket select, head and bound merge and forwarding select closes in
+   one cycle.
+5. Bin state. 256 words of 64 bits in two ``fakeregfile_128x64`` macros (1R1W): four 10-bit list heads, four
+   bucket-empty flags and the 20-bit bound.
+6. Entries. 1,024 words of 32 bits (index 16, next pointer 10, fine depth 6) in four ``fakeram7_256x32``. Entry p is
+   in bank ``p[1:0]`` at address ``p[9:2]``, so consecutive allocations rotate over the banks. The last entry of a list
+   points to itself, which marks the tail without a spare pointer code.
+7. Readout walker. After end-of-pass it reads every bin of the batch that the slice owns, sends a header, each bucket
+   front to back and an end-of-bin record, and writes the bin's cleared word back. The pointer chase from the bank's
+   read data through the bank mux and the select to the next address closes in one cycle, and the next bin's word is
+   read ahead so that bins follow without a gap. A chase stops after as many entries as the pass took, so a corrupted
+   list cannot hang the walker.
+8. Initial clear. After the core reset each slice clears its 256 bin words through both write ports in 128 cycles and
+   reports this as pass 0 done. SRAM enables are held off while ``scan_enable`` is high, and the reset after a scan
+   test clears the bin state again.
+9. Lanes. A slice sends its stream as lane 0 on its east edge and passes lanes 0 to 2 of its west neighbour on as
+   lanes 1 to 3, each through a skid register. Status travels west the same way, as the parity of the last pass read
+   out, two registers per slice.
+
+Passes
+------
+
+The slice has 1,024 entries, and a batch can carry more updates than that for one slice. The pass is then cut: the
+slices read out what they hold, and binning continues in a new pass of the same batch. The bound carries over, so
+primitives behind an earlier pass's occluders are still culled, and it returns to far only at the end of the batch.
+
+The cut is decided by the top from its own count of updates for each slice, culled or not. The slice never runs out of
+entries, so no reserve or low-entries flag is needed, and the cut depends only on the primitives and the batch size.
+That keeps every word of every stream predictable by the reference model. The cost is that a pass can end with some
+entries unused when many updates are culled.
+
+Each bin's header carries a first bit (first pass of the batch) and a last bit (the pass that ends the batch). A raster
+pipe keeps its tile from the header with first set until the end-of-bin record of the part with last set, so a bin
+sent in several parts is resolved once.
+
+Configuration
+-------------
+
+The thresholds and the batch size live in node 0 of the register ring, on the ring clock. A write is held there and
+passed to the core by a four-phase request and acknowledge, with a busy bit that the ring can read. The core keeps the
+values as pending and latches them into the batch when the batch's first primitive is accepted. After ``prim_last``,
+``prim_ready`` stays low until that batch's configuration flit has been sent, so a batch waiting in the buffer can
+never take a configuration written for the batch behind it.
+
+Status values of every node are copied into the ring domain by a free-running request and acknowledge loop, so a ring
+read never waits for the core.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Appends per cycle
+     - 3.9
+     - The walker sends one window per cycle, and each window holds one bin of each slice. The buffer gives one
+       primitive every two cycles, so primitives of two windows or more keep the walker busy.
+   * - Slots
+     - 4
+     - A primitive of n windows holds its slot for n + 3 cycles and primitives arrive every 2 cycles at most, so two
+       windows need ceil(5 / 2) = 3 slots. Four leave margin for the walker's start-up bubbles.
+   * - Readout words per cycle
+     - 0.95
+     - The walker handles one header, entry, skipped entry or end-of-bin record per cycle, and reads the next bin ahead.
+
+Both figures are rates within their phase, as the workload measures them: appends over the binning cycles of each
+pass, and readout work over the readout cycles. Binning and readout of one pass do not overlap, because the entry
+banks are written only in binning and read only in readout. A full pass over 32 x 32 bins with 1,024 updates per
+slice takes about 1,050 cycles of binning and about 1,600 of readout, so the rate over the whole pass is about 1.5
+updates per cycle. Small primitives also lower the append rate: a primitive of one bin takes a window to itself.
+Skipped entries cost a cycle each without sending a word.
+
+Clocks, resets and crossings
+----------------------------
+
+The top synchronises each reset once and sends it down the chain as a synchronous reset, one register per slice. A
+slice thus leaves reset no later than the first flit that can reach it (two registers per slice). Only control state
+is reset.
+
+The minimum reset lengths follow from the longest path that a reset must clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``core_rst_n``
+     - 16 cycles
+     - The assertion is asynchronous at the top and reaches ``u_slice3`` through 4 chain registers, and its "not done"
+       status then needs 8 status registers to reach the top: 12 cycles. The top's own release comes 2 synchroniser
+       cycles after the pin's, so a length of 10 already keeps stale pass-done reports away; 16 leaves margin.
+   * - ``ring_rst_n``
+     - 16 cycles
+     - 2 synchroniser stages and 4 chain registers reach every node; 16 also covers a request and acknowledge
+       round trip of the core-to-ring mirrors (two synchronisers each way).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+     - Bound
+   * - ``core_rst_n``, ``ring_rst_n``
+     - reset synchroniser
+     - set_max_delay
+   * - Configuration, ring to core
+     - held data, loaded under a synchronised request
+     - 1.0 ns max delay, no hold check
+   * - Status mirrors, core to ring
+     - held data, loaded under a synchronised request
+     - 1.0 ns max delay, no hold check
+
+Scan chains 0 to 15 are on ``core_clk`` and chain 16 on ``ring_clk``, so no chain mixes clocks and no lockup latch is
+needed.
+
+Floorplan
+---------
+
+The die is a 5:1 strip between shader clusters, with no signal pins on its north and south edges. From west to east it
+holds the top's west region, the four slices with channels between them and the top's east register column. A 5 um
+corridor along the south edge carries the top's clock spines and ``scan_enable``, because the slices own M1 to M6 and
+the top's M7 runs north and south only. Each clock runs unloaded from its west pin to mid-strip and branches east and
+west there, so the west input registers and the east output registers sit on branches of equal length at every
+corner.
+
+The west region holds the input registers at the die edge and the three buffer macros as 84 um columns, the first
+facing the input registers and the other two facing each other across a channel that holds the walker. The flit
+register faces ``u_slice0``.
+
+In the slice, the setup slots and the coverage unit fill the western third. The two bin-state macros stand on the north
+edge facing each other across the append pipeline, and the four entry banks stand on the south edge in two facing
+pairs with the readout walker above them and the lane registers on the east edge. Macros abut the slice's edge, so
+no short row is left beside them. The output mux beside the entry banks is given placement room for a later change
+of the end-of-bin record. The slice routes M1 to M6 and has its supply pins on M6; the top routes to M7 and straps
+the slices' M6 pins from M7.
+
+Utilisation is standard-cell area (taps, buffers and clock tree included, fill and decap left out) over the core area
+less the macros, 52% in the routed slice. The outline is derived from the measured cell area in runs/.
+
+Budgets
+-------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with a 5% derate on cells and nets, 10% on the SRAMs,
+whose views are typical only, and 32 ps setup and 8 ps hold uncertainty. The one-cycle loops start at an SRAM's
+clock-to-output (218 ps, 240 ps derated). The pointer chase also ends at an SRAM address pin, whose setup is 50 ps,
+which leaves 1066.7 - 240 - 50 - 32 = 745 ps for logic and wire before clock skew. The SRAM inputs also need 50 ps of
+hold, about 58 ps with uncertainty, so each slice expects a few hundred hold buffers at its macro pins, and the
+utilisation target has room for them.
+
+Port budgets count from the mean clock arrival at the level's registers: 480 ps on ``prim_*``, 535 ps on ``tile_*``,
+4.0 ns on the ring ports and on every port in ``shift``. Static IR drop is shared as 1.0% in each slice and 2.0% at
+the top, counting 1.5 mW for each ``fakeram7_256x32``, 2.5 mW for each ``fakeregfile_128x64`` and 4 mW for each
+``fakeram_256x128`` (estimates). SLVT cells stay at or below 28% of the cells at each level.
