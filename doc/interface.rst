@@ -384,7 +384,11 @@ During its reset, a port neither offers nor accepts a transfer: ``prim_ready``, 
 fall before the next rising edge of their clock after the reset is asserted, because each is gated by a reset
 synchroniser beside its port. After a core reset the first primitive is accepted
 once the slices have cleared their bins, about 140 cycles after the release. After a core reset alone, write the
-configuration again. A transfer between the clocks that a reset of either side cuts is repeated or dropped whole.
+configuration again. A transfer between the clocks that a reset of either side cuts is repeated or dropped whole. In particular, a
+configuration write that is still crossing to the core when ``core_rst_n`` is asserted alone reaches the core after
+the reset, so the core then holds the written values rather than the reset values. At power-up both resets are
+asserted together, with both clocks running. A counter read within 40 ``ring_clk`` cycles of the end of either reset
+returns an undefined value, because the first copy from the core has not arrived yet.
 
 Slice ports
 -----------
