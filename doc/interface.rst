@@ -317,7 +317,7 @@ Slice node registers
      - Meaning (all read only, 0 after the core reset, counts modulo 2^16)
    * - 0
      - ``ENTRIES``
-     - Entries taken in the current pass (``10:0``)
+     - Entries taken in the current pass (``10:0``), cleared when its readout ends
    * - 1
      - ``PASSES``
      - Passes read out, the initial clear included
@@ -329,13 +329,15 @@ Slice node registers
      - Updates culled
    * - 4
      - ``SKIPPED``
-     - Entries left out in readout
+     - Entries walked in readout and left out by their fine depth; a bucket left out whole is not walked and not
+       counted
    * - 5
      - ``READOUT_CYCLES``
-     - Core cycles from the first bin-state read of each readout to its last word's transfer into the slice's lane
+     - Core cycles from the first bin-state read of each readout to its last word's transfer into the slice's lane 0
+       skid register, both counted
    * - 6
      - ``WORDS``
-     - Words sent on the slice's own stream
+     - Words sent on the slice's own stream, counted at the east edge of the slice
 
 Counters are copied from the core into the ring domain continuously, so a read returns a value that is at most about
 20 ``ring_clk`` cycles old. ``TOP_STATUS`` is kept in the ring domain itself, and the configuration registers read back
