@@ -1,0 +1,41 @@
+# Top level: the implementation's part of the configuration
+include = "signoff/jimma_tiler.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/jimma_tiler/results/asap7/jimma_tiler/base/1_2_yosys.v"
+odb = "build/flow/jimma_tiler/results/asap7/jimma_tiler/base/6_final.odb"
+gds = "build/flow/jimma_tiler/results/asap7/jimma_tiler/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jimma_tiler.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jimma_tiler.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tiler_slice"
+lef = "build/flow/tiler_slice/views/tiler_slice.lef"
+gds = "build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.gds"
+lib = { slow = "build/flow/tiler_slice/views/tiler_slice_slow.lib", fast = "build/flow/tiler_slice/views/tiler_slice_fast.lib", typical = "build/flow/tiler_slice/views/tiler_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
