@@ -39,15 +39,15 @@
     }
   ],
   "reset": {
-    "port": "core_rst_n",
+    "port": "core_rst_in_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "more_resets": [
     {
-      "port": "ring_rst_n",
+      "port": "ring_rst_in_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

@@ -28,3 +28,8 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# the top's buffer macro, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
