@@ -356,7 +356,7 @@ module jimma_tiler
   // east column
   top_east_column u_east_column (
     .core_clk       (core_clk),
-    .core_rst_n     (core_sync_rst_n),
+    .core_rst_n     (core_rst_n),
     .lane_valid     (lane_valid[3]),
     .lane_data      (lane_data[3]),
     .lane_ready     (lane_ready[3]),
@@ -364,7 +364,7 @@ module jimma_tiler
     .tile_data      (tile_data),
     .tile_ready     (tile_ready),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_sync_rst_n),
+    .ring_rst_n     (ring_rst_n),
     .ring_valid     (slice_ring_valid[4]),
     .ring_data      (slice_ring_data[4]),
     .ring_out_valid (ring_out_valid),

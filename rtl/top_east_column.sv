@@ -24,6 +24,22 @@ module top_east_column
 
   logic [SLICES-1:0] stream_valid;
   logic              ring_valid_q;
+  logic              core_east_rst_n;
+  logic              ring_east_rst_n;
+
+  // The column synchronises the reset pins itself. The resets that pass through the slices
+  // arrive up to five cycles late, and the outputs must fall with the pins.
+  reset_sync u_core_reset_sync (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .rst_n       (core_east_rst_n)
+  );
+
+  reset_sync u_ring_reset_sync (
+    .clk         (ring_clk),
+    .async_rst_n (ring_rst_n),
+    .rst_n       (ring_east_rst_n)
+  );
 
   // Lane j of the last slice carries slice 3 - j, so raster pipe k is slice k.
   for (genvar j = 0; j < SLICES; j++) begin : g_pipe
@@ -31,7 +47,7 @@ module top_east_column
       .WIDTH (WORD_BITS)
     ) u_skid (
       .clk       (core_clk),
-      .rst_n     (core_rst_n),
+      .rst_n     (core_east_rst_n),
       .in_valid  (lane_valid[j]),
       .in_data   (lane_data[j*WORD_BITS +: WORD_BITS]),
       .in_ready  (lane_ready[j]),
@@ -41,13 +57,12 @@ module top_east_column
     );
   end
 
-  // The synchronised resets fall with the reset pins, so gating the valid outputs with them drops the
-  // outputs before the next edge, as the ports require.
-  assign tile_valid = stream_valid & {SLICES{core_rst_n}};
+  // valid outputs drop before the next edge of a reset
+  assign tile_valid = stream_valid & {SLICES{core_east_rst_n}};
 
   // ring output register
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_east_rst_n) begin
       ring_valid_q <= 1'b0;
     end else begin
       ring_valid_q <= ring_valid;
@@ -58,6 +73,6 @@ module top_east_column
     ring_out_data <= ring_data;
   end
 
-  assign ring_out_valid = ring_valid_q & ring_rst_n;
+  assign ring_out_valid = ring_valid_q & ring_east_rst_n;
 
 endmodule
