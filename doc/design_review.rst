@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the
+plan. Findings DR-1 to DR-9 come from that review and were fixed in the plan. DR-10 to DR-14 are cases from a second
+reading of the plan. The plan then changed (windows from each primitive's own corner, the pass cut decided by the
+top, headers with first and last bits, ring framing), and DR-15 to DR-23 come from the review of the changed plan.
+
+Covering runs are bench runs (``+test=NAME``, in design.json) unless another run is named. A bench run listed here
+passes on the RTL of the commit that last changed this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The batch's end could only send end-of-pass, so a full-screen primitive at depth 0x08000 left every bound there
+       and the next batch's primitives at 0x20000 were culled
+     - high
+     - End-of-batch mark in the flit; the bound returns to far only there; configuration reaches the slices in a
+       configuration flit at each batch start
+     - ``config`` (an occluder batch, then a batch behind it with other thresholds)
+   * - DR-2
+     - Slots freed after the whole chain latency held a two-quad primitive for 10 cycles and gave 3.2 appends per cycle
+     - high
+     - A slot is written again three cycles after the primitive's last flit, the depth of the slot reads in one slice
+     - ``small`` (one-window primitives back to back) with the slice's slot assertion; ``workload`` gives 4.0 appends
+       per cycle at ``SETUP_SLOTS`` = 4. The run at 3 slots has not been made.
+   * - DR-3
+     - A core reset mid-pass left stale list heads, so the readout looped and the block hung
+     - high
+     - Every slice clears its 256 bin words after reset; SRAMs off while ``scan_enable`` is high; a chase stops after
+       the pass's entry count
+     - ``core_reset`` (reset mid-binning and mid-readout, next batch exact), ``handshake_reset`` (both resets from an
+       unknown state). The four-state reset simulation is not written yet.
+   * - DR-4
+     - A ring write landing while the core loads the configuration gave a torn set
+     - high
+     - Four-phase request and acknowledge with a held word and a busy bit; the core keeps it pending until a batch
+       starts
+     - ``ring``, ``handshake_reset``; the crossing check with the scheme qualified is not run yet
+   * - DR-5
+     - A read response inserted on the ring collided with a passing write flit
+     - high
+     - No node inserts a flit; the addressed node overwrites a placeholder from a ring-side copy
+     - ``ring`` (back-to-back reads and writes to every node, node numbers above 4, unmapped registers)
+   * - DR-6
+     - A west-fed clock spine put the east port registers 258 ps from the mean arrival
+     - high
+     - Clocks run unloaded to mid-strip and branch east and west
+     - Not run yet: needs the top's clock tree
+   * - DR-7
+     - A 100 x 100 um slice gave 30 to 43% utilisation
+     - medium
+     - Slice outline sized from the measured cell area
+     - The flow check on the placed slice (runs/)
+   * - DR-8
+     - In a 1 x 1 batch a triangle in bin (0,0) also passed the edge tests of bin (1,0), outside the batch
+     - high
+     - The touch mask is limited to the primitive's bin bounds and to the batch
+     - ``small`` (1 x 1 batch), ``random`` (odd sizes and bounds)
+   * - DR-9
+     - ``prim_ready`` from a synchronously reset flop stayed high at the first edge after ``core_rst_n`` fell
+     - medium
+     - ``prim_ready`` is gated by the asynchronously asserted reset synchroniser
+     - ``core_reset`` (reset at several offsets within a cycle with ``prim_valid`` high)
+   * - DR-10
+     - A configuration written for batch C after batch B's last primitive was applied to B, still in the buffer
+     - high
+     - The configuration is latched when a batch's first primitive is accepted; after ``prim_last``, ``prim_ready``
+       stays low until that batch's configuration flit is sent
+     - ``config`` (batch A in readout, B in the buffer, a size written for C)
+   * - DR-11
+     - A batch whose last primitive touched no bin never sent its end marks, and the block hung
+     - high
+     - The end marks travel on a flit of their own, sent after ``prim_last`` whatever the primitive touched
+     - ``passes`` (last primitive outside the batch, rejected by an edge, and a batch of one such primitive)
+   * - DR-12
+     - Even-aligned windows took six cycles for a primitive over bins x = 1 to 4, y = 1 to 2
+     - high
+     - Windows start at the primitive's own minimum bin, and each slice derives its bin from the window origin
+     - ``workload`` (unaligned bounds included)
+   * - DR-13
+     - A bin sent in several passes looked complete to the raster pipe after its first part
+     - medium
+     - Header bits first and last; the raster pipe resolves at the part with last set
+     - ``passes``
+   * - DR-14
+     - After a ring reset between a write's header and its data, every later frame was decoded out of step
+     - high
+     - Frames are separated by idle cycles, and a node decodes nothing after reset until it has seen one
+     - ``ring_reset``
+   * - DR-15
+     - The pass cut from a slice's low-entries flag depended on chain and walker timing, so no model could predict
+       the stream
+     - high
+     - The top cuts a pass from its own per-slice update counts at 1,024
+     - ``passes``, ``random``
+   * - DR-16
+     - The east column took its reset through the slices, up to five cycles late, so tile words could be transferred
+       during reset
+     - medium
+     - The east column has its own reset synchronisers, fed from the reset pins
+     - ``core_reset``, ``ring_reset`` (no valid output in reset)
+   * - DR-17
+     - The register ahead of node 0 showed its reset value in the first cycle after release, which the node took as an
+       idle cycle, so it decoded the tail of a cut frame
+     - medium
+     - The first cycle after release does not count as idle
+     - ``ring_reset`` (a frame across the release)
+   * - DR-18
+     - Without a wait after end-of-batch, the next configuration flit could meet a slice still reading out
+     - medium
+     - The top sends nothing after an end flit until every slice reports that pass; a slice assertion checks that no
+       flit arrives in readout
+     - ``config``, ``random`` with the slice assertion
+   * - DR-19
+     - The throughput figures are rates within the binning and readout phases, and the whole-pass rate is about 1.5
+       updates per cycle
+     - medium
+     - The specification states both, and that the phases do not overlap
+     - No fix in the design; ``workload`` measures the phase rates
+   * - DR-20
+     - Loops that end at an SRAM address pin have 745 ps, not 790, and the SRAM inputs need 50 ps of hold
+     - low
+     - Budget restated; hold buffers allowed for in the utilisation
+     - Placed timing of the slice (runs/)
+   * - DR-21
+     - A mirrored busy bit could read 0 while a queued write had not reached the core
+     - low
+     - ``TOP_STATUS`` busy is computed in the ring domain
+     - ``ring`` (busy polled after each write)
+   * - DR-22
+     - The slot of a primitive cut by a pass end was left undefined
+     - low
+     - The cut primitive sends its setup again, in any free slot, in the new pass
+     - ``passes`` with the slice's slot assertion
+   * - DR-23
+     - What reaches the core after a ring reset and one write, and on a transfer landing at a batch's first
+       primitive, was undefined
+     - low
+     - Every transfer carries all four registers; a batch takes the value held before its first primitive's edge
+     - ``ring_reset``, ``handshake_reset``
