@@ -72,14 +72,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=passes +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=ring +seed=4",
-      "+test=core_reset +seed=5",
-      "+test=ring_reset +seed=6",
-      "+test=handshake_reset +seed=7",
-      "+test=config +seed=8",
-      "+test=small +seed=9"
+      "+test=random +seed=2",
+      "+test=passes",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=handshake_reset",
+      "+test=config",
+      "+test=small"
     ],
     "timescale": "1ns/1ps"
   },

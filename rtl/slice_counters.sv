@@ -16,6 +16,7 @@ module slice_counters
 );
 
   logic [REG_WORDS:REG_PASSES] event_seen;
+  logic [REG_WORDS:REG_PASSES] event_held;
   logic [REG_WORDS:REG_PASSES][RING_BITS-1:0] count;
 
   assign event_seen[REG_PASSES] = pass_done;
@@ -25,12 +26,16 @@ module slice_counters
   assign event_seen[REG_READOUT_CYCLES] = readout_cycle;
   assign event_seen[REG_WORDS] = word_sent;
 
+  // Events are counted a cycle late, so that lane_out_ready, which arrives late from the
+  // neighbour, does not feed the 16-bit increment.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      event_held <= '0;
       count <= '0;
     end else begin
+      event_held <= event_seen;
       for (int r = int'(REG_PASSES); r <= int'(REG_WORDS); r++) begin
-        count[r] <= count[r] + RING_BITS'(event_seen[r]);
+        count[r] <= count[r] + RING_BITS'(event_held[r]);
       end
     end
   end

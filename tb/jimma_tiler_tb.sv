@@ -992,7 +992,7 @@ module jimma_tiler_tb;
   endfunction
 
   // --------------------------------------------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing and quiescent checks
   // --------------------------------------------------------------------------------------------------------------
 
   function automatic bit streams_empty();
@@ -1195,8 +1195,8 @@ module jimma_tiler_tb;
         culled += model.slice_culled[s];
         skipped += model.slice_skipped[s];
       end
-      $display("workload: %0d updates, %0d culled, %0d entries sent, %0d skipped, %0d passes", model.top_updates,
-               culled, model.top_updates - culled - skipped, skipped, model.slice_passes[0] - 1);
+      $display("workload: %0d updates, %0d culled, %0d appended, %0d skipped in readout, %0d passes",
+               model.top_updates, culled, model.top_updates - culled, skipped, model.slice_passes[0] - 1);
     end
     $display("FIGURE appends_per_cycle %0.3f", appends);
     $display("FIGURE readout_per_cycle %0.3f", readout);
@@ -1679,7 +1679,7 @@ module jimma_tiler_tb;
     end
     jobs.push_back(job);
 
-    // DR-8: a 1 x 1 batch with a triangle whose neighbour bins pass the edge tests
+    // a 1 x 1 batch with a triangle whose neighbour bins pass the edge tests
     job = new_job(make_config(1, 1, 16'h4000, 16'h8000, 16'hC000), 1'b1, 0);
     begin
       int x [3] = '{0, 63, 0};

@@ -159,13 +159,6 @@ package tiler_model;
     int unsigned binning_cycles_min;
     int unsigned readout_cycles_min [SLICES];
 
-    // statistics of the last batch
-    int unsigned batch_passes;
-    int unsigned batch_windows;
-    int unsigned batch_updates;
-    int unsigned batch_culled;
-    int unsigned batch_words;
-
     // bin state of the batch in progress
     logic [DEPTH_BITS-1:0] bound [SLICES][256];
     entry_t list [SLICES][256][4][$];
@@ -255,13 +248,11 @@ package tiler_model;
 
       slice_updates[s]++;
       top_updates++;
-      batch_updates++;
       address = (y / 2) * 16 + x / 2;
 
       // cull, then prepend and lower the bound
       if (near > bound[s][address]) begin
         slice_culled[s]++;
-        batch_culled++;
         return;
       end
       slice_entries[s]++;
@@ -316,7 +307,6 @@ package tiler_model;
           list[s][address][k].delete();
       end
       slice_words[s] += words;
-      batch_words += words;
       readout_cycles_min[s] += words;
       slice_passes[s]++;
       last_pass_entries[s] = slice_entries[s];
@@ -326,7 +316,6 @@ package tiler_model;
     function void end_pass(bit first, bit last);
       for (int s = 0; s < SLICES; s++)
         read_out(s, first, last);
-      batch_passes++;
     endfunction
 
     // Runs one batch; configuration as the core holds it when the first primitive is accepted.
@@ -339,11 +328,6 @@ package tiler_model;
       height = int'(configuration[REG_BATCH_SIZE][9:5]) + 1;
       for (int k = 0; k < 3; k++)
         threshold[k] = configuration[k];
-      batch_passes = 0;
-      batch_windows = 0;
-      batch_updates = 0;
-      batch_culled = 0;
-      batch_words = 0;
       clear_bins();
       for (int s = 0; s < SLICES; s++)
         count[s] = 0;
@@ -400,7 +384,6 @@ package tiler_model;
                 count[s] = 0;
             end
 
-            batch_windows++;
             busy_windows++;
             for (int s = 0; s < SLICES; s++) begin
               if (mask[s]) begin
