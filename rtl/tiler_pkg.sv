@@ -2,7 +2,7 @@
 package tiler_pkg;
 
   // sizing
-  localparam int SETUP_SLOTS = 4;
+  localparam int SETUP_SLOTS = 5;
   localparam int SLOT_BITS = 3;
   localparam int SLOT_HOLD_CYCLES = 3;
   localparam int SLICES = 4;

@@ -30,9 +30,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "tiler_slice"
-lef = "build/flow/tiler_slice/views/tiler_slice.lef"
+lef = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice.lef"
 gds = "build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.gds"
-lib = { slow = "build/flow/tiler_slice/views/tiler_slice_slow.lib", fast = "build/flow/tiler_slice/views/tiler_slice_fast.lib", typical = "build/flow/tiler_slice/views/tiler_slice_typical.lib" }
+lib = { slow = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice_WC.lib", fast = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice_BC.lib" }
 
 [[inserted]]
 hold = { scan_enable = 0 }

@@ -15,6 +15,33 @@ sdc = ["constraints/tiler_slice.sdc"]
 name = "shift"
 sdc = ["constraints/tiler_slice.sdc"]
 
+# Port budgets between neighbouring blocks: each side gets 480 ps of the core
+# cycle, so the other side's part is 1066.67 - 32 - 480 = 554.67 ps; the ring
+# and scan shift leave 4.0 ns to each side of 10 ns
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_*", "scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 5.968]
+output_ns = [0.0, 5.968]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5546]
+output_ns = [0.0, 0.5546]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.968]
+output_ns = [0.0, 5.968]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
