@@ -33,7 +33,7 @@ Levels, clocks and modes
    * - Modes
      - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_enable`` at 1)
    * - Sizing parameter
-     - ``SETUP_SLOTS`` in ``tiler_pkg``, 4 (3 to 5 allowed)
+     - ``SETUP_SLOTS`` in ``tiler_pkg``, 5 (3 to 5 allowed)
 
 Operation
 ---------
@@ -145,9 +145,10 @@ Throughput
      - The walker sends one window per cycle, and each window holds one bin of each slice. The buffer gives one
        primitive every two cycles, so primitives of two windows or more keep the walker busy.
    * - Slots
-     - 4
+     - 3
      - A primitive of n windows holds its slot for n + 3 cycles and primitives arrive every 2 cycles at most, so two
-       windows need ceil(5 / 2) = 3 slots. Four leave margin for the walker's start-up bubbles.
+       windows need ceil(5 / 2) = 3 slots. The design has 5: the slice at 4 slots placed at 22,511 cells, and the fifth
+       slot brings it nearest the planned 24,000 while keeping more setups in flight on uneven loads.
    * - Readout words per cycle
      - 0.95
      - The walker handles one header, entry, skipped entry or end-of-bin record per cycle, and reads the next bin ahead.
