@@ -1,0 +1,39 @@
+# jimma_tiler, the top level, with the four slices as one hardened block
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../scripts/common.mk
+
+export DESIGN_NAME = jimma_tiler
+export DESIGN_NICKNAME = jimma_tiler
+
+# synthesis
+export VERILOG_FILES = \
+  $(COMMON_RTL) \
+  $(ROOT)/rtl/sram_256x128.sv \
+  $(wildcard $(ROOT)/rtl/top_*.sv) \
+  $(ROOT)/rtl/jimma_tiler.sv
+export SDC_FILE = $(ROOT)/constraints/jimma_tiler.sdc
+
+# The east column has reset synchronisers of its own, which gate tile_valid
+# there. They have the same inputs as the top's, so synthesis would merge the
+# pairs and send one reset across the die. Kept as modules, they stay apart.
+export SYNTH_KEEP_MODULES = \
+  reset_sync$$jimma_tiler.u_core_reset_sync \
+  reset_sync$$jimma_tiler.u_ring_reset_sync \
+  reset_sync$$jimma_tiler.u_east_column.u_core_reset_sync \
+  reset_sync$$jimma_tiler.u_east_column.u_ring_reset_sync
+
+# The slice comes from its placed database, as an abstract and a timing view
+# for each corner. Synthesis takes its ports from that view, so its RTL is
+# not read here.
+SLICE_RESULTS = $(ROOT)/build/flow/tiler_slice/results/asap7/tiler_slice/base
+export ADDITIONAL_LEFS = \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(SLICE_RESULTS)/tiler_slice.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+WC_BLOCK_LIBS = $(SLICE_RESULTS)/tiler_slice_WC.lib
+BC_BLOCK_LIBS = $(SLICE_RESULTS)/tiler_slice_BC.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+include $(LEVEL_DIR)/floorplan.mk
+include $(LEVEL_DIR)/place.mk

@@ -1,0 +1,18 @@
+# jimma_tiler floorplan and power grid
+
+# From west to east (um): input strip 16.416, three buffer macros of 16.72
+# with a 21.6 channel for the walker between the second and the third, a
+# 22.032 strip for the flit register that includes the channel to u_slice0,
+# four slices of 94.608 with 8.208 channels, and the east column of 16.416.
+# The height is the slice's 95.31 over a 6.48 corridor, and one more row
+# (0.27 um) at the north edge. The rows keep a row from the north and south
+# edges, as in the slice.
+export DIE_AREA = 0 0 530.064 102.06
+export CORE_AREA = 0 0.27 530.064 101.79
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# The slices own M1 to M6 below them, and the top runs over them on M7.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

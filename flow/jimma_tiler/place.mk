@@ -1,0 +1,7 @@
+# jimma_tiler placement
+
+export PLACE_DENSITY = 0.60
+
+# Repair buffers on nets that run over the slices land on top of them, and
+# only the corridor or the west region can take them, up to 95 um away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}

@@ -1,0 +1,3 @@
+# tiler_slice placement
+
+export PLACE_DENSITY = 0.58
