@@ -94,6 +94,7 @@ $(SLICE_VIEWS): $(SLICE_PLACE)
 	rm -f $(SLICE)/stamps/views-*
 	VIEW_CORNER=WC $(call orfs_run,tiler_slice,flow/scripts/write_views.tcl,views_WC)
 	VIEW_CORNER=BC $(call orfs_run,tiler_slice,flow/scripts/write_views.tcl,views_BC)
+	VIEW_CORNER=TC $(call orfs_run,tiler_slice,flow/scripts/write_views.tcl,views_TC)
 	touch $@
 
 # top, which reads the slice's views from synthesis on
@@ -139,3 +140,22 @@ flow-check: $(SLICE_PLACE) $(TOP_PLACE)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Continuous integration, the README's test command: the function checks at
+# both levels, the slice placed and held to its floorplan, and the early
+# constraint checks of both levels (the top on its synthesised netlist)
+SIGNOFF_JOBS ?= 6
+SLICE_RESULTS := $(call results,tiler_slice)
+TOP_RESULTS := $(call results,jimma_tiler)
+
+.PHONY: ci ci-function ci-flow
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run signoff/jimma_tiler.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_jimma_tiler
+	signoff run signoff/tiler_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_tiler_slice
+
+ci-flow: $(SLICE_VIEWS) $(TOP_SYNTH)
+	$(call orfs_run,tiler_slice,tests/flow_check/flow_check.tcl,ci_flow_check)
+	signoff run signoff/tiler_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out build/signoff/ci_tiler_slice_early
+	signoff run signoff/jimma_tiler.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out build/signoff/ci_jimma_tiler_early

@@ -32,7 +32,7 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "tiler_slice"
 lef = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice.lef"
 gds = "build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.gds"
-lib = { slow = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice_WC.lib", fast = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice_BC.lib" }
+lib = { slow = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice_WC.lib", fast = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice_BC.lib", typical = "build/flow/tiler_slice/results/asap7/tiler_slice/base/tiler_slice_TC.lib" }
 
 [[inserted]]
 hold = { scan_enable = 0 }

@@ -1,0 +1,94 @@
+Runs
+====
+
+Every flow run that decided something, in order. Timing is at the SS corner (WC libraries) after detailed placement,
+with ideal clocks, 5% derate and 32 ps setup uncertainty, so hold figures are before any clock tree or hold repair
+and are shown only for completeness. No run has reached global routing yet, so there is no overflow or DRC figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+     - Area (um2)
+     - Record
+   * - S1
+     - ``tiler_slice``
+     - placed
+     - -92.4
+     - -394.7
+     - -2.9
+     - 22,492
+     - 3,098
+     - Slice placement
+   * - S2
+     - ``tiler_slice``
+     - placed
+     - -73.3
+     - -748.1
+     - -5.0
+     - 22,513
+     - 3,108
+     - Slice placement
+   * - S3
+     - ``tiler_slice``
+     - placed
+     - -44.5
+     - -138.8
+     - -8.0
+     - 22,511
+     - 3,109
+     - Slice placement
+   * - S4
+     - ``tiler_slice``
+     - placed
+     - +46.0
+     - 0
+     - -12.1
+     - 22,275
+     - 3,080
+     - Slice placement
+   * - T1
+     - ``jimma_tiler``
+     - detailed placement failed (DPL-0036)
+     -
+     -
+     -
+     -
+     -
+     - Top placement
+   * - T2
+     - ``jimma_tiler``
+     - detailed placement failed (DPL-0033)
+     -
+     -
+     -
+     -
+     -
+     - Top placement
+   * - T3
+     - ``jimma_tiler``
+     - placed
+     - -428.0
+     - -88,311
+     - -13.0
+     - 30,904
+     - 3,805
+     - Top placement
+   * - T4
+     - ``jimma_tiler``
+     - placed
+     - -312.1
+     - -169,324
+     - -10.5
+     - 31,117
+     - 3,856
+     - Top placement
+
+Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 have four setup slots;
+later runs have five. The bench and sign-off function checks are recorded in Function checks.
