@@ -1,9 +1,9 @@
 // Bin walker.
 // The walker steps the current primitive over its 2 x 2 windows, row by row, one window per cycle. It keeps the
 // three edge functions at the trivial-reject corner of each of the window's four bins, so the touch mask is
-// their sign bits ANDed with registered bounds flags. A step along a row adds 2a to every corner, and a new row
-// or primitive reloads them from a base plus 0, a, b or a + b. Which of the two comes next is known a cycle
-// ahead, so both share one adder per corner.
+// their sign bits ANDed with registered bounds flags. Every candidate next corner (a step of 2a, the next row
+// at the row start plus 2b, a new primitive) comes from registers without waiting for the decision, which only
+// picks one at the flops.
 
 module top_walker
   import tiler_pkg::*;
@@ -74,35 +74,29 @@ module top_walker
   logic                                   row_end;
   logic                                   last_row;
   logic [3:0][2:0][VALUE_BITS-1:0]        corner;
-  logic [2:0][VALUE_BITS-1:0]             row_base;
+  logic [3:0][2:0][VALUE_BITS-1:0]        row_start;
   coord_t                                 width_m1;
   coord_t                                 height_m1;
 
   // control
   logic                                   finish;
   logic                                   step;
-  logic                                   reload;
-  logic                                   from_next;
   logic [3:0]                             touched;
 
-  // reload of a new row or primitive
+  // new primitive
   coord_t                                 load_x_first;
   coord_t                                 load_x_last;
   coord_t                                 load_y_first;
   coord_t                                 load_y_last;
   logic [5:0]                             load_flags;
-  logic [2:0][VALUE_BITS-1:0]             reload_base;
-  logic [2:0][VALUE_BITS-1:0]             reload_carry;
-  logic [2:0][VALUE_BITS-1:0]             reload_a;
-  logic [2:0][VALUE_BITS-1:0]             reload_b;
-  logic [2:0][VALUE_BITS-1:0]             reload_row_base;
+  logic [3:0][2:0][VALUE_BITS-1:0]        load_corner;
 
   // step along the row
   coord_t                                 step_x;
   coord_t                                 step_y;
   logic [5:0]                             step_flags;
-  logic [2:0][VALUE_BITS-1:0]             double_a;
-  logic [3:0][2:0][VALUE_BITS-1:0]        next_corner;
+  logic [2:0][VALUE_BITS-1:0]             increment;
+  logic [3:0][2:0][VALUE_BITS-1:0]        walk_corner;
 
   assign window_valid = valid;
   assign window_x = x;
@@ -126,12 +120,6 @@ module top_walker
   assign step = advance & ~window_last;
   assign next_take = enable & next_valid & (~valid | (finish & ~batch_end));
 
-  // The next corner update is a reload when the walker is empty or at the end of a row, and the reload is
-  // from the prepare stage when the walker is empty or on its last window. Both selects come from flops, so
-  // the adders are off the advance path.
-  assign reload = ~valid | row_end;
-  assign from_next = ~valid | window_last;
-
   assign load_x_first = next_word[PRIM_XMIN_LSB +: BIN_COORD_BITS];
   assign load_x_last = next_word[PRIM_XMAX_LSB +: BIN_COORD_BITS];
   assign load_y_first = next_word[PRIM_YMIN_LSB +: BIN_COORD_BITS];
@@ -147,29 +135,27 @@ module top_walker
     localparam int A_LSB = SETUP_EDGE_LSB + k * EDGE_BITS + EDGE_C_BITS + EDGE_B_BITS;
     localparam int B_LSB = SETUP_EDGE_LSB + k * EDGE_BITS + EDGE_C_BITS;
 
-    logic [EDGE_A_BITS-1:0] source_a;
-    logic [EDGE_B_BITS-1:0] source_b;
+    logic [VALUE_BITS-1:0] load_a;
+    logic [VALUE_BITS-1:0] load_b;
+    logic [VALUE_BITS-1:0] double_a;
+    logic [VALUE_BITS-1:0] double_b;
 
-    // reload base: the next primitive's carry-save pair, or the next row's value kept here
-    assign reload_base[k] = from_next ? next_sum[k] : row_base[k];
-    assign reload_carry[k] = from_next ? next_carry[k] : '0;
-    assign source_a = from_next ? next_word[A_LSB +: EDGE_A_BITS] : setup[A_LSB +: EDGE_A_BITS];
-    assign source_b = from_next ? next_word[B_LSB +: EDGE_B_BITS] : setup[B_LSB +: EDGE_B_BITS];
-    assign reload_a[k] = VALUE_BITS'($signed(source_a));
-    assign reload_b[k] = VALUE_BITS'($signed(source_b));
-    assign reload_row_base[k] = reload_base[k] + reload_carry[k] + {reload_b[k][VALUE_BITS-2:0], 1'b0};
+    // new primitive: its carry-save corner value plus dx a + dy b
+    assign load_a = VALUE_BITS'($signed(next_word[A_LSB +: EDGE_A_BITS]));
+    assign load_b = VALUE_BITS'($signed(next_word[B_LSB +: EDGE_B_BITS]));
+    assign load_corner[0][k] = next_sum[k] + next_carry[k];
+    assign load_corner[1][k] = next_sum[k] + next_carry[k] + load_a;
+    assign load_corner[2][k] = next_sum[k] + next_carry[k] + load_b;
+    assign load_corner[3][k] = next_sum[k] + next_carry[k] + load_a + load_b;
 
-    // step operand
-    assign double_a[k] = {(VALUE_BITS - 1)'($signed(setup[A_LSB +: EDGE_A_BITS])), 1'b0};
-
-    // corner at position {dy, dx}: reload adds dx a + dy b to the base, a step adds 2a
-    assign next_corner[0][k] = (reload ? reload_base[k] : corner[0][k]) + (reload ? reload_carry[k] : double_a[k]);
-    assign next_corner[1][k] = (reload ? reload_base[k] : corner[1][k]) + (reload ? reload_carry[k] : double_a[k])
-                             + (reload ? reload_a[k] : '0);
-    assign next_corner[2][k] = (reload ? reload_base[k] : corner[2][k]) + (reload ? reload_carry[k] : double_a[k])
-                             + (reload ? reload_b[k] : '0);
-    assign next_corner[3][k] = (reload ? reload_base[k] : corner[3][k]) + (reload ? reload_carry[k] : double_a[k])
-                             + (reload ? reload_a[k] : '0) + (reload ? reload_b[k] : '0);
+    // Along a row every corner adds 2a. At a row end the same adders take the row start plus 2b instead, and
+    // row_end is a flop, so this select settles long before the decision.
+    assign double_a = {(VALUE_BITS - 1)'($signed(setup[A_LSB +: EDGE_A_BITS])), 1'b0};
+    assign double_b = {(VALUE_BITS - 1)'($signed(setup[B_LSB +: EDGE_B_BITS])), 1'b0};
+    assign increment[k] = row_end ? double_b : double_a;
+    for (genvar p = 0; p < 4; p++) begin : g_position
+      assign walk_corner[p][k] = (row_end ? row_start[p][k] : corner[p][k]) + increment[k];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -191,15 +177,15 @@ module top_walker
       x <= load_x_first;
       y <= load_y_first;
       {row_end, last_row, bin_inside} <= load_flags;
-      corner <= next_corner;
-      row_base <= reload_row_base;
+      corner <= load_corner;
+      row_start <= load_corner;
     end else if (step) begin
       x <= step_x;
       y <= step_y;
       {row_end, last_row, bin_inside} <= step_flags;
-      corner <= next_corner;
+      corner <= walk_corner;
       if (row_end) begin
-        row_base <= reload_row_base;
+        row_start <= walk_corner;
       end
     end
   end
