@@ -6,24 +6,27 @@ behind each bin's depth bound, and streams each bin's list front to back to one 
 ASAP7 at 937.5 MHz as one top, `jimma_tiler`, and four copies of one hardened slice, `tiler_slice`, with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement scripts.
 
-![Placed slice](runs/images/tiler_slice_place.png)
+![Placed slice: bin-state macros on the north edge, entry banks on the south edge](runs/images/tiler_slice_place.png)
 
-The design is **not signed off**. The RTL passes its bench at both levels; both levels are synthesised and placed;
-clock trees, routing, GDS and a full sign-off run have not been made yet.
+The design is **not signed off**. The RTL passes its bench, coverage and mutants at both levels, and both levels
+are synthesised and placed on their designed floorplans. The slice meets setup at placement; the top misses it by
+312 ps in its bin walker. Clock trees, scan stitching, routing, GDS and a whole sign-off run have not been made yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Appends per cycle (workload) | >= 3.9 | 4.00 | bench `+test=workload`, commit 5e8d756 |
-| Readout words per cycle (workload) | >= 0.95 | 0.997 | bench `+test=workload`, commit 5e8d756 |
-| Slice cells | about 24,000 | see runs/ | slice placement |
-| Top cells | about 11,000 | see runs/ | top synthesis |
-| Setup at SS, 1066.67 ps, OCV 5%, 32 ps uncertainty | WNS >= 0 | see runs/ | placement only |
-| Hold at SS and FF | >= 0 | not run | needs the clock tree |
-| SLVT share | <= 28% of cells | see runs/ | placement |
-| Slice utilisation (routed) | 52% | not routed | |
-| Channels between slices | <= 12 um | 8 um planned | top floorplan |
+| Appends per cycle (workload) | >= 3.9 | 4.00 | bench `+test=workload`, commit 818f02c |
+| Readout words per cycle (workload) | >= 0.95 | 0.997 | bench `+test=workload`, commit 818f02c |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | runs/function.rst |
+| Slice cells | about 24,000 | 22,275 placed at 4 setup slots; now 5 slots | run S4 |
+| Top cells | about 11,000 | 25,060 at synthesis | run T3 |
+| Slice setup at SS, 1066.67 ps, OCV 5%, 32 ps uncertainty | WNS >= 0 | +46.0 ps placed, ideal clocks | run S4 |
+| Top setup, same conditions | WNS >= 0 | -312 ps placed, in the walker | run T4 |
+| Hold at SS and FF | >= 0 | not repaired yet (no clock tree) | |
+| SLVT share | <= 28% of cells | 0% at both levels | runs S4, T4 |
+| Slice utilisation (routed) | 52% | 44.0% placed | run S4 |
+| Channels between slices | <= 12 um | 8.2 um | top floorplan script |
 | Static IR drop | slice 1.0%, top 2.0% | not run | |
 
 Every unmet or unmeasured target stands in `signoff/pending`.
