@@ -89,11 +89,20 @@ and are shown only for completeness. No run has reached global routing yet, so t
      - 31,117
      - 3,856
      - Top placement
+   * - T5
+     - ``jimma_tiler``
+     - placed
+     - -178.6
+     - -60,422
+     - -6.9
+     - 30,729
+     - 3,844
+     - Top placement
 
-Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 have four setup slots;
-later runs have five. The bench and sign-off function checks are recorded in Function checks.
+Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
+T5 has five. The bench and sign-off function checks are recorded in Function checks.
 
 The pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
 ``flow/scripts/report_place.tcl`` does (the slice's at 480 pixels wide): ``tiler_slice_place.png`` from run S4 and
-``jimma_tiler_place.png`` from run T4, which shows the macros and the four slices but not the top's own cells at that
+``jimma_tiler_place.png`` from run T5, which shows the macros and the four slices but not the top's own cells at that
 scale.

@@ -10,7 +10,7 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement 
 
 The design is **not signed off**. The RTL passes its bench, coverage and mutants at both levels, and both levels
 are synthesised and placed on their designed floorplans. The slice meets setup at placement; the top misses it by
-312 ps in its bin walker. Clock trees, scan stitching, routing, GDS and a whole sign-off run have not been made yet.
+179 ps in its bin walker. Clock trees, scan stitching, routing, GDS and a whole sign-off run have not been made yet.
 
 ## Targets and results
 
@@ -22,9 +22,9 @@ are synthesised and placed on their designed floorplans. The slice meets setup a
 | Slice cells | about 24,000 | 22,275 placed at 4 setup slots; now 5 slots | run S4 |
 | Top cells | about 11,000 | 25,060 at synthesis | run T3 |
 | Slice setup at SS, 1066.67 ps, OCV 5%, 32 ps uncertainty | WNS >= 0 | +46.0 ps placed, ideal clocks | run S4 |
-| Top setup, same conditions | WNS >= 0 | -312 ps placed, in the walker | run T4 |
+| Top setup, same conditions | WNS >= 0 | -178.6 ps placed, in the walker | run T5 |
 | Hold at SS and FF | >= 0 | not repaired yet (no clock tree) | |
-| SLVT share | <= 28% of cells | 0% at both levels | runs S4, T4 |
+| SLVT share | <= 28% of cells | 0% at both levels | runs S4, T5 |
 | Slice utilisation (routed) | 52% | 44.0% placed | run S4 |
 | Channels between slices | <= 12 um | 8.2 um | top floorplan script |
 | Static IR drop | slice 1.0%, top 2.0% | not run | |
