@@ -145,8 +145,8 @@ clean-flow:
 # both levels, the slice placed and held to its floorplan, and the early
 # constraint checks of both levels (the top on its synthesised netlist)
 SIGNOFF_JOBS ?= 6
-SLICE_RESULTS := $(call results,tiler_slice)
-TOP_RESULTS := $(call results,jimma_tiler)
+SLICE_RESULTS := $(SLICE)/results/asap7/tiler_slice/base
+TOP_RESULTS := $(TOP)/results/asap7/jimma_tiler/base
 
 .PHONY: ci ci-function ci-flow
 ci: ci-function ci-flow
