@@ -16,6 +16,13 @@ sdc = ["constraints/jimma_tiler.sdc"]
 name = "shift"
 sdc = ["constraints/jimma_tiler.sdc"]
 
+# Drivers and loads at the ports: a mid-size buffer of the neighbouring block
+# drives each input, and each output sees a few fF of pin and wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
