@@ -2,7 +2,8 @@ Function checks
 ===============
 
 ``signoff run --only lock,design,bench,coverage,mutants`` at both levels, on the RTL of commit e089d2b (four setup
-slots) and again for the bench at five slots (commit 2022dca). The slice is tested where it stands, by the top bench,
+slots), again for the bench at five slots (commit 2022dca), and for bench, coverage and the top's mutants after the
+walker change (commit 818f02c: all pass, the same three survivors at the top). The slice is tested where it stands, by the top bench,
 in all four copies.
 
 .. list-table::
