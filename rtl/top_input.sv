@@ -40,6 +40,8 @@ module top_input
   logic held;
   logic ready_idle;
   logic ready_accept;
+  logic config_load;
+  logic [63:0] config_sample;
   logic [PRIM_BITS-1:LAST_BIT] unused_reserved;
 
   // The synchronised reset falls with core_rst_n, so no transfer is taken at the first edge of a reset.
@@ -83,10 +85,14 @@ module top_input
     end
   end
 
-  // batch configuration, latched at the batch's first primitive
+  // Batch configuration, as pending at the batch's first primitive. It is copied one cycle later from a free
+  // running sample, so that prim_valid does not drive the enables of the whole register. The walker and the
+  // configuration flit read it two cycles after the accept at the earliest.
   always_ff @(posedge clk) begin
-    if (accept & ~batch_open) begin
-      batch_config <= pending_config;
+    config_sample <= pending_config;
+    config_load <= accept & ~batch_open;
+    if (config_load) begin
+      batch_config <= config_sample;
     end
   end
 
