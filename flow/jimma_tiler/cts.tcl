@@ -113,6 +113,15 @@ proc prepare_clock_tree {} {
   set die [$block getDieArea]
   set middle [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 
+  # Placement kept the corridor under the slices free. From here on it takes
+  # the trunks, the feeds and their repair buffers.
+  set corridor_top [dbu $::env(CORRIDOR_HEIGHT)]
+  foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMax] <= $corridor_top} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+
   set ::macro_clock_pins [macro_clock_pins {fakeram*}]
   if {![llength $::macro_clock_pins]} {
     error "no SRAM clock pin found on a clock net"

@@ -40,8 +40,8 @@ set corridor $::env(CORRIDOR_HEIGHT)
 set buffers [macros_of fakeram_256x128]
 set buffer_width [expr {[[$db findMaster fakeram_256x128] getWidth] / double($dbu)}]
 set buffer_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
-set input_strip 16.416
-set walker_channel 21.6
+set input_strip 21.6
+set walker_channel 25.92
 set buffer_y [expr {floor(($top - $buffer_height) / 0.048 + 1e-6) * 0.048}]
 set buffer0_x $input_strip
 set buffer1_x [snap_up [expr {$buffer0_x + $buffer_width}] 0.432]
@@ -52,8 +52,8 @@ place_at [lindex $buffers 2] $buffer2_x $buffer_y R0
 
 # Slices in a row over the corridor, west to east. The flit register strip
 # lies between the last buffer and u_slice0.
-set flit_strip 22.032
-set channel 8.208
+set flit_strip 30.672
+set channel 5.616
 set slice_width [expr {[[$db findMaster tiler_slice] getWidth] / double($dbu)}]
 set slice_x [snap_up [expr {$buffer2_x + $buffer_width + $flit_strip}] 0.432]
 set slice_xs {}
@@ -97,19 +97,19 @@ foreach row [$block getRows] {
   }
 }
 
-# The east column's registers, its reset synchroniser included, stay in the
-# strip east of u_slice3. The reset synchroniser gates tile_valid directly,
-# and the placer would otherwise pull it west towards the core_rst_n pin.
-set east_x [expr {round(([lindex $slice_xs 3] + $slice_width) * $dbu)}]
-set core [$block getCoreArea]
-set east_region [odb::dbRegion_create $block east_column]
-$east_region setRegionType INCLUSIVE
-odb::dbBox_create $east_region $east_x [$core yMin] [$core xMax] [$core yMax]
-set east_group [odb::dbGroup_create $east_region east_column]
-foreach inst [$block getInsts] {
-  if {[string match u_east_column.* [$inst getName]]} {
-    $east_group addInst $inst
-  }
+# The corridor under the slices is kept for the clock trunks and their feeds.
+# Top cells placed there could reach the rest of the top only along it, below
+# M7, and the first trial placed 6,600 of them there. Blockages keep global
+# placement out until the clock tree stage, which removes them. They are soft,
+# because the detailed placer counts the taps below a hard one as off their
+# rows. The corridor stays open under the channels, where repair buffers can
+# reach it.
+set corridor_bottom [[$block getCoreArea] yMin]
+foreach slice_x $slice_xs {
+  set x_start [expr {round($slice_x * $dbu)}]
+  set x_end [expr {$x_start + round($slice_width * $dbu)}]
+  set blockage [odb::dbBlockage_create $block $x_start $corridor_bottom $x_end $corridor_top]
+  $blockage setSoft
 }
 
 puts "macros: buffers at x $buffer0_x $buffer1_x $buffer2_x y $buffer_y, slices at x $slice_xs"

@@ -54,7 +54,7 @@ set expected(jimma_tiler,pins) {
   ring_in_* west scan_enable west scan_in* west
   tile_* east ring_out_* east scan_out* east
 }
-set expected(jimma_tiler,blockages) 0
+set expected(jimma_tiler,blockages) 4
 
 set failures {}
 proc fail {message} {
@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# macro pins are on M4, so they must sit on its tracks
+# macro pins on M4 must sit on its tracks
 foreach grid [$block getTrackGrids] {
   if {[[$grid getTechLayer] getName] eq "M4"} {
     lassign [$grid getGridPatternY 0] m4_origin m4_count m4_step
@@ -144,11 +144,14 @@ foreach inst $macros {
     fail "macro $name at x [um [$box xMin]] is off the 0.432 um grid"
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    if {[[$shape getTechLayer] getName] ne "M4"} continue
     set pin_box [$iterm getBBox]
     set pin_middle [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     if {($pin_middle - $m4_origin) % $m4_step != 0} {
-      fail "macro $name pin [[$iterm getMTerm] getName] at y [um $pin_middle] is off the M4 tracks"
+      fail "macro $name pin [$mterm getName] at y [um $pin_middle] is off the M4 tracks"
       break
     }
   }
@@ -208,6 +211,28 @@ for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
       fail "row [$row getName] enters the channel west of slice $index"
       break
     }
+  }
+}
+
+# Below a slice, the corridor takes only the tie cells of the slice's south
+# pins and the buffers of nets that run along it. Logic there could reach the
+# rest of the top only along the corridor.
+foreach entry $slice_boxes {
+  set slice_box [lindex $entry 1]
+  set below 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" ||
+        [regexp {^(BUF|TIE)} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$slice_box xMax] && [$box xMax] > [$slice_box xMin] && [$box yMax] <= [$slice_box yMin]} {
+      incr below
+    }
+  }
+  if {$below} {
+    fail "$below logic cells below the slice at x = [um [$slice_box xMin]] um"
   }
 }
 
