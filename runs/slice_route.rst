@@ -84,4 +84,65 @@ repair on extracted parasitics, then an incremental route) was tried on a copy: 
 endpoints and added 17 buffers, but the detailed router then routed every net again over the existing wires (604,437
 violations at 80% of its first iteration), and the run was stopped. That script is not part of the flow.
 
+
+Margins for hold and slew (run S7)
+----------------------------------
+
+S6's hold miss sat on SRAM write-data pins, whose clock pins hang one buffer below the register tree's leaves and see
+the clock about 34 ps after the flops that launch into them. The post-route parasitics moved that clock a little
+later again::
+
+    u_append.entry_data[17]$_DFF_P_/QN -> u_entries.g_bank[2].u_sram.u_macro/wd_in[17]
+      0.2159 data required time
+     -0.2110 data arrival time
+     -0.0050 slack (VIOLATED)
+
+The repair after the tree and after global routing now treats the SRAMs' hold times as 20% longer (a flow-only
+``set_timing_derate -early -cell_check 1.2`` on the macros, about 10 ps at FF), on top of the 5 ps margin for every
+endpoint. The slew misses lay on scan and chain nets whose routed wires came out up to 9% slower than the
+placement's estimate, so repair now aims 20% below the 320 ps limit (``SLEW_MARGIN``). S7 reran the slice from
+placement with both changes.
+
+The whole ``signoff run`` of S7 is ``SIGNOFF OPEN`` with 26 checks passed and two open::
+
+    OPEN  electrical   11 of 13 items passed
+    OPEN  slack        35 of 36 items passed
+    fail setup/func/SS: -0.001513 ns (at least 0), lane_out_ready[3] to
+      u_lanes.g_lane[3].u_skid.out_data[27]$_DFFE_PP_/D; 2 of 8377 endpoints miss, by 0.002749 ns in all
+    fail slew/func/SS: 4 pins over; worst _23570_/A 0.3351 ns (at most 0.32)
+
+Hold now passes at both corners (+1.5 ps worst). The four slew pins are the three loads and the driver of one net:
+the flop ``u_chain.chain_out[279]`` was placed at x = 29.6 um, next to the scan flop that follows it, and drives its
+output inverter at x = 92.8 um through 63 um of wire from an x1 output. The placement estimate of that net stayed
+under the margin, so repair left it alone. The setup miss is on the input port ``lane_out_ready[3]``, 1.5 ps over
+its 554.6 ps budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S6
+     - S7
+   * - Setup WNS at SS (ps)
+     - +3.5
+     - -1.5 (2 endpoints)
+   * - Worst hold (ps)
+     - -5.0 at FF (4 endpoints)
+     - +1.5
+   * - Slew over 320 ps
+     - 5 pins, worst 349 ps
+     - 4 pins on one net, worst 335 ps
+   * - Hold buffers (tree stage, global route)
+     - 2,267, (not recorded)
+     - 2,194, 120
+   * - Cell area (um2)
+     - 3,698
+     - 3,704
+   * - Power in the workload (mW)
+     - 38.0
+     - 38.1
+
+The top of this session reads S7's views. The remaining misses need either a placement constraint that keeps each
+``chain_out`` flop near its east-edge pin or a repair on the routed database, which the flow does not have yet.
+
 .. image:: images/tiler_slice_route.png

@@ -7,6 +7,12 @@ complete_clock_tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# SRAM inputs are repaired to about 10 ps more hold slack than the rest,
+# through a 20% larger hold time. The SRAM clock pins hang late on the
+# register tree, and routing took 10 ps from the entry banks' write data at
+# FF in run S6.
+set_timing_derate -early -cell_check 1.2 [get_cells -hierarchical -filter "ref_name =~ fake*"]
 estimate_parasitics -placement
 
 # Setup, then hold at both corners. Every scan input needs some hold delay,
