@@ -264,10 +264,17 @@ module slice_append
     pass_parity <= merge_parity;
   end
 
+  // no append beyond the last entry, checked from the first reset on
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(append && entries_taken[LIST_POINTER_BITS]));
     end
   end
+`endif
 
 endmodule

@@ -290,13 +290,19 @@ module slice_coverage
   assign result_parity = range_parity;
 
   // The range stage reads its slot before a write in the same cycle takes effect, so only the
-  // edge and plane stages can be hit by a slot reuse.
+  // edge and plane stages can be hit by a slot reuse. The state is random until the first reset.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(edge_update && slot_write[edge_slot]));
       assert (!(plane_update && slot_write[plane_slot]));
       assert (!(update && (int'(slot) >= SETUP_SLOTS)));
     end
   end
+`endif
 
 endmodule

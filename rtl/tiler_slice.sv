@@ -346,11 +346,18 @@ module tiler_slice
     .core_values    (counter_values)
   );
 
-  // The top sends no update, setup or configuration flit while a slice clears or reads out.
+  // The top sends no update, setup or configuration flit while a slice clears or reads out. The state is
+  // random until the first core reset, so the check starts after one.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!((flit_update || flit_setup_write || config_write) && (clearing || readout_busy)));
     end
   end
+`endif
 
 endmodule
