@@ -129,13 +129,38 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "report_parasitic_annotation gave no count"
 }
-set shown ""
-set names [lmap {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {set name}]
-if {[llength $names]} {
-  set shown " ([join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? ", ..." : ""}])"
+
+# A driver without loads (an unread input, an unused SRAM output, a dummy load
+# of the clock tree) has no parasitics to annotate, so it is left out.
+proc has_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    stop "report_parasitic_annotation named $name, which is neither a pin nor a port"
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs] > 0}]
 }
-judge [expr {$unannotated == 0 && $partial == 0}] \
-  "$unannotated unannotated and $partial partially annotated drivers$shown"
+set names [lmap {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {set name}]
+set loaded {}
+foreach name $names {
+  if {[has_loads $name]} {
+    lappend loaded $name
+  }
+}
+set shown ""
+if {[llength $loaded]} {
+  set shown " ([join [lrange $loaded 0 4] {, }][expr {[llength $loaded] > 5 ? ", ..." : ""}])"
+}
+judge [expr {[llength $loaded] == 0 && $partial == 0}] \
+  "[llength $loaded] unannotated drivers with loads$shown and $partial partially annotated, of $unannotated unannotated"
 
 # Setup is timed at SS only; hold at SS and FF.
 set checks {min hold}
