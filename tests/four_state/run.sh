@@ -78,7 +78,7 @@ for macro in "${macros[@]}"; do
 done
 sources+=("${netlists[@]}")
 
-iverilog -g2012 -o "$work/$level.vvp" -s ${level}_reset_tb "${sources[@]}" > "$work/compile.log" 2>&1 ||
+iverilog -g2012 -I "$here" -o "$work/$level.vvp" -s ${level}_reset_tb "${sources[@]}" > "$work/compile.log" 2>&1 ||
   { tail -20 "$work/compile.log"; fail "iverilog could not compile, see $work/compile.log"; }
 
 status=0

@@ -84,22 +84,10 @@ module tiler_slice_reset_tb;
     .scan_out       (scan_out)
   );
 
-  // clocks
-  always #CORE_HALF_PERIOD core_clk = ~core_clk;
-
-  initial begin
-    #RING_PHASE;
-    forever #RING_HALF_PERIOD ring_clk = ~ring_clk;
-  end
+  `include "clocks_and_samples.svh"
 
   // Both resets start asserted, as at power-up, and are released on a falling
   // edge after the specified minimum length.
-  int core_cycle = 0;
-  int ring_cycle = 0;
-
-  always @(posedge core_clk) core_cycle <= core_cycle + 1;
-  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
-
   always @(negedge core_clk) begin
     if (core_cycle == RESET_CYCLES) core_rst_in_n <= 1'b1;
   end
@@ -108,21 +96,7 @@ module tiler_slice_reset_tb;
     if (ring_cycle == RESET_CYCLES) ring_rst_in_n <= 1'b1;
   end
 
-  // checks
-  int core_samples = 0;
-  int core_unknown = 0;
-  int ring_samples = 0;
-  int ring_unknown = 0;
-
-  task automatic sample(input string name, input logic [127:0] value, inout int unknown);
-    if ($isunknown(value)) begin
-      if (unknown < 20) begin
-        $display("four_state: %s unknown at %0t ps", name, $time);
-      end
-      unknown++;
-    end
-  endtask
-
+  // control outputs after the release
   always @(negedge core_clk) begin
     if (core_cycle >= RESET_CYCLES && core_cycle < RESET_CYCLES + CORE_CHECK_CYCLES) begin
       core_samples++;
