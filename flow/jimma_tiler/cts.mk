@@ -28,3 +28,7 @@ export TREE_PLACEMENT_ARGS = -max_displacement {1000 400}
 # inside a block 4 to 6 ps worse than the block alone. A larger margin would
 # put a buffer on nearly every one of the 4,000 scan inputs.
 export HOLD_SLACK_MARGIN = 5
+
+# Setup is repaired to 10 ps of slack. Routing took 1.5 ps from the walker's
+# row-start paths in run T9 and left them 0.3 ps short.
+export SETUP_SLACK_MARGIN = 10
