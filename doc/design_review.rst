@@ -53,7 +53,9 @@ passes on the RTL of the commit that last changed this table.
      - A west-fed clock spine put the east port registers 258 ps from the mean arrival
      - high
      - Clocks run unloaded to mid-strip and branch east and west
-     - Not run yet: needs the top's clock tree
+     - Top sign-off clocks check (port register skew 42.2 ps at SS against 53 ps, run T10) passes; flat timing's
+       30 ps window over port registers and slice flops misses (38.7 ps on ``core_clk`` and 70.5 ps on ``ring_clk``
+       at SS, run T10), listed in signoff/pending
    * - DR-7
      - A 100 x 100 um slice gave 30 to 43% utilisation
      - medium

@@ -220,7 +220,9 @@ holds the top's west region, the four slices with channels between them and the 
 corridor along the south edge carries the top's clock spines and ``scan_enable``, because the slices own M1 to M6 and
 the top's M7 runs north and south only. Each clock runs unloaded from its west pin to mid-strip and branches east and
 west there, so the west input registers and the east output registers sit on branches of equal length at every
-corner.
+corner. Below the slices the corridor takes only the clock trunks, their feeds and the buffers of the few nets that
+run along it, such as the raw resets of the east column. Top logic placed there could leave it only along the
+corridor, so placement keeps it out.
 
 The west region holds the input registers at the die edge and the three buffer macros as 84 um columns, the first
 facing the input registers and the other two facing each other across a channel that holds the walker. The flit

@@ -4,7 +4,7 @@ Runs
 Every flow run that decided something, in order. Timing is at the SS corner (WC libraries) after detailed placement,
 with ideal clocks, 5% derate and 32 ps setup uncertainty, so hold figures are before any clock tree or hold repair
 and are shown only for completeness. A run that reaches GDS gives the whole sign-off run's figures instead, on
-extracted parasitics. S6 had no global-route overflow and no routing or DRC violation.
+extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no routing or DRC violation.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +135,48 @@ extracted parasitics. S6 had no global-route overflow and no routing or DRC viol
      - 34,093
      - 4,413
      - Top placement
+   * - S7
+     - ``tiler_slice``
+     - GDS, whole sign-off run (OPEN: setup, slew)
+     - -1.5
+     - -2.7
+     - +1.5
+     - 25,218
+     - 3,704
+     - Slice to GDS
+   * - T8
+     - ``jimma_tiler``
+     - global route, no overflow (stages run by hand on S6's views)
+     - +8.1 (after the tree)
+     - 0
+     - +4.7 (FF, after the tree)
+     -
+     -
+     - Top clock tree and routing
+   * - T9
+     - ``jimma_tiler``
+     - GDS, whole sign-off run (OPEN: setup, equiv, rtl, levels)
+     - -0.3
+     - -0.3
+     - +1.2 (FF)
+     - 32,148
+     - 4,523
+     - Top clock tree and routing
+   * - T10
+     - ``jimma_tiler``
+     - GDS from T9's placement, whole sign-off run (OPEN: equiv, rtl, levels)
+     - +15.4
+     - 0
+     - +0.8 (FF)
+     - 32,193
+     - 4,527
+     - Top clock tree and routing
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
 
-The pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
+The placed pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
-``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6.
+``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
+flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S7 and
+``jimma_tiler_route.png`` from run T10 (1,600 pixels wide).

@@ -1,17 +1,33 @@
 name,figure,value
+jimma_tiler,bench_appends_per_cycle,4
+jimma_tiler,bench_cycles,8910
+jimma_tiler,bench_readout_per_cycle,0.997
+jimma_tiler,cell_area_um2,4526.52
+jimma_tiler,core_area_um2,54294.5
+jimma_tiler,die_area_um2,54583.3
+jimma_tiler,excepted_endpoints,488
+jimma_tiler,exceptions,8
+jimma_tiler,hold_slack_ns,0.000805
+jimma_tiler,max_delays_ns,1
+jimma_tiler,period_ns,1.06667
+jimma_tiler,power_mw,183.802
+jimma_tiler,setup_slack_ns,0.015359
+jimma_tiler,synth_cells,29771
+jimma_tiler,timed_endpoints,23291
+jimma_tiler,wire_length_um,220960
 tiler_slice,bench_appends_per_cycle,4
 tiler_slice,bench_cycles,8910
 tiler_slice,bench_readout_per_cycle,0.997
-tiler_slice,cell_area_um2,3698.04
+tiler_slice,cell_area_um2,3704.24
 tiler_slice,core_area_um2,8966
 tiler_slice,die_area_um2,9017.09
 tiler_slice,excepted_endpoints,556
 tiler_slice,exceptions,8
-tiler_slice,hold_slack_ns,-0.004961
+tiler_slice,hold_slack_ns,0.001528
 tiler_slice,max_delays_ns,1
 tiler_slice,period_ns,1.06667
-tiler_slice,power_mw,38.0464
-tiler_slice,setup_slack_ns,0.00346
+tiler_slice,power_mw,38.0797
+tiler_slice,setup_slack_ns,-0.001513
 tiler_slice,synth_cells,20701
 tiler_slice,timed_endpoints,17844
-tiler_slice,wire_length_um,165036
+tiler_slice,wire_length_um,165785

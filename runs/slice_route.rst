@@ -142,7 +142,11 @@ its 554.6 ps budget.
      - 38.0
      - 38.1
 
-The top of this session reads S7's views. The remaining misses need either a placement constraint that keeps each
+After the slice's assertions were made to wait for the first reset (commit dd3f5e3, with a byte-identical
+synthesised netlist), the whole run was repeated with ``--record``. It gave the same verdict and figures, which
+runs/signoff.csv now holds; IR drop is 0.44% on VDD and 0.41% on VSS against the slice's 1.0% share.
+
+The top reads S7's views. The remaining misses need either a placement constraint that keeps each
 ``chain_out`` flop near its east-edge pin or a repair on the routed database, which the flow does not have yet.
 
 .. image:: images/tiler_slice_route.png

@@ -6,11 +6,21 @@ behind each bin's depth bound, and streams each bin's list front to back to one 
 ASAP7 at 937.5 MHz as one top, `jimma_tiler`, and four copies of one hardened slice, `tiler_slice`, with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement scripts.
 
-![Routed slice: bin-state macros on the north edge, entry banks on the south edge](runs/images/tiler_slice_route.png)
+![Routed top: west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
 
-The design is **not signed off**. The RTL passes its bench, coverage and mutants at both levels. The slice has been
-taken to GDS and through a whole `signoff run`, which is open only on hold at the fast corner (-5.0 ps at four SRAM
-write pins) and on five slew violations. The top is placed and has its clock tree; its routing is not finished.
+The design is **not signed off**. Both levels have been taken to GDS and through whole `signoff run`s (slice run
+S7, top run T10), and every open item stands in `signoff/pending`:
+
+- The slice misses setup by 1.5 ps at one input port and has four pins over the slew limit on one net.
+- The top's levels check is open because the slice's run is.
+- The top's equivalence and RTL checks are open on the 17 scan inputs of `u_slice0`, which scan stitching rewires
+  and which the sign-off command cannot be told about (a `tool:` row). The scan shift simulation through every
+  chain stands in for them and passes.
+- Flat timing across both levels meets setup and hold but misses the 30 ps clock-arrival window, by 8.7 ps on
+  `core_clk` and 40.5 ps on `ring_clk` at SS, since the top's tree was balanced on placement estimates.
+
+RTL freeze is declared at commit dd3f5e3, the last RTL change. From there on an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -18,20 +28,23 @@ write pins) and on five slew violations. The top is placed and has its clock tre
 |---|---|---|---|
 | Appends per cycle (workload) | >= 3.9 | 4.00, also at 3 and 4 setup slots | bench `+test=workload`, commit b85aea8; runs/function.rst |
 | Readout words per cycle (workload) | >= 0.95 | 0.997 | bench `+test=workload`, commit b85aea8 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels (29 of 30, 30 of 30) | runs/function.rst, commit 08746c8 |
-| Slice cells | about 24,000 | 25,157 routed | run S6, commit 531fe9c |
-| Top cells | about 11,000 | 34,093 placed | run T7 |
-| Slice setup at SS, 1066.67 ps, OCV 5%, 32 ps uncertainty | WNS >= 0 | +3.5 ps, extracted | run S6 sign-off |
-| Slice hold at SS and FF | >= 0 | -5.0 ps at FF, four endpoints | run S6 sign-off |
-| Top setup, same conditions | WNS >= 0 | +2.5 ps placed; -27.7 ps after the tree | run T7 |
-| Port register skew (slice) | 53 ps | 13.5 ps | run S6 sign-off |
-| SLVT share | <= 28% of cells | 0% at both levels | runs S6, T7 |
-| Slice utilisation (routed) | 52% | 53.8% | run S6, targets script |
-| Channels between slices | <= 12 um | 8.2 um | targets script on T7 |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.44%; top not run | run S6 sign-off |
-| Slice routing, DRC, LVS | clean | clean | run S6 sign-off |
-
-Every unmet or unmeasured target stands in `signoff/pending`.
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | runs S7 and T10 sign-off |
+| Slice cells | about 24,000 | 25,218 routed | run S7 |
+| Top cells | about 11,000 | 32,193 routed | run T10 |
+| Slice setup at SS, 1066.67 ps, OCV 5%, 32 ps uncertainty | WNS >= 0 | -1.5 ps, two endpoints of one input port | run S7 sign-off |
+| Slice hold at SS and FF | >= 0 | +1.5 ps | run S7 sign-off |
+| Top setup, same conditions | WNS >= 0 | +15.4 ps, also flat over both levels | run T10 sign-off, flat timing |
+| Top hold at SS and FF | >= 0 | +0.8 ps at FF, also flat | run T10 sign-off, flat timing |
+| Slew | <= 320 ps | slice 4 pins over (335 ps); top passes | runs S7, T10 sign-off |
+| Port register skew | 53 ps | slice 13.5 ps; top 42.2 ps (`core_clk`, SS) | runs S7, T10 sign-off |
+| Clock arrival, top port registers and slice flops | within 30 ps of the mean at SS and FF | `core_clk` 38.7 ps (SS), 28.2 ps (FF); `ring_clk` 70.5 ps, 30.3 ps | run T10, flat timing |
+| SLVT share | <= 28% of cells | 0% at both levels | runs S7, T10, targets script |
+| Slice utilisation (routed) | 52% | 53.9% | run S7, targets script |
+| Channels between slices | <= 12 um | 5.6 um | run T10, targets script |
+| Outline | 5:1 strip | 534.8 x 102.1 um, 5.24:1 | run T10, targets script |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.44% (VDD), 0.41% (VSS); top 1.18% (VDD), 0.87% (VSS) | runs S7, T10 sign-off |
+| Routing, DRC, LVS | clean | clean at both levels | runs S7, T10 sign-off |
+| Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | runs S7, T10 |
 
 ## Layout of the repository
 
@@ -50,6 +63,10 @@ Every unmet or unmeasured target stands in `signoff/pending`.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off.
+Where the command cannot serve the design, the item stays open in `signoff/pending` under a reason that starts with
+`tool:`. One such item is open: the command's `[[inserted]]` list takes only top-level ports, so the top's
+equivalence and RTL checks count the 17 scan inputs of `u_slice0`, which scan stitching rewires. The scan shift
+simulation (`make scan-shift`) stands in for them.
 It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog and
 the ASAP7 kit (`$PDK_ROOT/asap7`).
 
