@@ -224,4 +224,24 @@ The first whole run, on T9, had shown what the configuration lacked: the crossin
 reasons written here), the scan ports' budgets in the functional mode, the reserved ``prim_data`` bits as unread
 inputs, and the slice's assertions, which fired at the first clock edge from a random start in the gate-level runs.
 
+Clock windows after routing
+---------------------------
+
+The tree stage balanced the groups on placement estimates, with clock wires at M5's resistance. Reading the same
+pins of T10 at SS on the tree stage's estimate and on the final extracted parasitics shows where the balance went::
+
+    pin                                        estimate  extracted
+    clock_west_core_clk/A (trunk end)             414.0      344.2
+    u_slice0/core_clk                             380.4      324.5
+    u_input.input_word[13] (west port register)   636.2      592.6
+    clock_west_ring_clk/A (trunk end)             390.0      317.4
+    u_slice0/ring_clk                             492.9      463.7
+    u_east_column.ring_out_data[1]                559.3      451.6
+
+The trunks, branches and leaves of the top's own tree, which are mostly wire, came out 45 to 108 ps faster than the
+estimate, while the slices' feeds, which carry six to eight pad buffers each on ``ring_clk``, gained only 29 to
+56 ps. The slices' flops therefore arrive late against the top's port registers, most of all on ``ring_clk``. The
+next step is to balance on parasitics closer to the routed ones, either on the global route of the clock nets or
+with the wire resistance of the horizontal layers that the corridor trunks use, rather than by more pads.
+
 .. image:: images/jimma_tiler_route.png
