@@ -61,3 +61,8 @@ min = 3.9
 [[goal]]
 figure = "bench_readout_per_cycle"
 min = 0.95
+
+# outline: four slices at 52% utilisation in the 5:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 56000

@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.032]
 name = "*"
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# outline at 52% utilisation, from the frozen RTL's routed cell area
+[[goal]]
+figure = "die_area_um2"
+max = 9300
