@@ -21,6 +21,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) \
   SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
+  SLICE_RESULTS=$(CURDIR)/$(SLICE_RESULTS) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
 # one of our own scripts in a level's flow environment
@@ -32,7 +33,7 @@ orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3
 stage_hash = $(shell (echo $(2); cat $(sort $(1))) | sha256sum | cut -c1-16)
 
 # a stage's recipe first drops its own stamp and those of the stages after it
-STAGES := synth floorplan place cts route final views-3_place views-6_final
+STAGES := synth floorplan place cts route repair final views-3_place views-6_final
 clear_stamps = rm -f $(foreach stage,$(wordlist $(2),99,$(STAGES)),$(1)/stamps/$(stage)-*)
 
 # inputs by level and stage
@@ -47,13 +48,15 @@ COMMON_PLACE := flow/scripts/global_place_done.tcl flow/scripts/connect_supplies
   flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
 COMMON_CTS := $(wildcard flow/scripts/cts_*.tcl)
 COMMON_ROUTE := $(wildcard flow/scripts/route_*.tcl)
+COMMON_REPAIR := flow/scripts/repair_routed.tcl
 
 level_hashes = \
   $(eval $(1)_FLOORPLAN_HASH := $(call stage_hash,flow/$(2)/floorplan.mk flow/$(2)/pins.tcl flow/$(2)/macros.tcl flow/$(2)/pdn.tcl $(COMMON_FLOORPLAN),$($(1)_SYNTH_HASH))) \
   $(eval $(1)_PLACE_HASH := $(call stage_hash,flow/$(2)/place.mk $(wildcard flow/$(2)/place_*.tcl) $(COMMON_PLACE),$($(1)_FLOORPLAN_HASH))) \
   $(eval $(1)_CTS_HASH := $(call stage_hash,$(wildcard flow/$(2)/cts.*) $(COMMON_CTS),$($(1)_PLACE_HASH))) \
   $(eval $(1)_ROUTE_HASH := $(call stage_hash,$(wildcard flow/$(2)/route.*) $(COMMON_ROUTE),$($(1)_CTS_HASH))) \
-  $(eval $(1)_FINAL_HASH := $(call stage_hash,,$($(1)_ROUTE_HASH)))
+  $(eval $(1)_REPAIR_HASH := $(call stage_hash,$(wildcard flow/$(2)/repair.*) $(COMMON_REPAIR),$($(1)_ROUTE_HASH))) \
+  $(eval $(1)_FINAL_HASH := $(call stage_hash,,$($(1)_REPAIR_HASH)))
 
 SLICE_SYNTH_HASH := $(call stage_hash,$(SLICE_RTL) constraints/tiler_slice.sdc flow/tiler_slice/config.mk flow/scripts/common.mk,)
 $(call level_hashes,SLICE,tiler_slice)
@@ -68,6 +71,7 @@ SLICE_FLOORPLAN := $(SLICE)/stamps/floorplan-$(SLICE_FLOORPLAN_HASH)
 SLICE_PLACE := $(SLICE)/stamps/place-$(SLICE_PLACE_HASH)
 SLICE_CTS := $(SLICE)/stamps/cts-$(SLICE_CTS_HASH)
 SLICE_ROUTE := $(SLICE)/stamps/route-$(SLICE_ROUTE_HASH)
+SLICE_REPAIR := $(SLICE)/stamps/repair-$(SLICE_REPAIR_HASH)
 SLICE_FINAL := $(SLICE)/stamps/final-$(SLICE_FINAL_HASH)
 SLICE_VIEWS_3_place := $(SLICE)/stamps/views-3_place-$(SLICE_VIEWS_3_place_HASH)
 SLICE_VIEWS_6_final := $(SLICE)/stamps/views-6_final-$(SLICE_VIEWS_6_final_HASH)
@@ -76,11 +80,12 @@ TOP_FLOORPLAN := $(TOP)/stamps/floorplan-$(TOP_FLOORPLAN_HASH)
 TOP_PLACE := $(TOP)/stamps/place-$(TOP_PLACE_HASH)
 TOP_CTS := $(TOP)/stamps/cts-$(TOP_CTS_HASH)
 TOP_ROUTE := $(TOP)/stamps/route-$(TOP_ROUTE_HASH)
+TOP_REPAIR := $(TOP)/stamps/repair-$(TOP_REPAIR_HASH)
 TOP_FINAL := $(TOP)/stamps/final-$(TOP_FINAL_HASH)
 
-.PHONY: synth floorplan place cts route final \
-  slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views \
-  top-synth top-floorplan top-place top-cts top-route top-final \
+.PHONY: synth floorplan place cts route repair final \
+  slice-synth slice-floorplan slice-place slice-cts slice-route slice-repair slice-final slice-views \
+  top-synth top-floorplan top-place top-cts top-route top-repair top-final \
   ci-place flow-check clean-flow
 
 synth: slice-synth top-synth
@@ -88,6 +93,7 @@ floorplan: slice-floorplan top-floorplan
 place: slice-place top-place
 cts: slice-cts top-cts
 route: slice-route top-route
+repair: slice-repair top-repair
 final: slice-final top-final
 
 slice-synth: $(SLICE_SYNTH)
@@ -95,6 +101,7 @@ slice-floorplan: $(SLICE_FLOORPLAN)
 slice-place: $(SLICE_PLACE)
 slice-cts: $(SLICE_CTS)
 slice-route: $(SLICE_ROUTE)
+slice-repair: $(SLICE_REPAIR)
 slice-final: $(SLICE_FINAL)
 slice-views: $(SLICE_VIEWS_$(SLICE_VIEW_SOURCE))
 top-synth: $(TOP_SYNTH)
@@ -102,6 +109,7 @@ top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
 top-cts: $(TOP_CTS)
 top-route: $(TOP_ROUTE)
+top-repair: $(TOP_REPAIR)
 top-final: $(TOP_FINAL)
 
 # slice
@@ -134,10 +142,20 @@ $(SLICE_ROUTE): $(SLICE_CTS)
 	$(call clear_stamps,$(SLICE),5)
 	$(call orfs,tiler_slice) clean_route
 	$(call orfs,tiler_slice) do-route
+	cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_3_routed.odb
 	touch $@
 
-$(SLICE_FINAL): $(SLICE_ROUTE)
+# Repair on the routed database, from the router's own result each time.
+# The repaired design goes back to the route stage's detailed router as its
+# global route.
+$(SLICE_REPAIR): $(SLICE_ROUTE)
 	$(call clear_stamps,$(SLICE),6)
+	LEVEL_REPAIR_TCL=$(wildcard $(CURDIR)/flow/tiler_slice/repair.tcl) $(call orfs_run,tiler_slice,flow/scripts/repair_routed.tcl,5_4_repair_routed)
+	$(call orfs,tiler_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(SLICE_FINAL): $(SLICE_REPAIR)
+	$(call clear_stamps,$(SLICE),7)
 	$(call orfs,tiler_slice) clean_finish
 	$(call orfs,tiler_slice) do-finish
 	$(call orfs,tiler_slice) do-gds
@@ -188,10 +206,20 @@ $(TOP_ROUTE): $(TOP_CTS)
 	$(call clear_stamps,$(TOP),5)
 	$(call orfs,jimma_tiler) clean_route
 	$(call orfs,jimma_tiler) do-route
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_routed.odb
 	touch $@
 
-$(TOP_FINAL): $(TOP_ROUTE)
+# Repair on the routed database, from the router's own result each time.
+# The repaired design goes back to the route stage's detailed router as its
+# global route.
+$(TOP_REPAIR): $(TOP_ROUTE)
 	$(call clear_stamps,$(TOP),6)
+	LEVEL_REPAIR_TCL=$(wildcard $(CURDIR)/flow/jimma_tiler/repair.tcl) $(call orfs_run,jimma_tiler,flow/scripts/repair_routed.tcl,5_4_repair_routed)
+	$(call orfs,jimma_tiler) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_FINAL): $(TOP_REPAIR)
+	$(call clear_stamps,$(TOP),7)
 	$(call orfs,jimma_tiler) clean_finish
 	$(call orfs,jimma_tiler) do-finish
 	$(call orfs,jimma_tiler) do-gds
@@ -310,3 +338,7 @@ signoff-slice: $(SLICE_FINAL) $(SLICE_VIEWS_6_final)
 
 signoff-top: $(TOP_FINAL) signoff-slice
 	signoff run signoff/jimma_tiler.toml -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler
+
+# The second revision's sources and the hand-off views of both revisions
+include eco/source.mk
+include flow/handoff.mk
