@@ -90,7 +90,9 @@ Top ports
      - both
      - Scan chains; chains 0 to 15 on ``core_clk``, chain 16 on ``ring_clk``
 
-``scan_out`` is driven low until the chains are stitched after synthesis.
+Every chain enters ``u_slice0`` straight from ``scan_in`` and runs through the four slices, then through the top's
+own flops in the east column, back along the south corridor and through the west region to ``scan_out``, which
+is on the west edge beside ``scan_in``. ``scan_out`` is driven low until the chains are stitched after placement.
 
 Primitive word
 --------------
@@ -230,12 +232,33 @@ Stream words
    * - Entry
      - ``10``
      - ``29:24`` reserved, ``23:22`` bucket, ``21:16`` fine depth, ``15:0`` primitive index
-   * - End-of-bin
+   * - End-of-bin, base revision
      - ``11``
      - ``29:0`` reserved
+   * - End-of-bin, second revision
+     - ``11``
+     - ``29:21`` reserved, ``20`` bound flag (1), ``19:0`` the bin's bound
 
 A raster pipe starts a tile at a header with first set, keeps its list across the passes of a batch, and resolves
 the tile at the end-of-bin record that follows a header with last set. A bin sent in several passes is thus one tile.
+
+The two revisions of the block differ only in the end-of-bin record (Jimma-Tiler specification, Second revision). In
+the second revision the record carries the bin's bound as the readout of the pass finds it, after every update of
+that pass, and its bound flag is 1. In the base revision both fields are 0. The flag lets a raster pipe tell a record
+that carries a bound from the base revision's zeros, which would otherwise read as the nearest depth and reject every
+fragment. For example, the record of a bin whose bound has come down to ``0x3A2C1`` is ``0xC013A2C1`` in the second
+revision and ``0xC0000000`` in the base revision.
+
+A bin sent in several passes carries in each pass's record its bound at the end of that pass. The bound only falls
+within a batch, so an earlier pass's value is never nearer than the final one. A raster pipe can therefore preset its
+coarse depth test from the first record of a tile, and it then rejects only fragments that lie behind a primitive
+covering the whole bin. The final value is in the record that follows the header with last set.
+
+A bin with no entries in a pass still gets its record, with the flag set. Its bound is then far (``0xFFFFF``) when
+no covering primitive of the batch has reached the bin, and otherwise the lower value carried from an earlier pass.
+
+A record that has not been transferred when ``core_rst_n`` falls is lost with the rest of the stream. Every bin is
+cleared after the reset, so the records that follow carry far until covering primitives arrive.
 
 Register ring
 -------------

@@ -93,7 +93,6 @@ module jimma_tiler
   logic [WEST_LANES*WORD_BITS-1:0]    unused_lane_data;
   logic [WEST_LANES-1:0]              unused_west_lane_ready;
   logic [WEST_LANES-1:0]              unused_status;
-  logic [SCAN_CHAINS-1:0]             unused_scan_in;
 
   // resets
   reset_sync u_core_reset_sync (
@@ -229,9 +228,9 @@ module jimma_tiler
     .pending_config (pending_config)
   );
 
-  // Scan chains are stitched after synthesis; until then the chain inputs of the first slice are tied low.
-  assign slice_scan[0] = '0;
-  assign unused_scan_in = scan_in;
+  // The chains enter the slices straight from scan_in. The top's own flops are
+  // stitched in after placement, behind u_slice3, so scan_out is tied low until then.
+  assign slice_scan[0] = scan_in;
   assign scan_out = '0;
 
   // slices, west to east

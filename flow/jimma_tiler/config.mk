@@ -26,7 +26,7 @@ export SYNTH_KEEP_MODULES = \
 # The slice comes as an abstract and a timing view for each corner, written
 # from its final database (or from its placed one, where only that exists).
 # Synthesis takes its ports from that view, so its RTL is not read here.
-SLICE_RESULTS = $(ROOT)/build/flow/tiler_slice/results/asap7/tiler_slice/base
+SLICE_RESULTS ?= $(ROOT)/build/flow/tiler_slice/results/asap7/tiler_slice/base
 SLICE_VIEW_SOURCE ?= 6_final
 SLICE_VIEWS = $(SLICE_RESULTS)/views/$(SLICE_VIEW_SOURCE)
 export ADDITIONAL_LEFS = \

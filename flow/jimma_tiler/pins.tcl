@@ -1,8 +1,10 @@
 # jimma_tiler pins
 
 # Primitives, the ring, resets and scan enter on the west edge, and tile
-# lists, the ring and scan leave on the east edge. The clocks and scan_enable
-# enter at the west end of the south corridor, along which they run.
+# lists and the ring leave on the east edge. The scan chains come back along
+# the corridor to the west region, so scan_out leaves on the west edge too.
+# The clocks and scan_enable enter at the west end of the south corridor,
+# along which they run.
 source $::env(FLOORPLAN_SCRIPTS)/pins.tcl
 
 set block [ord::get_db_block]
@@ -11,7 +13,7 @@ set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
 set west [concat prim_valid prim_last prim_ready [lreverse [bus_bits prim_data]] \
   {""} core_rst_n ring_rst_n ring_in_valid [lreverse [bus_bits ring_in_data]] \
-  {""} [bus_bits scan_in]]
+  {""} [bus_bits scan_in] {""} [bus_bits scan_out]]
 set y_bottom [place_edge_pins west $west [expr {$height - 1.0}]]
 if {$y_bottom < 7.0} {
   error "west pins run into the corridor ($y_bottom um)"
@@ -39,5 +41,5 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
 }
 
-set east [concat ring_out_valid [lreverse [bus_bits ring_out_data]] {""} [bus_bits scan_out]]
+set east [concat ring_out_valid [lreverse [bus_bits ring_out_data]]]
 place_edge_pins east $east [expr {$height - 1.0}]

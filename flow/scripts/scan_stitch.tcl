@@ -261,6 +261,23 @@ proc stitch_segment {name source flops target label} {
   [$buffer findITerm Y] connect $target_net
 }
 
+# Net ahead of any buffers that placement put on a net
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 proc port_term {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -327,7 +344,10 @@ if {[llength $slices] == 0} {
     dict set segments $chain [list [list scan_chain_end_$chain [$scan_in getNet] $flops [port_term "scan_out\[$chain\]"] "scan_out\[$chain\]"]]
   }
 } else {
-  # top: flops west of the middle of the slice row go ahead of the slices
+  # Top: every chain runs from scan_in through the slices, as the RTL connects
+  # them, then through the east column, back along the corridor and through
+  # the west region to scan_out on the west edge. The slices' scan pins thus
+  # keep their RTL nets, and only the top's own scan ports are rewired.
   set first_slice [lindex $slices 0]
   set last_slice [lindex $slices end]
   set split [expr {([[$first_slice getBBox] xMin] + [[$last_slice getBBox] xMax]) / 2}]
@@ -346,7 +366,7 @@ if {[llength $slices] == 0} {
   }
 
   # The slice's core chains differ by up to one stage, four times over, so
-  # the top's flops even out the whole chains rather than its own segments.
+  # the top's flops even out the whole chains rather than its own part.
   set west_count [llength [dict get $west core_clk]]
   set chain_total [expr {$west_count + [llength [dict get $east core_clk]]}]
   for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -368,12 +388,16 @@ if {[llength $slices] == 0} {
   lappend west_bands [dict get $west ring_clk]
   lappend east_bands [dict get $east ring_clk]
 
+  # the return run enters the west region at its south-east corner
+  set return_point [list [[$first_slice getBBox] xMin] [[$block getCoreArea] yMin]]
+
   for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     set scan_in [port_term "scan_in\[$chain\]"]
     set slice_in [$first_slice findITerm "scan_in\[$chain\]"]
     set slice_out [$last_slice findITerm "scan_out\[$chain\]"]
-
-    # the slices must already be chained to each other
+    if {[$scan_in getNet] eq "NULL" || [$scan_in getNet] ne [buffered_source [$slice_in getNet]]} {
+      scan_error "scan_in\[$chain\] does not drive [$first_slice getName]/scan_in\[$chain\]"
+    }
     for {set index 1} {$index < [llength $slices]} {incr index} {
       set upstream [[lindex $slices [expr {$index - 1}]] findITerm "scan_out\[$chain\]"]
       set downstream [[lindex $slices $index] findITerm "scan_in\[$chain\]"]
@@ -382,18 +406,15 @@ if {[llength $slices] == 0} {
       }
     }
 
-    set west_flops [snake_order [lindex $west_bands $chain] [term_center $scan_in]]
-    set west_flops [plain_flop_last $west_flops "the west segment of chain $chain"]
-    set east_source [$slice_out getNet]
-    if {$east_source eq "NULL"} {
-      set east_source [odb::dbNet_create $block "scan_chain_slices_$chain"]
-      $slice_out connect $east_source
+    set source [$slice_out getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_chain_slices_$chain"]
+      $slice_out connect $source
     }
     set east_flops [snake_order [lindex $east_bands $chain] [term_center $slice_out]]
-    set east_flops [plain_flop_last $east_flops "the east segment of chain $chain"]
-    dict set segments $chain [list \
-      [list scan_chain_west_end_$chain [$scan_in getNet] $west_flops $slice_in "[$first_slice getName]/scan_in\[$chain\]"] \
-      [list scan_chain_end_$chain $east_source $east_flops [port_term "scan_out\[$chain\]"] "scan_out\[$chain\]"]]
+    set west_flops [snake_order [lindex $west_bands $chain] $return_point]
+    set flops [plain_flop_last [concat $east_flops $west_flops] "chain $chain"]
+    dict set segments $chain [list [list scan_chain_end_$chain $source $flops [port_term "scan_out\[$chain\]"] "scan_out\[$chain\]"]]
   }
 }
 
@@ -406,7 +427,11 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   set clock [expr {$chain == $ring_chain ? "ring_clk" : "core_clk"}]
   set length 0
   puts $stream "$chain $clock port 0 scan_in\[$chain\]"
-  set segment_index 0
+  foreach slice $slices {
+    set stages [lindex $slice_lengths $chain]
+    puts $stream "$chain $clock block $stages [$slice getName]"
+    incr length $stages
+  }
   foreach segment [dict get $segments $chain] {
     lassign $segment name source flops target label
     stitch_segment $name $source $flops $target $label
@@ -415,14 +440,6 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
       incr length
       incr stitched
     }
-    if {$segment_index == 0 && [llength $slices] > 0} {
-      foreach slice $slices {
-        set stages [lindex $slice_lengths $chain]
-        puts $stream "$chain $clock block $stages [$slice getName]"
-        incr length $stages
-      }
-    }
-    incr segment_index
   }
   puts $stream "$chain $clock port 0 scan_out\[$chain\]"
   puts [format "scan chain %2d  %-8s %5d stages" $chain $clock $length]

@@ -51,8 +51,8 @@ set expected(jimma_tiler,edge) {
 }
 set expected(jimma_tiler,pins) {
   core_clk west core_rst_n west prim_* west ring_clk west ring_rst_n west
-  ring_in_* west scan_enable west scan_in* west
-  tile_* east ring_out_* east scan_out* east
+  ring_in_* west scan_enable west scan_in* west scan_out* west
+  tile_* east ring_out_* east
 }
 set expected(jimma_tiler,blockages) 4
 
