@@ -6,8 +6,9 @@ plan. Findings DR-1 to DR-9 come from that review and were fixed in the plan. DR
 reading of the plan. The plan then changed (windows from each primitive's own corner, the pass cut decided by the
 top, headers with first and last bits, ring framing), and DR-15 to DR-23 come from the review of the changed plan.
 
-Covering runs are bench runs (``+test=NAME``, in design.json) unless another run is named. A bench run listed here
-passes on the RTL of the commit that last changed this table.
+A test named as ``NAME`` alone is a run of the top-level bench (``+test=NAME``, in design.json). Every such run passes
+in the whole sign-off runs S7 (slice) and T10 (top), on the RTL and in the gate-level simulations of the synthesised
+and final netlists. Other covering runs are named in the table.
 
 .. list-table::
    :header-rows: 1
@@ -30,20 +31,25 @@ passes on the RTL of the commit that last changed this table.
      - high
      - A slot is written again three cycles after the primitive's last flit, the depth of the slot reads in one slice
      - ``small`` (one-window primitives back to back) with the slice's slot assertion; ``workload`` gives 4.0 appends
-       per cycle at ``SETUP_SLOTS`` = 3, 4 and 5 (``tests/setup_slots/setup_slots.sh``)
+       per cycle at five setup slots (run T10) and at three and four (``tests/setup_slots/setup_slots.sh``, Function
+       checks)
    * - DR-3
      - A core reset mid-pass left stale list heads, so the readout looped and the block hung
      - high
      - Every slice clears its 256 bin words after reset; SRAMs off while ``scan_enable`` is high; a chase stops after
        the pass's entry count
      - ``core_reset`` (reset mid-binning and mid-readout, next batch exact), ``handshake_reset`` (both resets from an
-       unknown state). The four-state reset simulation is not written yet.
+       unknown state); the four-state reset simulation (``tests/four_state``) on the final netlists of S7 and T10, with
+       no unknown control output in 400 core and 60 ring cycles after reset at either level
    * - DR-4
      - A ring write landing while the core loads the configuration gave a torn set
      - high
      - Four-phase request and acknowledge with a held word and a busy bit; the core keeps it pending until a batch
        starts
-     - ``ring``, ``handshake_reset``; the crossing check with the scheme qualified is not run yet
+     - ``ring``, ``handshake_reset``; the sign-off crossing check passes with the held words as ``qualified``
+       crossings behind their synchronised requests: the configuration and counter words at the top (106 crossings,
+       run T10) and the status mirror in the slice (107 crossings, run S7). The check is structural, so the word's
+       stability rests on the bench runs
    * - DR-5
      - A read response inserted on the ring collided with a passing write flit
      - high
@@ -59,8 +65,9 @@ passes on the RTL of the commit that last changed this table.
    * - DR-7
      - A 100 x 100 um slice gave 30 to 43% utilisation
      - medium
-     - Slice outline sized from the measured cell area
-     - The flow check on the placed slice (runs/)
+     - Slice outline derived from the measured cell area at 52% (specification, Floorplan), at most 9,300 um2
+     - Targets script on the routed slice, 53.9% against 52% +/- 2 points (run S7); ``die_area_um2`` 9,017 um2
+       against the goal of 9,300 um2 (``signoff run --only placement,goals`` on S7's database)
    * - DR-8
      - In a 1 x 1 batch a triangle in bin (0,0) also passed the edge tests of bin (1,0), outside the batch
      - high
@@ -131,7 +138,8 @@ passes on the RTL of the commit that last changed this table.
      - Loops that end at an SRAM address pin have 745 ps, not 790, and the SRAM inputs need 50 ps of hold
      - low
      - Budget restated; hold buffers allowed for in the utilisation
-     - Placed timing of the slice (runs/)
+     - Sign-off timing of the routed slice (run S7): worst hold +1.5 ps over SS and FF, SRAM pins included, and the
+       only setup miss (-1.5 ps) is at an input port, not on a loop
    * - DR-21
      - A mirrored busy bit could read 0 while a queued write had not reached the core
      - low

@@ -155,8 +155,9 @@ Throughput
    * - Slots
      - 3
      - A primitive of n windows holds its slot for n + 3 cycles and primitives arrive every 2 cycles at most, so two
-       windows need ceil(5 / 2) = 3 slots. The design has 5: the slice at 4 slots placed at 22,511 cells, and the fifth
-       slot brings it nearest the planned 24,000 while keeping more setups in flight on uneven loads.
+       windows need ceil(5 / 2) = 3 slots. The design has 5, the most that the requirements accept, to keep more setups
+       in flight where one slice's bins hold far more updates than the others'. The workload keeps the same append
+       rate at 3, 4 and 5 slots, so the last two are margin for loads that it does not contain.
    * - Readout words per cycle
      - 0.95
      - The walker handles one header, entry, skipped entry or end-of-bin record per cycle, and reads the next bin ahead.
@@ -212,6 +213,49 @@ The minimum reset lengths follow from the longest path that a reset must clear:
 Scan chains 0 to 15 are on ``core_clk`` and chain 16 on ``ring_clk``, so no chain mixes clocks and no lockup latch is
 needed.
 
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned (synthesised cells)
+     - Synthesised
+     - Routed
+     - Run
+   * - ``tiler_slice``
+     - about 24,000
+     - 20,701
+     - 25,218
+     - S7
+   * - ``jimma_tiler``
+     - about 30,000
+     - 29,771
+     - 32,193
+     - T10
+   * - Block, four slices and the top
+     - about 130,000 placed
+     -
+     - 133,065
+     - S7, T10
+
+Cell counts are standard cells without taps, fill and decap, at five setup slots. Before the RTL we estimated 24,000
+cells for the slice and 11,000 for the top, 107,000 placed cells for the block. The slice came out under its
+estimate and the top nearly three times over it. The top's excess is in the bin walker and the prepare stage. They
+hold the three edge functions of each of the four bins of a window in registers, together with every candidate next
+value, so that the walker's step decision drives only a final select and the walker meets the clock (Top placement,
+runs T3 to T6). That is function, so we corrected the planned size of the top to about 30,000 synthesised cells and
+that of the block to about 130,000 placed cells. No logic was added or removed at either level to approach the first
+estimates.
+
+The targets script compares each level's synthesised cell count with its planned size and fails when the count is
+more than 20% off in either direction. It counts the synthesised netlist rather than the routed one, because routing
+adds the clock tree and the hold and repair buffers, which follow the flow's settings rather than the function (the
+slice grows by 22% from synthesis to routing and the top by 8%). The planned sizes are estimates made before the RTL,
+hence the wide band. A level outside it has changed its function or the way it is built, and the planned size is
+then corrected with its reason, as it was for the top. Note that the slice is 14% under its planned size (run S7).
+
 Floorplan
 ---------
 
@@ -232,11 +276,57 @@ In the slice, the setup slots and the coverage unit fill the western third. The 
 edge facing each other across the append pipeline, and the four entry banks stand on the south edge in two facing
 pairs with the readout walker above them and the lane registers on the east edge. Macros abut the slice's edge, so
 no short row is left beside them. The output mux beside the entry banks is given placement room for a later change
-of the end-of-bin record. The slice routes M1 to M6 and has its supply pins on M6; the top routes to M7 and straps
+of the end-of-bin record.
+
+Every output port's register is placed in the row of its pin, at the edge, before global placement, and each lane's
+skid register beside the lane's output register. They are free to be sized and legalised after it. Left to the
+placer, half of the east chain register sat up to 90 um west of its pins in run S7, where an x1 flop drove the width
+of the slice and broke the slew limit once routed, and lane 3's skid mux sat at the west edge, so its select from
+the east edge crossed the slice twice (run S8). The long wires now run between the two chain registers and from a
+lane's input pins to its skid stage, where repair buffers them. The slice routes M1 to M6 and has its supply pins on M6; the top routes to M7 and straps
 the slices' M6 pins from M7.
 
-Utilisation is standard-cell area (taps, buffers and clock tree included, fill and decap left out) over the core area
-less the macros, 52% in the routed slice. The outline is derived from the measured cell area in runs/.
+Outline and utilisation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilisation is the standard-cell area, with taps, buffers and the clock tree but without fill and decap, over the core
+area less the macros. The slice's target is 52% on the routed design.
+
+We derived the outlines at RTL freeze from the routed slice of run S7, which holds 3,773 um2 of standard cells by that
+definition. At 52% those cells need 7,256 um2 of core beside the 1,966 um2 of the six macros, 9,222 um2 in all, and
+with a free row above and below the rows the slice comes to at most 9,300 um2 (about 96 x 96 um). The top places four
+such slices between its west region (128.7 um wide) and its east column (10.8 um), with three channels of 5.6 um, and
+adds 6.48 um of corridor below the slices and a row above them. With 96.4 um slices that is a strip of 542 x 103 um,
+so the top is at most 56,000 um2. Both limits are goals on the sign-off figure ``die_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Goal (um2)
+     - Built outline (um)
+     - Built area (um2)
+   * - ``tiler_slice``
+     - 9,300
+     - 94.608 x 95.31
+     - 9,017
+   * - ``jimma_tiler``
+     - 56,000
+     - 534.816 x 102.06
+     - 54,583
+
+The built slice is a little smaller than the limit, so it routes at 53.9% rather than 52% (3,773 um2 of cells in
+7,000 um2, run S7).
+
+The routed slice must lie within 2 points of 52%. Only the routed database is held to this band, because most of the
+clock tree and hold buffers come after placement. On run S7's databases the targets script reads 47.7% after
+placement, 53.7% after the clock tree and its hold repair (2,194 hold buffers), and 53.9% after global routing
+(120 more hold buffers) and in the final database. Routing itself therefore moves the figure by 0.2 points, and the
+routed runs S6 and S7, which had different hold and slew margins, ended 0.1 points apart (53.8% and 53.9%). Two
+points are about 140 um2, or some 950 cells of the slice's average size, which is well above that spread. A larger
+change means that the outline or the repair settings no longer fit this derivation, and the derivation is redone.
+Note that the routed slice is only 7 um2 under the band's upper edge, so cells added to it must be offset by cells
+removed, or the band is missed.
 
 Budgets
 -------
@@ -252,3 +342,24 @@ Port budgets count from the mean clock arrival at the level's registers: 480 ps 
 4.0 ns on the ring ports and on every port in ``shift``. Static IR drop is shared as 1.0% in each slice and 2.0% at
 the top, counting 1.5 mW for each ``fakeram7_256x32``, 2.5 mW for each ``fakeregfile_128x64`` and 4 mW for each
 ``fakeram_256x128`` (estimates). SLVT cells stay at or below 28% of the cells at each level.
+
+Second revision
+---------------
+
+The second revision puts each bin's bound into its end-of-bin record, with a flag that marks a record carrying one
+(Jimma-Tiler interface, Stream words). A raster pipe can then preset its coarse depth test for the tile and reject
+fragments behind a primitive that covers the whole bin before it shades them. The raster pipes take the bound into
+use only once that revision is approved, so the base revision keeps bits 20 to 0 of the record at zero, and the flag
+tells a pipe which revision it is reading.
+
+The readout walker already reads the bound with the bin word ahead of the header, and uses its top six bits to leave
+out entries. By the time the end-of-bin record is sent the ahead register holds the next bin, so the walker keeps the
+bound from the header on in a final-bound register. Its top six bits are the existing register of the skip compare,
+and 14 new flops hold the other bits, loaded when the header is accepted. The flag is a constant and needs no flop.
+Apart from those flops, only the word mux for bits 20 to 0 changes. It sits beside the entry banks, where the floorplan
+left room for it.
+
+The change is made as an ECO on the routed base slice, so the base revision can still be rebuilt as it is. The
+macros, the slice's pins, the top and the clock tree stay frozen, and at most 250 existing cells of each slice move.
+The new flops are scan flops like the rest. They take their clock from existing leaves of the ``core_clk`` tree and
+join existing ``core_clk`` scan chains, so no clock buffer, clock gate or scan port is added.

@@ -1,7 +1,8 @@
 # Specification targets that the sign-off command does not measure
 
 # Run in a level's flow environment. The database is 3_place.odb unless
-# TARGETS_DB names another one, such as 6_final.odb.
+# TARGETS_DB names another one, such as 6_final.odb. The cell count is taken
+# from 1_synth.odb unless TARGETS_SYNTH_DB names another database.
 set level $::env(DESIGN_NAME)
 set database 3_place.odb
 if {[info exists ::env(TARGETS_DB)] && $::env(TARGETS_DB) ne ""} {
@@ -13,7 +14,10 @@ if {[file pathtype $database] ne "absolute"} {
 
 # targets by level
 set utilisation_target(tiler_slice) 52.0
-set utilisation_tolerance 3.0
+set utilisation_tolerance 2.0
+set planned_cells(tiler_slice) 24000
+set planned_cells(jimma_tiler) 30000
+set cells_tolerance 20.0
 set slvt_limit 28.0
 set channel_limit 12.0
 set aspect_target(jimma_tiler) 5.0
@@ -118,6 +122,36 @@ if {[info exists utilisation_target($level)]} {
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 judge [expr {$slvt_share <= $slvt_limit}] \
   [format "SLVT %.1f %% (%d of %d cells), limit %.0f %%" $slvt_share $slvt_cells $cells $slvt_limit]
+
+# synthesised cells against the planned size
+set synth_database 1_synth.odb
+if {[info exists ::env(TARGETS_SYNTH_DB)] && $::env(TARGETS_SYNTH_DB) ne ""} {
+  set synth_database $::env(TARGETS_SYNTH_DB)
+}
+if {[file pathtype $synth_database] ne "absolute"} {
+  set synth_database $::env(RESULTS_DIR)/$synth_database
+}
+if {![file exists $synth_database]} {
+  stop "synthesised database $synth_database missing"
+}
+set synth_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $synth_db $synth_database} message]} {
+  stop "read_db $synth_database: $message"
+}
+if {[$synth_db getChip] eq "NULL"} {
+  stop "no design in $synth_database"
+}
+set synth_cells 0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [physical_only $master] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr synth_cells
+}
+odb::dbDatabase_destroy $synth_db
+set deviation [expr {100.0 * ($synth_cells - $planned_cells($level)) / $planned_cells($level)}]
+judge [expr {abs($deviation) <= $cells_tolerance}] \
+  [format "%d synthesised cells in %s, %+.1f %% from the planned %d, tolerance %.0f %%" \
+     $synth_cells [file tail $synth_database] $deviation $planned_cells($level) $cells_tolerance]
 
 # channels between the slices, west to east
 if {$level eq "jimma_tiler"} {
