@@ -164,14 +164,15 @@ foreach clock $::level_clocks {
       error "repair: root [dict get $roots $group] of $clock $group not found"
     }
     set pads [group_pads $clock $group]
+    set next [expr {[llength $pads] + 1}]
+    foreach inst $pads {
+      if {[regexp {_(\d+)$} [$inst getName] -> number]} {
+        set next [expr {max($next, $number + 1)}]
+      }
+    }
     for {set index 0} {$index < -$change} {incr index} {
       remove_pad $root [[lindex $pads $index] getName]
       lappend ::repair_touched_nets [[$root findITerm A] getNet]
-    }
-    set next [expr {[llength $pads] + 1}]
-    foreach inst $pads {
-      regexp {_(\d+)$} [$inst getName] -> number
-      set next [expr {max($next, $number + 1)}]
     }
     for {set index 0} {$index < $change} {incr index} {
       add_pad $root clock_pad_${clock}_[string map {u_ {}} $group]_[expr {$next + $index}]

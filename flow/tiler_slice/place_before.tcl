@@ -54,6 +54,13 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} {
     continue
   }
+
+  # The ring's ports have 4 ns each side, and its output registers at the
+  # east edge shared a ring_clk leaf with the ring node at the west edge, whose
+  # slew reached 114 ps against 60 (run S9).
+  if {[string match ring_* [$bterm getName]]} {
+    continue
+  }
   set flop [port_register $bterm]
   if {$flop eq ""} {
     continue
