@@ -341,4 +341,5 @@ signoff-top: $(TOP_FINAL) signoff-slice
 
 # The second revision's sources and the hand-off views of both revisions
 include eco/source.mk
+include eco/eco.mk
 include flow/handoff.mk

@@ -1,0 +1,93 @@
+# Second revision: the functional ECO on the base revision's routed databases
+
+ECO := build/eco
+ECO_SLICE_RESULTS := $(ECO)/tiler_slice/results/asap7/tiler_slice/base
+ECO_TOP_RESULTS := $(ECO)/jimma_tiler/results/asap7/jimma_tiler/base
+ECO_SYNTH_RESULTS := $(ECO)/synth/results/asap7/tiler_slice/base
+ECO_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
+
+# an ORFS call for one ECO work folder and configuration
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(2) \
+  WORK_HOME=$(CURDIR)/$(ECO)/$(1) \
+  ECO_SOURCE=$(CURDIR)/$(ECO)/src \
+  NUM_CORES=$(NUM_CORES) \
+  "DONT_USE_CELLS=$(DONT_USE)"
+
+ECO_SYNTH_HASH := $(call stage_hash,eco/tiler_slice.mk $(wildcard eco/*.patch eco/source.mk),$(SLICE_SYNTH_HASH))
+ECO_SLICE_HASH := $(call stage_hash,$(wildcard eco/*.tcl),$(ECO_SYNTH_HASH)$(SLICE_FINAL_HASH))
+ECO_VIEWS_HASH := $(call stage_hash,flow/scripts/write_views.tcl,$(ECO_SLICE_HASH))
+ECO_TOP_HASH := $(call stage_hash,,$(ECO_VIEWS_HASH)$(TOP_FINAL_HASH))
+
+ECO_SYNTH := $(ECO)/stamps/synth-$(ECO_SYNTH_HASH)
+ECO_SLICE_FINAL := $(ECO)/stamps/slice-$(ECO_SLICE_HASH)
+ECO_SLICE_VIEWS := $(ECO)/stamps/views-$(ECO_VIEWS_HASH)
+ECO_TOP_FINAL := $(ECO)/stamps/top-$(ECO_TOP_HASH)
+
+.PHONY: eco eco-synth eco-slice eco-top signoff-eco own-checks-eco
+eco: eco-slice eco-top
+eco-synth: $(ECO_SYNTH)
+eco-slice: $(ECO_SLICE_FINAL) $(ECO_SLICE_VIEWS)
+eco-top: $(ECO_TOP_FINAL)
+
+# patched RTL, synthesised with the base's settings
+$(ECO_SYNTH):
+	rm -f $(addprefix $(ECO)/stamps/,synth-* slice-* views-* top-*)
+	$(ECO_MAKE) eco-source
+	$(call eco_orfs,synth,eco/tiler_slice.mk) clean_synth
+	$(call eco_orfs,synth,eco/tiler_slice.mk) synth
+	mkdir -p $(@D) && touch $@
+
+# eco/eco.tcl copies the changed cones into the base's final slice database
+# and writes 6_1_fill.odb, which the stock final report and GDS steps take
+# from there.
+$(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
+	rm -f $(ECO)/stamps/slice-* $(ECO)/stamps/views-* $(ECO)/stamps/top-*
+	rm -rf $(ECO)/tiler_slice
+	mkdir -p $(ECO_SLICE_RESULTS)
+	cp $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_SLICE_RESULTS)/
+	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) ECO_NETLIST=$(CURDIR)/$(ECO_SYNTH_RESULTS)/1_synth.odb \
+	  $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-6_report
+	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-gds
+	touch $@
+
+# timing views for the top, one session for each corner
+$(ECO_SLICE_VIEWS): $(ECO_SLICE_FINAL)
+	rm -f $(ECO)/stamps/views-* $(ECO)/stamps/top-*
+	for corner in WC BC TC; do \
+	  VIEW_SOURCE=6_final VIEW_CORNER=$$corner $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_6_final_$$corner || exit 1; \
+	done
+	touch $@
+
+# The top keeps the base's databases, netlists, constraints and parasitics.
+# Its chain file takes the slice's new chain lengths, and its GDS the new
+# slice.
+$(ECO_TOP_FINAL): $(ECO_SLICE_VIEWS) $(TOP_FINAL)
+	rm -f $(ECO)/stamps/top-*
+	rm -rf $(ECO)/jimma_tiler
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO)/jimma_tiler/logs/asap7/jimma_tiler/base
+	cp $(addprefix $(TOP_RESULTS)/,1_synth.odb 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) \
+	  $(ECO_TOP_RESULTS)/
+	awk 'FNR == NR { if ($$3 == "flop") stages[$$1]++; next } $$3 == "block" { $$4 = stages[$$1] } { print }' \
+	  $(ECO_SLICE_RESULTS)/scan_chains.txt $(TOP_RESULTS)/scan_chains.txt > $(ECO_TOP_RESULTS)/scan_chains.txt
+	$(call eco_orfs,jimma_tiler,flow/jimma_tiler/config.mk) \
+	  SLICE_RESULTS=$(CURDIR)/$(ECO_SLICE_RESULTS) SLICE_VIEW_SOURCE=6_final do-gds
+	touch $@
+
+# Sign-off of both ECO configurations, the slice first, since the top's
+# levels check reads the slice's run. Each compares with the base results
+# that this Makefile names.
+signoff-eco: eco
+	signoff run signoff/tiler_slice_eco.toml -D base=$(SLICE_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice_eco
+	signoff run signoff/jimma_tiler_eco.toml -D base=$(TOP_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler_eco
+
+# The project's own scripts on the ECO revision: the same rules, pointed at
+# the ECO's results
+own-checks-eco: eco
+	$(ECO_MAKE) -k BUILD=$(ECO) CHECKS=$(ECO)/checks \
+	  SLICE_RESULTS=$(ECO_SLICE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	  SLICE_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
+	  SLICE_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  scan-shift four-state targets flat-timing
