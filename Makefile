@@ -327,11 +327,13 @@ flat-timing-bc-shift:
 
 # Sign-off from a clean checkout: both levels to GDS, the whole sign-off run
 # of each (the slice first, since the top's levels check reads its run), and
-# the project's own scripts. It takes hours, so it stays out of CI; run it
+# the project's own scripts, then the same for the second revision and the
+# hand-off views of both. It takes hours, so it stays out of CI; run it
 # with make -k to see every miss.
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
 	$(MAKE) -k own-checks
+	$(MAKE) -k signoff-eco own-checks-eco handoff handoff-eco
 
 signoff-slice: $(SLICE_FINAL) $(SLICE_VIEWS_6_final)
 	signoff run signoff/tiler_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice

@@ -1,65 +1,315 @@
 Jimma-Tiler integration notes
 =============================
 
-Jimma-Tiler is delivered as one hardened block, ``jimma_tiler``, which contains four copies of the hardened slice
-``tiler_slice``. It sits in a 5:1 strip between two shader clusters. These notes are for the chip team that places
-it; the ports and words are defined in the interface document (Jimma-Tiler interface).
+Jimma-Tiler is delivered as one hardened block, ``jimma_tiler``, which holds four placed copies of the hardened slice
+``tiler_slice``. It is a 5:1 strip that sits between two shader clusters, with the setup unit on its west side and the
+four raster pipes on its east side. Ports, words and registers are defined in the interface document (Jimma-Tiler
+interface). Every figure below names the run that made it, the latest being slice run S7 and top run T10. Neither
+level is signed off yet, and the run records (Slice to GDS, Top clock tree and routing) give what is still open.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block's signal pins are on its west and east edges only, so the shader clusters can abut it north and south.
-The primitive input, the register-ring input, the resets, both clocks and the scan inputs are on the west edge, facing
-the setup unit. The four tile streams, the ring output and the scan outputs are on the east edge, facing the raster
-pipes. The block routes up to M7, with M7 running north and south; the chip grid connects to its supply pins above M7.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Level
+     - Outline (um)
+     - Signal routing
+     - Signal pins
+     - Supply pins
+   * - ``jimma_tiler``
+     - 534.816 x 102.06
+     - M2 to M7, M7 north-south only
+     - M4, west and east edges
+     - ``VDD`` and ``VSS`` on M7 straps, 0.544 um wide, one pair every 10.8 um over the whole die
+   * - ``tiler_slice``
+     - 94.608 x 95.31
+     - M2 to M6
+     - M4 on the west and east edges, M5 on the south edge
+     - ``VDD`` and ``VSS`` on M6 straps running east-west, 0.288 um wide, one pair every 5.4 um
 
-``core_clk`` is the GPU front-end clock at 937.5 MHz, which the SoC locks to the LPDDR5X-7500 command clock.
-``ring_clk`` is the 100 MHz register-ring clock and has no phase relation to ``core_clk``. Both enter on the west edge.
-The block's tree balances its port registers to the mean arrival of each clock, so the port budgets of the
-specification count from that mean.
+No signal pin is on the north or south edge of the block, so the shader clusters can abut it there. The chip grid
+connects to the top's M7 straps from M8. Each signal pin is a 0.2 x 0.024 um rectangle on M4 at the die edge. The
+top's pins, as the hand-off LEF of run T10 gives them:
 
-Both resets are asserted asynchronously, active low, and released inside the block. Each must stay low for at least
-16 cycles of its own clock. Either can be asserted alone. A core reset drops all batches in flight and sets the
-configuration to its reset values, so the ring master must write the configuration again afterwards. The first
-primitive after a core reset is accepted once every slice has cleared its bins, about 140 core cycles after the
-release.
+.. list-table::
+   :header-rows: 1
 
-Setup unit (west)
------------------
+   * - Pins
+     - Edge
+     - Height above the south edge (um)
+   * - ``prim_valid``, ``prim_ready``, ``prim_last``, ``prim_data[383:0]``
+     - west
+     - 45.5 to 101.1
+   * - ``core_rst_n``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``
+     - west
+     - 42.6 to 45.2
+   * - ``scan_in[16:0]``
+     - west
+     - 40.0 to 42.3
+   * - ``core_clk``, ``ring_clk``, ``scan_enable``
+     - west
+     - 5.0, 4.1 and 3.2
+   * - ``tile_valid[3:0]``, ``tile_ready[3:0]``, ``tile_data[127:0]``
+     - east
+     - 48.8 to 68.2
+   * - ``scan_out[16:0]``
+     - east
+     - 96.2 to 98.5
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - east
+     - 98.8 to 101.1
 
-The setup unit sends primitives on a 384-bit valid/ready port with a 480 ps budget. It marks the last primitive of a
-batch with ``prim_last``. Coefficients are in bin units, with 4 fraction bits on the depth plane; the interface
-document gives the format. Every primitive must be opaque and order-independent within its batch.
+The clocks and ``scan_enable`` enter at the west end of a 6.48 um corridor along the south edge, which carries their
+trunks below the slices. Each raster pipe's pins face the lane of ``u_slice3`` that carries its stream.
 
-Raster pipes (east)
--------------------
+Supplies and static IR drop
+---------------------------
 
-Each raster pipe k takes slice k's stream on ``tile_valid[k]``, ``tile_ready[k]`` and ``tile_data[32k+31:32k]``, with
-a 535 ps budget. Each pipe receives only the bins of its own slice. A pipe keeps a tile open from a header with the
-first bit set to the end-of-bin record that follows a header with the last bit set, so a bin split over several passes
-forms one tile. A pipe that holds ``tile_ready`` low stalls its own slice's readout, and the block's next pass waits
-for it.
+The block may drop 3% of the supply statically on each rail. The drops of the two levels add, so the top's grid has
+2.0% of that and each slice's grid 1.0%. Added up, the estimates below come to 1.62% on ``VDD`` and 1.28% on ``VSS``.
 
-Register ring
--------------
+.. list-table::
+   :header-rows: 1
 
-The ring passes from west to east through node 0 (the top) and nodes 1 to 4 (the slices). The ring master must leave
-at least one idle cycle between frames. To configure a batch, write ``THRESHOLD0`` to ``THRESHOLD2`` and
-``BATCH_SIZE`` while no batch is open, poll ``TOP_STATUS`` until its busy bit is 0, and only then let the setup unit
-send the batch's first primitive.
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Power in the workload
+     - Run
+   * - ``jimma_tiler``, own grid
+     - 2.0%
+     - 1.18% (8.2 mV)
+     - 0.87% (6.1 mV)
+     - 183.8 mW, slices included
+     - T10 sign-off
+   * - ``tiler_slice``
+     - 1.0%
+     - 0.44% (3.1 mV)
+     - 0.41% (2.9 mV)
+     - 38.1 mW
+     - S7 sign-off
 
-Power
------
+All of these are estimates, because the SRAM power is taken as 1.5 mW for each ``fakeram7_256x32``, 2.5 mW for each
+``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128``. The drop is static, at TT and 0.7 V, with the activity of
+the top testbench's workload. The top's figure assumes that every one of its M7 straps (51 for ``VDD``, 52 for
+``VSS``) is fed, so the chip grid must reach each of them.
 
-The block's supply pins are on its top layer. The static IR drop budget is 3% per rail in total, of which 2% is the
-top's grid and 1% each slice's. The drop figures rest on the estimated SRAM powers of the specification.
+Clocks
+------
 
-Test
+``core_clk`` is the GPU front-end clock, which the SoC locks to the LPDDR5X-7500 command clock. ``ring_clk`` runs the
+register ring and has no phase relation to ``core_clk``. Each crossing inside the block is bounded by a set_max_delay
+of 1.0 ns, so the two clocks need no relation at chip level either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Insertion, ``jimma_tiler`` (SS, TT, FF)
+     - Insertion, ``tiler_slice`` (SS, TT, FF)
+   * - ``core_clk``
+     - 1066.67 ps (937.5 MHz)
+     - 10 ns
+     - 514.5, 393.3, 323.7 ps
+     - 249.7, 183.6, 146.6 ps
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 456.8, 354.6, 296.1 ps
+     - 107.5, 78.2, 62.3 ps
+
+Insertion is the mean clock arrival at the level's own registers, from its clock pin, as the T10 and S7 sign-off runs
+measured it. The top's figure does not count the slices' flops, which the top's tree feeds with their own insertion
+taken into account. Flat timing over both levels in run T10 found the top's port registers and the slices' flops
+within 38.7 ps of their mean on ``core_clk`` and 70.5 ps on ``ring_clk`` at SS, against a 30 ps window, so the
+block's internal skew is still open. The port registers of the top lie within 42.2 ps of the mean (T10 sign-off).
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the share of the cycle that lies outside the block, given in the SDC as the input or output delay. It
+counts from the mean clock arrival at the block's registers, so the chip's tree should deliver the clock to the
+block's pin earlier than to the neighbouring registers by the block's insertion. The minimum delay is 0 on every
+port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``prim_valid``, ``prim_data``, ``prim_last`` (in), ``prim_ready`` (out)
+     - ``core_clk``
+     - 480 ps
+     - 4.0 ns
+   * - ``tile_ready`` (in), ``tile_valid``, ``tile_data`` (out)
+     - ``core_clk``
+     - 535 ps
+     - 4.0 ns
+   * - ``scan_in[15:0]``, ``scan_enable`` (in), ``scan_out[15:0]`` (out)
+     - ``core_clk``
+     - 480 ps in, 535 ps out
+     - 4.0 ns
+   * - ``ring_in_*``, ``scan_in[16]`` (in), ``ring_out_*``, ``scan_out[16]`` (out)
+     - ``ring_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - 1.0 ns max delay, no hold check
+     - same
+
+Run T10 met every budget, with +15.4 ps of setup slack at SS and +0.8 ps of hold slack at FF over the whole top.
+
+Resets
+------
+
+Both resets are active low. They are asserted asynchronously and released synchronously inside the block, and no port
+offers or accepts a transfer while the logic behind it is in reset. At power-up both are asserted together with both
+clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Asserted alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Drops every primitive, batch and stream word in flight, and returns the core's configuration to its reset
+       values, so the ring master must write the configuration again. ``prim_ready`` and ``tile_valid`` fall before
+       the next rising edge. Each slice then clears its bins, and the first primitive is accepted about 140 cycles
+       after the release.
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles
+     - Drops the flits on the ring and returns the configuration registers, as the ring reads them, to their reset
+       values. ``ring_out_valid`` falls before the next rising edge. The core keeps its pending and active
+       configuration.
+
+A counter read within 40 ``ring_clk`` cycles after either reset returns an undefined value. A configuration write
+that is still crossing to the core when ``core_rst_n`` is asserted alone reaches the core after the reset.
+
+Scan
 ----
 
-``scan_enable`` at 1 selects scan shift for both clocks at 100 MHz, with 17 chains from ``scan_in`` on the west to
-``scan_out`` on the east. Chains 0 to 15 are clocked by ``core_clk`` and chain 16 by ``ring_clk``. The SRAMs are
-disabled while ``scan_enable`` is high, and the reset after a scan test clears the bin state.
+Scan shift runs both clocks at 100 MHz with ``scan_enable`` held at 1. There are 17 chains, and no chain mixes clocks,
+so none needs a lockup latch. Each chain enters ``u_slice0`` straight from ``scan_in``, passes ``u_slice1`` to
+``u_slice3`` in turn, then runs through the east column, back along the south corridor and through the west region
+to ``scan_out``, which is on the west edge beside ``scan_in``. The SRAMs are disabled while ``scan_enable`` is high, and the reset that follows a
+scan test clears the bin state again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Stages (west region, each slice, east column)
+     - Length
+     - Output
+   * - 0 to 9
+     - ``core_clk``
+     - 253 or 254, 243, 16 or 17
+     - 1,242
+     - as shifted in
+   * - 10 to 14
+     - ``core_clk``
+     - 253, 243, 16
+     - 1,241
+     - inverted
+   * - 15
+     - ``core_clk``
+     - 253, 242, 20
+     - 1,241
+     - inverted
+   * - 16
+     - ``ring_clk``
+     - 219, 135, 17
+     - 776
+     - as shifted in
+
+Every stage is an ``SDFHx1`` whose only output is QN, so each stage inverts and a chain of odd length delivers its
+input inverted. The lengths come from the chain list of run T10, and the scan shift simulation on the routed top
+shifted every chain.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels of the base revision into ``build/handoff/base/<level>/``, and
+``make handoff-eco`` writes those of the ECO revision into ``build/handoff/eco/<level>/``. The base views follow the
+flow's final stamps, so only what changed is written again. The ECO views are read from the folders that the physical
+ECO fills (``ECO_SLICE_RESULTS`` and ``ECO_TOP_RESULTS``). At the top, every view is written with the slice's views of
+the same revision. Times are in ps and capacitances in fF, as in the ASAP7 libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - The flow's final layout. The top's contains the slice's. The SRAMs are empty cells under the macros' names,
+       to be replaced by their real layout at chip assembly.
+   * - ``<level>.lef``
+     - Abstract of the final database (outline, pins, supply straps, obstructions on the layers in use)
+   * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - Timing model from write_timing_model, one OpenROAD session for each corner on the WC, TC and BC libraries
+   * - ``<level>.v``
+     - The final netlist
+   * - ``<level>.spef``
+     - Parasitics extracted by OpenRCX, for all three corners
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - The constraints of each mode as the timer reads them on the routed design
+
+The kit's extraction rules hold exactly one, nominal RC corner, so one SPEF serves SS, TT and FF, as it does in
+sign-off. Each timing model is written on that SPEF with the tree built. Its arcs count from the clock pin with no
+driving cell, because a driving cell on the clock ports made write_timing_model leave every arc out of the top's
+model. The models are
+written with ``scan_enable`` free, so each holds the functional and the scan-shift arcs. ``VDD`` and ``VSS`` appear in
+them as inputs without timing. The SRAM views are typical only and derated by 10% at SS and FF, so every arc through
+an SRAM is an estimate.
+
+We write the SDC from the timer rather than copying the source constraints, because those pick their mode from the
+environment and measure the mean clock arrival with a script of the sign-off tool. The written file holds the mode's
+case analysis, every port budget against a named reference register and every exception by name, and needs neither.
+The reasons for the exceptions stay in the constraints of the repository. The reference register of each clock is the
+one nearest the mean arrival at SS, TT and FF together, while sign-off picks one for each corner. Port paths can
+therefore read a few ps differently here. With the base views, the slice reads +1.4 ps of setup slack at SS and
++1.7 ps of hold slack at FF in ``func``, where its S7 sign-off read -1.5 ps and +1.5 ps, and the top reads exactly
+its T10 sign-off figures in both modes.
+
+Note that in ``shift`` OpenSTA passes no clock edge through the kit's clock gate (``ICGx1_ASAP7_75t_R``) while its SE
+pin is held at 1, so with the stock libraries every flop behind a gate goes untimed (1,750 scan inputs in the slice).
+The slice's ``shift`` figures read with these views (+195.9 ps of setup slack, +3.2 ps of hold slack) therefore leave
+those flops out, while its S7 sign-off, which times them, read +190.4 ps and +1.5 ps.
+
+After writing, make reads every view back in OpenROAD and stops on a fault. The netlist is linked on the kit's LEFs
+and, at the top, on the slice's hand-off LEF. The SPEF must annotate every driver that has a load. Each mode's SDC is
+read at SS and FF and must pass check_setup, with the two asynchronous resets bounded by set_max_delay rather than
+an input delay and, in ``shift``, with ``scan_enable`` released so that the gated flops are clocked. It also gives
+the worst slacks for comparison with sign-off. The LEF and each Liberty model must carry exactly the netlist's
+ports, and each model must have timing arcs. The GDS is not checked there, since it is the file that sign-off's DRC
+and LVS ran on. The logs are in ``build/handoff/work/<revision>/<level>/logs/``. With four threads on a shared
+machine, writing and reading back the base views of S7 and T10 took about 3 minutes for the slice and 3.5 minutes for
+the top.
+
+ECO revision
+------------
+
+The ECO keeps the macros, the partition pins, the top and the clock tree as they are, so its outline, pins and
+supplies are those above. Its new flops join existing scan chains, so the ECO revision's chain lengths come from its
+own chain list. The ECO changes the end-of-bin record of each stream. In the base revision bits 29:0 of that record
+are zero. In the ECO revision bit 20 is set and bits 19:0 carry the bin's final depth bound, which is the bound after
+the last pass (Jimma-Tiler interface, section Stream words).
+
+Every visible fragment of the bin lies at or nearer that bound, because the bound is either far or no nearer than the
+far depth of a primitive that covers the whole bin. A raster pipe resolves a tile only at the end-of-bin record that
+follows a header with the last bit set, so it holds the bound before it draws anything. It can then preset its coarse
+depth test for the tile to the bound and reject every fragment behind it before the per-pixel test. The slice already
+leaves out entries whose 6-bit fine depth lies behind the bound, but the entries it sends can still have fragments
+behind it. Bit 20 lets a pipe tell the ECO's record from the base revision's, whose zero bound would otherwise read as
+nearest.

@@ -8,16 +8,9 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement 
 
 ![Routed top: west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and through whole `signoff run`s (slice run
-S7, top run T10), and every open item stands in `signoff/pending`:
-
-- The slice misses setup by 1.5 ps at one input port and has four pins over the slew limit on one net.
-- The top's levels check is open because the slice's run is.
-- The top's equivalence and RTL checks are open on the 17 scan inputs of `u_slice0`, which scan stitching rewires
-  and which the sign-off command cannot be told about (a `tool:` row). The scan shift simulation through every
-  chain stands in for them and passes.
-- Flat timing across both levels meets setup and hold but misses the 30 ps clock-arrival window, by 8.7 ps on
-  `core_clk` and 40.5 ps on `ring_clk` at SS, since the top's tree was balanced on placement estimates.
+The design is **not signed off**. Slice run S10 passes every check of a whole `signoff run` except the recorded
+wire length, which a `--record` run refreshes (runs/closure.rst). The top's run T12 on S10 and the functional ECO
+were still running when this revision was written; signoff/pending lists what is open.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change. From there on an RTL change needs a reason from a
 report, a review or a failing test.
