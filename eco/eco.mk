@@ -39,8 +39,9 @@ $(ECO_SYNTH):
 	mkdir -p $(@D) && touch $@
 
 # eco/eco.tcl copies the changed cones into the base's final slice database
-# and writes 6_1_fill.odb, which the stock final report and GDS steps take
-# from there.
+# and writes its global route as 5_1_grt.odb. The route stage's detailed
+# router and fill follow, as in the base, then eco/eco_check.tcl reports
+# the figures, and the stock final report and GDS steps end it.
 $(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
 	rm -f $(ECO)/stamps/slice-* $(ECO)/stamps/views-* $(ECO)/stamps/top-*
 	rm -rf $(ECO)/tiler_slice
@@ -48,7 +49,10 @@ $(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
 	cp $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_SLICE_RESULTS)/
 	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) ECO_NETLIST=$(CURDIR)/$(ECO_SYNTH_RESULTS)/1_synth.odb \
 	  $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-6_report
+	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) \
+	  $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) run RUN_SCRIPT=$(CURDIR)/eco/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
+	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-finish
 	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-gds
 	touch $@
 

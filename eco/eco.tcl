@@ -32,6 +32,17 @@ foreach inst [$block getInsts] {
   dict set base_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The base was routed before its fill went in, and so is the ECO: the
+# route stage places fill again.
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[eco_is_fill [$inst getMaster]]} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts $report "fill cells removed before the ECO: $fill_removed"
+
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
 
@@ -262,7 +273,6 @@ dict for {name unused} $::eco_reused {
   dict set new_names [$buffer getName] 1
 }
 puts $report "isolation buffers: $isolated"
-set fill_removed [eco_clear_fill $new_cells [expr {2 * $dbu}]]
 
 # Clock: each new flop joins the nearest leaf of the core_clk register tree.
 # A leaf takes new flops only while its sinks stay within the largest leaf
@@ -272,7 +282,6 @@ set largest 0
 foreach leaf $leaves {
   set largest [expr {max($largest, [llength [eco_leaf_sinks [lindex $leaf 0]]])}]
 }
-set leaf_of [dict create]
 foreach flop $new_flops {
   set best ""
   foreach leaf $leaves {
@@ -292,7 +301,6 @@ foreach flop $new_flops {
     error "no leaf of core_clk can take [$flop getName]"
   }
   [$flop findITerm CLK] connect [lindex $best 0]
-  dict set leaf_of $flop [lindex $best 0]
   puts $report [format "clock: %s on %s, %.1f um from its nearest sink" [$flop getName] \
     [[lindex $best 0] getName] [expr {double([lindex $best 1]) / $dbu}]]
 }
@@ -404,115 +412,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "repair: [llength $repair_cells] cells added or resized"
-incr fill_removed [eco_clear_fill $repair_cells [expr {2 * $dbu}]]
 eco_legalise [concat $new_cells $repair_cells]
 log_cmd global_route -end_incremental
 
-# Detailed routing of the touched nets only. Routing every net over the old
-# wires left hundreds of thousands of violations.
+# The detailed router cannot take the base's routed nets back: run again on
+# the unchanged base it stops on a pin with no access point (DRT-1231) and
+# leaves violations. So every signal net is routed again by the route
+# stage's router, over the guides, which are new only for the touched nets.
 set touched [eco_touched_nets $snapshot]
+set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
 foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+  puts $stream [$net getName]
+}
+close $stream
+puts $report "nets with a new global route: [llength $touched]"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-
-# The router can stop on a pin of an untouched net that finds no access
-# point next to the old wires (DRT-1231). That net's wires go too, and the
-# router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || $attempt == 4} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend touched $net
-    puts $report "rerouted after DRT-1231: [$net getName] at $pin"
-  }
-}
-set round 0
-while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  log_cmd detailed_route {*}$route_args
-  incr round
-}
-if {![design_is_routed]} {
-  error "the ECO left nets unrouted"
-}
-puts $report "nets_rerouted: [llength [lsort -unique $touched]]"
-
-# fill and supplies
-log_cmd filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# figures
-set moved 0
-set added 0
-foreach inst [$block getInsts] {
-  if {[eco_is_fill [$inst getMaster]]} {
-    continue
-  }
-  set name [$inst getName]
-  if {![dict exists $base_instances $name]} {
-    incr added
-  } elseif {[dict get $base_instances $name] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-puts $report "cells_added: $added"
-puts $report "cells_removed: $removed"
-puts $report "cells_moved: $moved"
-puts $report "fill cells removed beside the new cells: $fill_removed"
-
-# Results go out before extraction, which drops the router's patches.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
-}
-eco_figures $report after [eco_drc_count $::env(REPORTS_DIR)/eco_route_drc.rpt]
-
-# new flops' clock arrival against the other sinks of their leaf
-sta::worst_slack_cmd max
-dict for {flop net} $leaf_of {
-  set line [format "clock arrival: %s" [$flop getName]]
-  foreach scene {WC BC} {
-    set others {}
-    foreach sink [eco_leaf_sinks $net] {
-      if {![dict exists $new_names [[$sink getInst] getName]]} {
-        lappend others [clock_pin_arrival [sta::find_pin "[[$sink getInst] getName]/CLK"] $scene]
-      }
-    }
-    set arrival [clock_pin_arrival [sta::find_pin "[$flop getName]/CLK"] $scene]
-    append line [format "  %s %.1f ps (leaf mean %+.1f)" $scene $arrival \
-      [expr {$arrival - [tcl::mathop::+ {*}$others] / [llength $others]}]]
-  }
-  puts $report $line
-}
 close $report
-puts [exec cat $::env(REPORTS_DIR)/eco.rpt]
 
-if {$moved > 250} {
-  error "the ECO moved $moved existing cells, more than 250"
-}
-
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc

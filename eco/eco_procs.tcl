@@ -311,35 +311,6 @@ proc eco_leaf_sinks {net} {
   return $sinks
 }
 
-# Fill cells within about a radius of the given cells are removed, so that
-# legalisation finds free sites next to them.
-proc eco_clear_fill {cells radius} {
-  set block [ord::get_db_block]
-  set cleared [dict create]
-  foreach cell $cells {
-    lassign [eco_point $cell] x y
-    set column [expr {$x / $radius}]
-    set row [expr {$y / $radius}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        dict set cleared [expr {$column + $dx}],[expr {$row + $dy}] 1
-      }
-    }
-  }
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![eco_is_fill [$inst getMaster]]} {
-      continue
-    }
-    lassign [eco_point $inst] x y
-    if {[dict exists $cleared [expr {$x / $radius}],[expr {$y / $radius}]]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  return $removed
-}
-
 # Detailed placement that moves only the given cells: every other placed
 # cell is locked for the call and released after it.
 proc eco_legalise {cells} {

@@ -179,3 +179,82 @@ foreach clock $::level_clocks {
     }
   }
 }
+
+# Port registers against the mean of all the top's registers, which the
+# port budgets count from. The input registers at the west die edge hang on
+# leaf buffers that their branch buffers feed over the first buffer macro,
+# about 55 um away, and arrived up to 55 ps after that mean at SS in run T12,
+# against the sign-off bound of 5% of the period. A smaller leaf buffer puts
+# less load on that long net: each leaf of a port register more than three
+# quarters of the bound from the mean takes the size that brings its port
+# registers closest to the mean at both corners.
+proc top_registers {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc leaf_deviation {pins means} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach scene $::scenes {
+    foreach pin $pins {
+      set worst [expr {max($worst, abs([clock_pin_arrival $pin $scene] - [dict get $means $scene]))}]
+    }
+  }
+  return $worst
+}
+
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+foreach clock $::level_clocks {
+  set bound [expr {0.05 * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
+  set registers [top_registers $clock]
+  set means [dict create]
+  foreach scene $scenes {
+    dict set means $scene [register_mean $registers $scene]
+  }
+
+  set by_leaf [dict create]
+  dict for {side pins} [port_register_pins $clock] {
+    foreach pin $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend by_leaf [$net getName] $pin
+    }
+  }
+
+  set resized 0
+  dict for {leaf pins} $by_leaf {
+    set deviation [leaf_deviation $pins $means]
+    set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+    if {$deviation <= 0.75 * $bound || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set best [list [[$driver getMaster] getName] $deviation]
+    foreach size $leaf_sizes {
+      replace_cell [get_cells [$driver getName]] $size
+      set trial [leaf_deviation $pins $means]
+      if {$trial < [lindex $best 1] - 0.5} {
+        set best [list $size $trial]
+      }
+    }
+    replace_cell [get_cells [$driver getName]] [lindex $best 0]
+    puts [format "repair: %s leaf %s %.1f ps from the mean, %.1f ps as %s" $clock $leaf $deviation \
+      [lindex $best 1] [lindex $best 0]]
+    incr resized
+  }
+
+  set worst 0.0
+  set all_ports [concat {*}[dict values $by_leaf]]
+  foreach scene $scenes {
+    set mean [register_mean $registers $scene]
+    foreach pin $all_ports {
+      set worst [expr {max($worst, abs([clock_pin_arrival $pin $scene] - $mean))}]
+    }
+  }
+  puts [format "repair: %s port registers at most %.1f ps from the mean of all registers (bound %.1f), %d leaves resized" \
+    $clock $worst $bound $resized]
+}
