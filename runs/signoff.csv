@@ -18,16 +18,16 @@ jimma_tiler,wire_length_um,220960
 tiler_slice,bench_appends_per_cycle,4
 tiler_slice,bench_cycles,8910
 tiler_slice,bench_readout_per_cycle,0.997
-tiler_slice,cell_area_um2,3704.24
+tiler_slice,cell_area_um2,3691.8
 tiler_slice,core_area_um2,8966
-tiler_slice,die_area_um2,9017.09
+tiler_slice,die_area_um2,9017.1
 tiler_slice,excepted_endpoints,556
 tiler_slice,exceptions,8
-tiler_slice,hold_slack_ns,0.001528
+tiler_slice,hold_slack_ns,0.003793
 tiler_slice,max_delays_ns,1
-tiler_slice,period_ns,1.06667
-tiler_slice,power_mw,38.0797
-tiler_slice,setup_slack_ns,-0.001513
+tiler_slice,period_ns,1.0667
+tiler_slice,power_mw,37.929
+tiler_slice,setup_slack_ns,0.007975
 tiler_slice,synth_cells,20701
 tiler_slice,timed_endpoints,17844
-tiler_slice,wire_length_um,165785
+tiler_slice,wire_length_um,1.7459e+05
