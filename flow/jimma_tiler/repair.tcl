@@ -274,4 +274,12 @@ foreach clock $::level_clocks {
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_check 1.2 [get_cells -hierarchical -filter "ref_name =~ fake*"]
+
+# The port budgets count from one register near the mean, which each
+# session picks again from its own arrivals, and at FF such registers differ
+# by up to 10 ps in early arrival. Sign-off's pick read the primitive input
+# paths 9.5 ps tighter than the flow's (327.6 ps against 337.1 ps at FF, run
+# T14), so those paths are repaired here with 12 ps more hold. The
+# constraints are read again after this step.
+set_input_delay {*}$::core_outside -min -12 [get_ports {prim_valid prim_data* prim_last}]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40 -verbose
