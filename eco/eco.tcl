@@ -367,7 +367,26 @@ close $stream
 
 # legalise, then repair the new logic only
 eco_legalise $new_cells
+
+# Every net is routed again at the end, which took 9.3 ps from a coverage
+# path in the first ECO on S10 (+8.0 ps in the base, -1.3 ps at sign-off).
+# Setup is therefore repaired to 15 ps over the whole design, on the base's
+# extracted parasitics, as the repair stage does to 10 ps before its own
+# route. It sizes cells only, and comes after the old cones are removed:
+# run before that, the later repair_design crashed (signal 11 in
+# dbModITerm::getParent), with and without its buffering moves.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -skip_pin_swap -verbose
+set early_repair {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_masters $name] && [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+    lappend early_repair $inst
+  }
+}
+puts $report "setup repair over the whole design: [llength $early_repair] cells resized"
+eco_legalise $early_repair
 estimate_parasitics -placement
 
 # Repair may change only the nets that the ECO touched and the cells on
