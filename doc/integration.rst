@@ -48,15 +48,15 @@ top's pins, as the hand-off LEF of run T10 gives them:
    * - ``scan_in[16:0]``
      - west
      - 40.0 to 42.3
+   * - ``scan_out[16:0]``
+     - west
+     - 37.4 to 39.7
    * - ``core_clk``, ``ring_clk``, ``scan_enable``
      - west
      - 5.0, 4.1 and 3.2
    * - ``tile_valid[3:0]``, ``tile_ready[3:0]``, ``tile_data[127:0]``
      - east
      - 48.8 to 68.2
-   * - ``scan_out[16:0]``
-     - east
-     - 96.2 to 98.5
    * - ``ring_out_valid``, ``ring_out_data[15:0]``
      - east
      - 98.8 to 101.1
@@ -234,8 +234,8 @@ scan test clears the bin state again.
      - as shifted in
 
 Every stage is an ``SDFHx1`` whose only output is QN, so each stage inverts and a chain of odd length delivers its
-input inverted. The lengths come from the chain list of run T10, and the scan shift simulation on the routed top
-shifted every chain.
+input inverted. The lengths come from the chain list of run T12, which T14 keeps, and the scan shift simulation on the
+routed top of T14 shifted every chain.
 
 Hand-off views
 --------------

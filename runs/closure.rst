@@ -1,8 +1,8 @@
 Closure runs
 ============
 
-Runs S8 and T11 take both levels from the RTL freeze (with one top-level scan change, below) to GDS and through whole
-sign-off runs. They fix the misses of S7 and T10 at their causes: the slice's output registers, a repair stage on
+Runs S8 to S10 and T12 to T15 take both levels from the RTL freeze (with one top-level scan change, below) to GDS and
+through whole sign-off runs. They fix the misses of S7 and T10 at their causes: the slice's output registers, a repair stage on
 the routed database, the top's scan order and the top's clock arrival windows.
 
 Slice output registers (run S8)
@@ -85,3 +85,110 @@ from the edge. Run S10 leaves the ring's output registers to the placer (638 reg
 the tree's clusters to 25 um instead (``-sink_clustering_max_diameter``) left that leaf as it was and stretched the
 setup slots' gated leaves to 110 um, so it was dropped after the tree stage.
 
+
+Slice sign-off (run S10)
+------------------------
+
+S10 went through a whole sign-off run with ``--record``::
+
+    SIGNOFF PASS tiler_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +8.0 ps and hold +3.8 ps, both at SS, with no slew violation. The cells cover 3,692 um2 of the 8,966 um2
+core (53.7% beside the macros, by the targets script), and the figures are in ``runs/signoff.csv``.
+
+Top sign-off (run T12)
+----------------------
+
+T12 is the top on S10, with scan restitched so that every slice scan input keeps its RTL net. The equivalence and
+RTL checks, which had failed on the scan inputs of ``u_slice0``, pass, so their ``tool:`` rows are gone. Two
+checks failed::
+
+    fail port_skew/func/SS/core_clk: 0.055275 ns (at most 0.053334), u_input.input_word[328]$_DFFE_PP_/CLK at 0.5884,
+         mean 0.5331; 69 of 526 port registers over
+    fail setup/func/SS: -0.002899 ns, tile_ready[2] to u_east_column.g_pipe[1].u_skid.skid_valid$_SDFF_PN0_/D
+    fail hold/func/FF: -0.003245 ns, prim_data[343] to u_input.input_word[343]$_DFFE_PP_/D; 22 of 11464 endpoints miss
+
+The port budgets and this check count from the mean arrival over all 4,322 of the top's own registers, 533.1 ps at
+SS. The west region's registers alone spread from 490 to 588 ps, and the latest are input registers at the die edge
+(x = 2 um), whose leaf buffers take their clock from branch buffers at x = 57 um, across the first buffer macro::
+
+    clkbuf_6_21_0_core_clk_west  BUFx12 (57.3, 75.6)  out 493.8 ps
+    clkbuf_leaf_87_core_clk_west BUFx8  (2.5, 90.2)   in 537.1 ps, out 587.8 ps (11 registers)
+
+The pad buffers of the repair stage move whole branches, so they cannot separate these leaves from the rest of the
+west region. A trial on T12's extracted database sized those leaf buffers: BUFx16f, BUFx12 and BUFx10 made them 1 to
+10 ps later, because their input pins load the 55 um net, while BUFx6f made them 6 to 10 ps earlier. The top's repair
+step now gives each leaf of a port register more than three quarters of the bound from the mean the size that brings
+its registers closest to the mean at both corners.
+
+The hold misses at FF were on west input paths that the repair stage had left at +5 ps. The stage had read one
+parasitics file for both corners, and the flow's own final report does the same. The top's step now reads it for
+each corner, as sign-off does. The setup miss on ``tile_ready[2]`` came from two HB delay cells (106 and 135 ps at
+SS) that the general hold repair put on the path::
+
+    tile_ready[2] (in) 1116.54   hold6426/Y (HB4xp67) 1222.90   _50920_/Y (NOR2x1, 11 loads) 1341.45
+    hold6428/Y (HB4xp67) 1477.89   u_east_column.g_pipe[1].u_skid.skid_valid/D 1520.65
+
+The east registers arrive about 45 ps after the mean at FF, where the long east branch is wire and the cells are
+fast, so their input paths need some hold delay. The top's step now repairs hold with buffers alone first, and the
+general repair with the delay cells finds nothing left.
+
+ECO route
+---------
+
+The ECO on S10 (eco/eco.tcl) first routed only its 411 touched nets over the kept wires in its own session. The
+router took the other nets' wires back as its own, stopped twice on pins of untouched nets (DRT-1231) and ended with
+1,210 violations that 60 passes did not reduce, most of them shorts and end-of-line spacing in the middle of the
+slice. A detailed route of the unchanged S10 database, with and without its fill, gave the same picture::
+
+    Completing 30% with 34 violations.
+    [ERROR DRT-1231] Pin u_lanes.g_lane\[2\].u_skid.skid_data\[27\]$_DFFE_PP_/SI does not have access point
+
+So the router cannot take a routed database back, and the ECO follows the repair stage instead: the script removes
+the fill (the base was routed without it), places and repairs the new cells, updates the global route of the 409
+touched nets and destroys every signal wire, and the route stage's router routes the design again in its own session.
+That run (try 2) routed clean, moved no existing cell and added 264 cells where 128 were removed::
+
+    cells_added: 264   cells_removed: 128   cells_moved: 0
+    after: cells 27629, setup WNS -1.3 ps at WC, hold 10.6 ps at WC, hold 2.5 ps at BC, DRC 0
+
+Sign-off passed every check of the ECO slice except setup, which missed by 1.3 ps on a coverage path far from the
+change (``u_coverage.edge_slot[1]`` to ``plane_edge_carry[82]``), at +8.0 ps in the base. Routing every net again
+moves such paths by several ps, so the ECO script now sizes cells to 15 ps of setup over the whole slice, on the base's
+extracted parasitics, once the old cones are removed (try 3). Run before the removal, the same repair left the later
+``repair_design`` on the new cells to crash (signal 11 in ``dbModITerm::getParent``), with and without its buffering
+moves. Sign-off counts 11,347 nets with new wires in try 2, which is the price of the second route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on S10
+     - Cells added, removed, resized
+     - Moved
+     - Setup (flow, SS)
+     - Hold (flow, FF)
+     - Router violations
+   * - base S10
+     - -
+     - -
+     - +8.0 ps
+     - +3.2 ps
+     - 0
+   * - try 1, touched nets routed over the kept wires
+     - 264, 128, 0
+     - 0
+     - +6.6 ps
+     - +3.8 ps
+     - 1,210
+   * - try 2, every net routed again by the route stage
+     - 264, 128, 0
+     - 0
+     - -1.3 ps
+     - +2.5 ps
+     - 0
+   * - try 3, setup sized to 15 ps first
+     - 262, 128, 6
+     - 1
+     - +12.6 ps
+     - +2.9 ps
+     - 0

@@ -171,6 +171,51 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 32,193
      - 4,527
      - Top clock tree and routing
+   * - S8
+     - ``tiler_slice``
+     - GDS through the new repair stage (flow's final report only)
+     - -2.8
+     -
+     -
+     -
+     -
+     - Closure runs
+   * - S9
+     - ``tiler_slice``
+     - GDS, whole sign-off run (FAIL: clock slew on one ``ring_clk`` leaf)
+     - +13.8
+     - 0
+     - +4.5
+     - 25,259
+     - 3,709
+     - Closure runs
+   * - S10
+     - ``tiler_slice``
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +8.0
+     - 0
+     - +3.8
+     - 25,122
+     - 3,692
+     - Closure runs
+   * - T12
+     - ``jimma_tiler``
+     - GDS on S10, whole sign-off run (FAIL: port register skew 55.3 ps; setup, hold at FF)
+     - -2.9
+     - -2.9
+     - -3.2 (FF)
+     -
+     - 4,580
+     - Closure runs
+   * - T14
+     - ``jimma_tiler``
+     - GDS on S10, whole sign-off run (OPEN: hold at FF)
+     - +6.5
+     - 0
+     - -1.6 (FF)
+     - 32,592
+     - 4,578
+     - Closure runs
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

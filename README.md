@@ -57,9 +57,8 @@ report, a review or a failing test.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off.
 Where the command cannot serve the design, the item stays open in `signoff/pending` under a reason that starts with
-`tool:`. One such item is open: the command's `[[inserted]]` list takes only top-level ports, so the top's
-equivalence and RTL checks count the 17 scan inputs of `u_slice0`, which scan stitching rewires. The scan shift
-simulation (`make scan-shift`) stands in for them.
+`tool:`. No such item is open: the top's equivalence and RTL checks, which once counted the scan inputs of
+`u_slice0`, pass since the top's chains enter `u_slice0` straight from `scan_in` (runs T12 and T14).
 It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog and
 the ASAP7 kit (`$PDK_ROOT/asap7`).
 
