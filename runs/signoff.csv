@@ -30,4 +30,20 @@ tiler_slice,power_mw,37.929
 tiler_slice,setup_slack_ns,0.007975
 tiler_slice,synth_cells,20701
 tiler_slice,timed_endpoints,17844
-tiler_slice,wire_length_um,1.7459e+05
+tiler_slice,wire_length_um,174590
+tiler_slice_eco,bench_appends_per_cycle,4
+tiler_slice_eco,bench_cycles,8910
+tiler_slice_eco,bench_readout_per_cycle,0.997
+tiler_slice_eco,cell_area_um2,3707.69
+tiler_slice_eco,core_area_um2,8966
+tiler_slice_eco,die_area_um2,9017.09
+tiler_slice_eco,excepted_endpoints,556
+tiler_slice_eco,exceptions,8
+tiler_slice_eco,hold_slack_ns,0.003339
+tiler_slice_eco,max_delays_ns,1
+tiler_slice_eco,period_ns,1.06667
+tiler_slice_eco,power_mw,37.9819
+tiler_slice_eco,setup_slack_ns,0.003191
+tiler_slice_eco,synth_cells,20685
+tiler_slice_eco,timed_endpoints,17900
+tiler_slice_eco,wire_length_um,177635
