@@ -91,7 +91,6 @@ foreach inst [$block getInsts] {
 puts $report "registers: [llength $new_registers] new, [llength $changed_registers] changed"
 
 # New flops are scan flops like all others, and keep their names.
-set scan_enable [[$block findBTerm scan_enable] getNet]
 set new_flops {}
 foreach eco_inst $new_registers {
   set name [$eco_inst getName]
@@ -101,7 +100,6 @@ foreach eco_inst $new_registers {
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
   set output [odb::dbNet_create $block "eco_[[[$eco_inst findITerm QN] getNet] getName]"]
   [$flop findITerm QN] connect $output
-  [$flop findITerm SE] connect $scan_enable
   dict set ::eco_copied [[$eco_inst findITerm QN] getNet] $output
   lappend new_flops $flop
 }
@@ -273,6 +271,33 @@ dict for {name unused} $::eco_reused {
   dict set new_names [$buffer getName] 1
 }
 puts $report "isolation buffers: $isolated"
+
+# Scan enable: each new flop takes the branch of the nearest existing scan
+# flop. On the port's own net they added 14 pins to the slice's
+# scan_enable input, and the top's unchanged buffer into it then broke the
+# slew limit (0.455 ns at SS against 0.32, try 3).
+set scan_enable_port [[$block findBTerm scan_enable] getNet]
+foreach flop $new_flops {
+  set best ""
+  foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [lsearch -exact $new_flops $inst] >= 0} {
+      continue
+    }
+    set net [$enable getNet]
+    if {$net eq "NULL" || $net eq $scan_enable_port} {
+      continue
+    }
+    set distance [eco_distance $flop $inst]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "no scan enable branch for [$flop getName]"
+  }
+  [$flop findITerm SE] connect [lindex $best 0]
+}
 
 # Clock: each new flop joins the nearest leaf of the core_clk register tree.
 # A leaf takes new flops only while its sinks stay within the largest leaf
