@@ -59,9 +59,9 @@ and final netlists. Other covering runs are named in the table.
      - A west-fed clock spine put the east port registers 258 ps from the mean arrival
      - high
      - Clocks run unloaded to mid-strip and branch east and west
-     - Top sign-off clocks check (port register skew 42.2 ps at SS against 53 ps, run T10) passes; flat timing's
-       30 ps window over port registers and slice flops misses (38.7 ps on ``core_clk`` and 70.5 ps on ``ring_clk``
-       at SS, run T10), listed in signoff/pending
+     - Top sign-off clocks check passes at SS and FF (port registers within 48.3 ps of the mean against 53.3 ps,
+       release run, T15); flat timing's 30 ps window over port registers and slice flops misses (``core_clk``
+       30.1 ps at FF, ``ring_clk`` 36.8 ps at SS, run T15), listed in signoff/pending
    * - DR-7
      - A 100 x 100 um slice gave 30 to 43% utilisation
      - medium

@@ -4,8 +4,9 @@ Jimma-Tiler integration notes
 Jimma-Tiler is delivered as one hardened block, ``jimma_tiler``, which holds four placed copies of the hardened slice
 ``tiler_slice``. It is a 5:1 strip that sits between two shader clusters, with the setup unit on its west side and the
 four raster pipes on its east side. Ports, words and registers are defined in the interface document (Jimma-Tiler
-interface). Every figure below names the run that made it, the latest being slice run S7 and top run T10. Neither
-level is signed off yet, and the run records (Slice to GDS, Top clock tree and routing) give what is still open.
+interface). Every figure below names the run that made it, the latest being slice run S10 and top run T15, which the
+release run rebuilt with the same figures. Both give SIGNOFF PASS, and the run records (Closure runs) give what is still
+open.
 
 Outline and pins
 ----------------
@@ -31,7 +32,7 @@ Outline and pins
 
 No signal pin is on the north or south edge of the block, so the shader clusters can abut it there. The chip grid
 connects to the top's M7 straps from M8. Each signal pin is a 0.2 x 0.024 um rectangle on M4 at the die edge. The
-top's pins, as the hand-off LEF of run T10 gives them:
+top's pins, as the final database of run T15 gives them:
 
 .. list-table::
    :header-rows: 1
@@ -68,29 +69,26 @@ Supplies and static IR drop
 ---------------------------
 
 The block may drop 3% of the supply statically on each rail. The drops of the two levels add, so the top's grid has
-2.0% of that and each slice's grid 1.0%. Added up, the estimates below come to 1.62% on ``VDD`` and 1.28% on ``VSS``.
+2.0% of that and each slice's grid 1.0%. Added up, the worst rails below come to 1.61%.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - ``VDD``
-     - ``VSS``
+     - Worst rail
      - Power in the workload
      - Run
    * - ``jimma_tiler``, own grid
      - 2.0%
-     - 1.18% (8.2 mV)
-     - 0.87% (6.1 mV)
-     - 183.8 mW, slices included
-     - T10 sign-off
+     - 1.17% (8.2 mV)
+     - 183.3 mW, slices included
+     - release sign-off (T15)
    * - ``tiler_slice``
      - 1.0%
      - 0.44% (3.1 mV)
-     - 0.41% (2.9 mV)
-     - 38.1 mW
-     - S7 sign-off
+     - 37.9 mW
+     - release sign-off (S10)
 
 All of these are estimates, because the SRAM power is taken as 1.5 mW for each ``fakeram7_256x32``, 2.5 mW for each
 ``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128``. The drop is static, at TT and 0.7 V, with the activity of
@@ -115,19 +113,20 @@ of 1.0 ns, so the two clocks need no relation at chip level either.
    * - ``core_clk``
      - 1066.67 ps (937.5 MHz)
      - 10 ns
-     - 514.5, 393.3, 323.7 ps
-     - 249.7, 183.6, 146.6 ps
+     - 531.6, 415.2, 347.6 ps
+     - 257.8, 189.5, 151.7 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 456.8, 354.6, 296.1 ps
-     - 107.5, 78.2, 62.3 ps
+     - 488.3, 376.8, 312.5 ps
+     - 105.6, 76.8, 61.2 ps
 
-Insertion is the mean clock arrival at the level's own registers, from its clock pin, as the T10 and S7 sign-off runs
-measured it. The top's figure does not count the slices' flops, which the top's tree feeds with their own insertion
-taken into account. Flat timing over both levels in run T10 found the top's port registers and the slices' flops
-within 38.7 ps of their mean on ``core_clk`` and 70.5 ps on ``ring_clk`` at SS, against a 30 ps window, so the
-block's internal skew is still open. The port registers of the top lie within 42.2 ps of the mean (T10 sign-off).
+Insertion is the mean clock arrival at the level's own registers, from its clock pin, as the release run's sign-off
+measured it (slice S10, top T15). The top's figure does not count the slices' flops, which the top's tree feeds with
+their own insertion taken into account. The top's port registers lie within 48.3 ps of that mean (bound 53.3 ps).
+Flat timing over both levels in run T15 found the top's port registers and the slices' flops within 29.9 ps of their
+mean on ``core_clk`` at SS and 30.1 ps at FF, and within 36.8 ps on ``ring_clk`` at SS, against a 30 ps window, so
+the block's internal skew is still open.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -165,7 +164,10 @@ port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on 
      - 1.0 ns max delay, no hold check
      - same
 
-Run T10 met every budget, with +15.4 ps of setup slack at SS and +0.8 ps of hold slack at FF over the whole top.
+The release run met every budget at the top, with +4.6 ps of setup slack at SS and +4.5 ps of hold slack over the
+whole top (run T15). Flat timing, which counts the budgets from the mean over the slices' flops as well, reads the
+``tile_ready`` paths up to 20.4 ps short (run T14) and the func-mode path from ``scan_in[10]`` into ``u_slice0`` 66.0 ps
+short (run T15); both are listed in signoff/pending.
 
 Resets
 ------

@@ -192,3 +192,21 @@ moves. Sign-off counts 11,347 nets with new wires in try 2, which is the price o
      - +12.6 ps
      - +2.9 ps
      - 0
+
+Top sign-off (runs T14 and T15)
+-------------------------------
+
+T14 took the per-corner parasitics, the buffer-only hold repair and the leaf sizing above. The stage resized 30 leaf
+buffers to BUFx6f (13 in the west region, 17 in the east column) and put 38 hold buffers on the port paths. Sign-off
+passed the clocks check (port registers within 48.7 ps of the mean at SS, against 53.3 ps) and setup (+6.5 ps), and
+missed hold at FF on ten primitive input paths::
+
+    fail hold/func/FF: -0.001646 ns (at least 0), prim_data[297] to u_input.input_word[297]$_DFFE_PP_/D; 10 of 11464
+         endpoints miss
+
+The flow read the same path at +7.9 ps at FF. The data path and the capture clock agreed to 0.1 ps, and the input
+delay did not: the port budgets count from one register near the mean, which each session picks from its own
+arrivals, and sign-off's pick arrived at 327.6 ps at FF where the flow's arrived at 337.1 ps. Registers with the same
+arrival at SS differ by that much at FF. T15 therefore repairs the primitive input paths with their minimum input
+delay 12 ps lower, in the buffer-only hold step, and reads the constraints again after it. That step put 135 hold
+buffers in, and sign-off passed slack at every corner and mode (setup +4.6 ps, hold +4.5 ps in the release run, below).

@@ -8,36 +8,60 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement 
 
 ![Routed top: west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
 
-The design is **not signed off**. Slice run S10 passes every check of a whole `signoff run` except the recorded
-wire length, which a `--record` run refreshes (runs/closure.rst). The top's run T12 on S10 and the functional ECO
-were still running when this revision was written; signoff/pending lists what is open.
+Both levels of the base revision give `SIGNOFF PASS` in the release run (below), but the design is **not signed off**:
+the project's flat-timing script still fails (signoff/pending), and the functional ECO's second revision had not been
+through sign-off at both levels when this revision was written.
 
-RTL freeze is declared at commit dd3f5e3, the last RTL change. From there on an RTL change needs a reason from a
-report, a review or a failing test.
+RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
+in `eco/`, which make applies to a copy.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Appends per cycle (workload) | >= 3.9 | 4.00, also at 3 and 4 setup slots | bench `+test=workload`, commit b85aea8; runs/function.rst |
-| Readout words per cycle (workload) | >= 0.95 | 0.997 | bench `+test=workload`, commit b85aea8 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | runs S7 and T10 sign-off |
-| Slice cells | about 24,000 | 25,218 routed | run S7 |
-| Top cells | about 11,000 | 32,193 routed | run T10 |
-| Slice setup at SS, 1066.67 ps, OCV 5%, 32 ps uncertainty | WNS >= 0 | -1.5 ps, two endpoints of one input port | run S7 sign-off |
-| Slice hold at SS and FF | >= 0 | +1.5 ps | run S7 sign-off |
-| Top setup, same conditions | WNS >= 0 | +15.4 ps, also flat over both levels | run T10 sign-off, flat timing |
-| Top hold at SS and FF | >= 0 | +0.8 ps at FF, also flat | run T10 sign-off, flat timing |
-| Slew | <= 320 ps | slice 4 pins over (335 ps); top passes | runs S7, T10 sign-off |
-| Port register skew | 53 ps | slice 13.5 ps; top 42.2 ps (`core_clk`, SS) | runs S7, T10 sign-off |
-| Clock arrival, top port registers and slice flops | within 30 ps of the mean at SS and FF | `core_clk` 38.7 ps (SS), 28.2 ps (FF); `ring_clk` 70.5 ps, 30.3 ps | run T10, flat timing |
-| SLVT share | <= 28% of cells | 0% at both levels | runs S7, T10, targets script |
-| Slice utilisation (routed) | 52% | 53.9% | run S7, targets script |
-| Channels between slices | <= 12 um | 5.6 um | run T10, targets script |
-| Outline | 5:1 strip | 534.8 x 102.1 um, 5.24:1 | run T10, targets script |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.44% (VDD), 0.41% (VSS); top 1.18% (VDD), 0.87% (VSS) | runs S7, T10 sign-off |
-| Routing, DRC, LVS | clean | clean at both levels | runs S7, T10 sign-off |
-| Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | runs S7, T10 |
+Base revision: slice run S10 and top run T15 on it, rebuilt in the release run with the same content and the same
+figures. ECO revision: ECO try 3 on S10 (runs/closure.rst, ECO route). Timing is at SS (setup) and at SS and FF
+(hold) with extracted parasitics, 5% OCV and 32 ps setup and 8 ps hold uncertainty.
+
+| Target | Limit | Base | ECO | Run |
+|---|---|---|---|---|
+| Appends per cycle (workload) | >= 3.9 | 4.00, also 4.000 at three setup slots | 4.00 | bench `+test=workload`; setup-slots script on T15 |
+| Readout words per cycle (workload) | >= 0.95 | 0.997 | 0.997 | bench `+test=workload` |
+| Slice setup | >= 0 | +8.0 ps | +3.2 ps | S10 and release sign-off; ECO try 3 sign-off |
+| Slice hold, SS and FF | >= 0 | +3.8 ps | +3.3 ps | same |
+| Top setup | >= 0 | +4.6 ps | not yet signed off | T15 and release sign-off |
+| Top hold, SS and FF | >= 0 | +4.5 ps | not yet signed off | same |
+| Port register skew | 53.3 ps (5% of the period) | slice 22.8 ps, top 48.3 ps | slice 23.0 ps | release sign-off; ECO try 3 |
+| Slew, capacitance | Liberty and 320 ps | pass at both levels | slice pass; top failed in try 3 on the `scan_enable` feed of the slices (changed in try 4, not yet run) | release sign-off; ECO top try 3 |
+| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 29.9 ps (SS), 30.1 ps (FF); `ring_clk` 36.8 ps, 28.5 ps | not run | flat-timing script on T15 |
+| Flat setup over both levels | >= 0 | -66.0 ps (`scan_in[10]` into `u_slice0`) | not run | flat-timing script on T15 |
+| SLVT share | <= 28% of cells | 0% at both levels | not run | targets script on S10, T15 |
+| Slice utilisation (routed) | 52% +/- 2 points | 53.7% | not run | targets script on S10 |
+| Outline | slice <= 9,300 um2, top <= 56,000 um2, 5:1 strip | 9,017 um2; 54,583 um2, 534.8 x 102.1 um (5.24:1) | unchanged | release sign-off, targets script |
+| Channels between slices | <= 12 um | 5.6 um | unchanged | targets script on T15 |
+| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44% | release sign-off; ECO try 3 |
+| Routing, DRC, LVS | clean | clean at both levels | slice clean | release sign-off; ECO try 3 |
+| Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | not run | own scripts on S10 and T15 |
+| ECO cells moved | <= 250 | - | 1 (262 added, 128 removed, 6 resized) | ECO try 3 sign-off |
+
+The block holds 133,177 placed cells (32,689 at the top and 25,122 in each slice), against the requirements' figure of
+about 107,000. The top keeps the edge functions of four bins and their next values in registers so that the walker
+meets the clock, which the first estimate left out (specification, Size).
+
+## Release 1.0
+
+The release run started `make -k signoff` in a clean clone with an empty build folder at commit 334a07c. It was
+restarted twice as the top's repair step changed (commits c5a87c7 and 9adf6de, then 2c99694), keeping the stages
+whose content hashes were unchanged, so the slice's stages come from the first start and the top's repair and final
+stages from 2c99694. Its verdicts:
+
+| Level | Verdict | Setup | Hold | Commit of the run |
+|---|---|---|---|---|
+| `tiler_slice` | SIGNOFF PASS (29 checks passed, the record included) | +8.0 ps | +3.8 ps | 2c99694 |
+| `jimma_tiler` | SIGNOFF FAIL on a pending row for a check that had come to pass, and on the record; both renewed at 4ad0c3e, after which the same database gave SIGNOFF PASS (`--record`) | +4.6 ps | +4.5 ps | 2c99694, 4ad0c3e |
+
+The run stopped before the project's own scripts and the ECO, because `make -k signoff` runs them only after both
+sign-off runs pass. The own scripts ran on the identical results of S10 and T15 in the working build instead (flat
+timing fails, the rest pass), and the ECO in the working build too. `signoff run --release` has not been run on any
+of the four configurations, so release 1.0 is not made.
 
 ## Layout of the repository
 
