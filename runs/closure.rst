@@ -210,3 +210,23 @@ arrivals, and sign-off's pick arrived at 327.6 ps at FF where the flow's arrived
 arrival at SS differ by that much at FF. T15 therefore repairs the primitive input paths with their minimum input
 delay 12 ps lower, in the buffer-only hold step, and reads the constraints again after it. That step put 135 hold
 buffers in, and sign-off passed slack at every corner and mode (setup +4.6 ps, hold +4.5 ps in the release run, below).
+
+Release run
+-----------
+
+``make -k signoff`` ran in a clean clone with an empty build folder, from commit 334a07c. It was stopped and started
+again at c5a87c7, 9adf6de and 2c99694 as the top's repair step changed; the stages whose content hashes were unchanged
+were kept, so the slice comes from the first start and the top's repair and final stages from 2c99694. The slice's
+and the top's results equal those of S10 and T15 to the last figure, although the working build ran at six threads
+and the release at eight::
+
+    SIGNOFF PASS tiler_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL jimma_tiler (not signed off): 28 passed; failed: slack, record
+        fail pending/*: nothing fails under the pending row jimma_tiler:slack: remove the row
+        fail wire_length_um: 2.3721e+05, recorded as 2.2096e+05 (within 4.42e+03)
+
+Both top failures were records of earlier runs: the pending row was removed at 4ad0c3e, and the sign-off run of the
+same database with ``--record`` then gave ``SIGNOFF PASS jimma_tiler: 29 passed``. The make stopped there, because
+the own scripts and the ECO run only after both sign-off runs pass. They ran in the working build on the identical
+S10 and T15 results: scan shift, four-state reset, setup slots and targets pass, and flat timing fails as listed in
+signoff/pending. ``signoff run --release`` was not run.

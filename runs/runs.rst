@@ -216,6 +216,25 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 32,592
      - 4,578
      - Closure runs
+   * - T15
+     - ``jimma_tiler``
+     - GDS on S10, whole sign-off run (PASS once the stale pending row was removed; the release run's copy gave
+       SIGNOFF PASS)
+     - +4.6
+     - 0
+     - +4.5
+     - 32,689
+     - 4,588
+     - Closure runs
+   * - ECO 3
+     - ``tiler_slice`` second revision
+     - GDS on S10, whole sign-off run, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +3.3
+     - 25,256
+     - 3,708
+     - Closure runs (ECO route)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -223,5 +242,5 @@ T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering
 The placed pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
-flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S7 and
-``jimma_tiler_route.png`` from run T10 (1,600 pixels wide).
+flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S10,
+``tiler_slice_eco_route.png`` from ECO try 3 and ``jimma_tiler_route.png`` from run T15 (1,600 pixels wide).
