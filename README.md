@@ -49,8 +49,8 @@ meets the clock, which the first estimate left out (specification, Size).
 ## Release 1.0
 
 The release run started `make -k signoff` in a clean clone with an empty build folder at commit 334a07c. It was
-restarted twice as the top's repair step changed (commits c5a87c7 and 9adf6de, then 2c99694), keeping the stages
-whose content hashes were unchanged, so the slice's stages come from the first start and the top's repair and final
+stopped and started again at c5a87c7, 9adf6de and 2c99694 as the top's repair step changed, keeping the stages whose
+content hashes were unchanged, so the slice's stages come from the first start and the top's repair and final
 stages from 2c99694. Its verdicts:
 
 | Level | Verdict | Setup | Hold | Commit of the run |
