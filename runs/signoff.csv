@@ -39,11 +39,11 @@ tiler_slice_eco,core_area_um2,8966
 tiler_slice_eco,die_area_um2,9017.09
 tiler_slice_eco,excepted_endpoints,556
 tiler_slice_eco,exceptions,8
-tiler_slice_eco,hold_slack_ns,0.003339
+tiler_slice_eco,hold_slack_ns,0.003803
 tiler_slice_eco,max_delays_ns,1
 tiler_slice_eco,period_ns,1.06667
-tiler_slice_eco,power_mw,37.9819
-tiler_slice_eco,setup_slack_ns,0.003191
+tiler_slice_eco,power_mw,37.9812
+tiler_slice_eco,setup_slack_ns,0.004107
 tiler_slice_eco,synth_cells,20685
 tiler_slice_eco,timed_endpoints,17900
-tiler_slice_eco,wire_length_um,177635
+tiler_slice_eco,wire_length_um,177440
