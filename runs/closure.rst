@@ -192,6 +192,24 @@ moves. Sign-off counts 11,347 nets with new wires in try 2, which is the price o
      - +12.6 ps
      - +2.9 ps
      - 0
+   * - try 4, new flops on the nearest scan-enable branch
+     - 262, 128, 6
+     - 1
+     - +13.6 ps
+     - +2.9 ps
+     - 0
+
+Try 3 passed the slice's sign-off, and the ECO top, which keeps T15's database and takes the new slice's views,
+failed the slew limit on the top's ``scan_enable`` feed of ``u_slice2`` and ``u_slice3``::
+
+    fail slew/func/SS: 2 pins over; worst place4793/A 0.4552 ns (at most 0.32), place4794/Y 0.3628 ns (at most 0.32)
+
+The script had hung the 14 new flops on the slice's ``scan_enable`` port net itself, which added their pins and wire
+to the slice's input load, and the top may not change. Try 4 puts each new flop on the scan-enable branch of the
+nearest existing scan flop. Its sign-off gave ``SIGNOFF PASS tiler_slice_eco`` (setup +4.1 ps, hold +3.8 ps, 11,764
+nets with new wires), the top's electrical check passed, and the project's own scripts on the ECO revision read as on
+the base: scan shift through all 17 chains, four-state reset and targets pass (slice utilisation 54.0%), flat timing
+fails as listed in signoff/pending.
 
 Top sign-off (runs T14 and T15)
 -------------------------------

@@ -18,29 +18,29 @@ in `eco/`, which make applies to a copy.
 ## Targets and results
 
 Base revision: slice run S10 and top run T15 on it, rebuilt in the release run with the same content and the same
-figures. ECO revision: ECO try 3 on S10 (runs/closure.rst, ECO route). Timing is at SS (setup) and at SS and FF
+figures. ECO revision: ECO try 4 on S10 with the unchanged top T15 (runs/closure.rst, ECO route). Timing is at SS (setup) and at SS and FF
 (hold) with extracted parasitics, 5% OCV and 32 ps setup and 8 ps hold uncertainty.
 
 | Target | Limit | Base | ECO | Run |
 |---|---|---|---|---|
 | Appends per cycle (workload) | >= 3.9 | 4.00, also 4.000 at three setup slots | 4.00 | bench `+test=workload`; setup-slots script on T15 |
 | Readout words per cycle (workload) | >= 0.95 | 0.997 | 0.997 | bench `+test=workload` |
-| Slice setup | >= 0 | +8.0 ps | +3.2 ps | S10 and release sign-off; ECO try 3 sign-off |
-| Slice hold, SS and FF | >= 0 | +3.8 ps | +3.3 ps | same |
+| Slice setup | >= 0 | +8.0 ps | +4.1 ps | S10 and release sign-off; ECO try 4 sign-off |
+| Slice hold, SS and FF | >= 0 | +3.8 ps | +3.8 ps | same |
 | Top setup | >= 0 | +4.6 ps | not yet signed off | T15 and release sign-off |
 | Top hold, SS and FF | >= 0 | +4.5 ps | not yet signed off | same |
-| Port register skew | 53.3 ps (5% of the period) | slice 22.8 ps, top 48.3 ps | slice 23.0 ps | release sign-off; ECO try 3 |
-| Slew, capacitance | Liberty and 320 ps | pass at both levels | slice pass; top failed in try 3 on the `scan_enable` feed of the slices (changed in try 4, not yet run) | release sign-off; ECO top try 3 |
-| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 29.9 ps (SS), 30.1 ps (FF); `ring_clk` 36.8 ps, 28.5 ps | not run | flat-timing script on T15 |
-| Flat setup over both levels | >= 0 | -66.0 ps (`scan_in[10]` into `u_slice0`) | not run | flat-timing script on T15 |
-| SLVT share | <= 28% of cells | 0% at both levels | not run | targets script on S10, T15 |
-| Slice utilisation (routed) | 52% +/- 2 points | 53.7% | not run | targets script on S10 |
+| Port register skew | 53.3 ps (5% of the period) | slice 22.8 ps, top 48.3 ps | slice 23.2 ps | release sign-off; ECO try 4 |
+| Slew, capacitance | Liberty and 320 ps | pass at both levels | pass at both levels (the top failed in try 3 on the slices' `scan_enable` feed) | release sign-off; ECO try 4 |
+| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 29.9 ps (SS), 30.1 ps (FF); `ring_clk` 36.8 ps, 28.5 ps | the same | flat-timing script on T15 and ECO try 4 |
+| Flat setup over both levels | >= 0 | -66.0 ps (`scan_in[10]` into `u_slice0`) | -70.2 ps, the same path | flat-timing script on T15 and ECO try 4 |
+| SLVT share | <= 28% of cells | 0% at both levels | 0% | targets script |
+| Slice utilisation (routed) | 52% +/- 2 points | 53.7% | 54.0% | targets script |
 | Outline | slice <= 9,300 um2, top <= 56,000 um2, 5:1 strip | 9,017 um2; 54,583 um2, 534.8 x 102.1 um (5.24:1) | unchanged | release sign-off, targets script |
 | Channels between slices | <= 12 um | 5.6 um | unchanged | targets script on T15 |
-| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44% | release sign-off; ECO try 3 |
-| Routing, DRC, LVS | clean | clean at both levels | slice clean | release sign-off; ECO try 3 |
-| Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | not run | own scripts on S10 and T15 |
-| ECO cells moved | <= 250 | - | 1 (262 added, 128 removed, 6 resized) | ECO try 3 sign-off |
+| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44% (slice) | release sign-off; ECO try 4 |
+| Routing, DRC, LVS | clean | clean at both levels | slice clean | release sign-off; ECO try 4 |
+| Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | pass at both levels | own scripts |
+| ECO cells moved | <= 250 | - | 1 (262 added, 128 removed, 6 resized) | ECO try 4 sign-off |
 
 The block holds 133,177 placed cells (32,689 at the top and 25,122 in each slice), against the requirements' figure of
 about 107,000. The top keeps the edge functions of four bins and their next values in registers so that the walker
