@@ -235,6 +235,15 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 25,256
      - 3,708
      - Closure runs (ECO route)
+   * - ECO 4
+     - ``tiler_slice`` second revision, with the T15 top
+     - GDS on S10, whole sign-off run of the slice, SIGNOFF PASS
+     - +4.1
+     - 0
+     - +3.8
+     - 25,256
+     - 3,708
+     - Closure runs (ECO route)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -243,4 +252,4 @@ The placed pictures in runs/images/ are saved from the placed databases by OpenR
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
 flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S10,
-``tiler_slice_eco_route.png`` from ECO try 3 and ``jimma_tiler_route.png`` from run T15 (1,600 pixels wide).
+``tiler_slice_eco_route.png`` from ECO try 4 and ``jimma_tiler_route.png`` from run T15 (1,600 pixels wide).
