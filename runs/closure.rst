@@ -248,3 +248,18 @@ same database with ``--record`` then gave ``SIGNOFF PASS jimma_tiler: 29 passed`
 the own scripts and the ECO run only after both sign-off runs pass. They ran in the working build on the identical
 S10 and T15 results: scan shift, four-state reset, setup slots and targets pass, and flat timing fails as listed in
 signoff/pending. ``signoff run --release`` was not run.
+
+ECO top
+-------
+
+The ECO top keeps T15's database, netlist, constraints and parasitics, and takes try 4's slice views and GDS. Its
+whole sign-off run passed frozen (26 items), equivalence, RTL, slack (setup +4.6 ps, hold +4.5 ps), clocks, DRC and
+LVS, and failed four checks::
+
+    fail pending/*: nothing fails under the pending row jimma_tiler_eco:electrical: remove the row
+    error run: macro.report: there is no file build/signoff/tiler_slice_eco/report.json   (power, ir, levels)
+
+The row had been written for try 3 and was removed once try 4's electrical check passed. The three errors came from
+starting the ECO slice's run at the same time, which empties its folder first. A run of ``--only
+power,ir,levels,electrical`` after the slice's run passed all four (power 183.6 mW). No single whole run of the ECO top
+has passed.

@@ -8,9 +8,10 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement 
 
 ![Routed top: west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
 
-Both levels of the base revision give `SIGNOFF PASS` in the release run (below), but the design is **not signed off**:
-the project's flat-timing script still fails (signoff/pending), and the functional ECO's second revision had not been
-through sign-off at both levels when this revision was written.
+Both levels of the base revision give `SIGNOFF PASS` in the release run (below), and the ECO revision's slice gives
+`SIGNOFF PASS`, but the design is **not signed off**: the project's flat-timing script fails at both revisions
+(signoff/pending), the ECO top's every check passed only over two runs (below), and `signoff run --release` has not
+been run.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
@@ -27,8 +28,8 @@ figures. ECO revision: ECO try 4 on S10 with the unchanged top T15 (runs/closure
 | Readout words per cycle (workload) | >= 0.95 | 0.997 | 0.997 | bench `+test=workload` |
 | Slice setup | >= 0 | +8.0 ps | +4.1 ps | S10 and release sign-off; ECO try 4 sign-off |
 | Slice hold, SS and FF | >= 0 | +3.8 ps | +3.8 ps | same |
-| Top setup | >= 0 | +4.6 ps | not yet signed off | T15 and release sign-off |
-| Top hold, SS and FF | >= 0 | +4.5 ps | not yet signed off | same |
+| Top setup | >= 0 | +4.6 ps | +4.6 ps | T15 and release sign-off; ECO top sign-off |
+| Top hold, SS and FF | >= 0 | +4.5 ps | +4.5 ps | same |
 | Port register skew | 53.3 ps (5% of the period) | slice 22.8 ps, top 48.3 ps | slice 23.2 ps | release sign-off; ECO try 4 |
 | Slew, capacitance | Liberty and 320 ps | pass at both levels | pass at both levels (the top failed in try 3 on the slices' `scan_enable` feed) | release sign-off; ECO try 4 |
 | Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 29.9 ps (SS), 30.1 ps (FF); `ring_clk` 36.8 ps, 28.5 ps | the same | flat-timing script on T15 and ECO try 4 |
@@ -37,8 +38,8 @@ figures. ECO revision: ECO try 4 on S10 with the unchanged top T15 (runs/closure
 | Slice utilisation (routed) | 52% +/- 2 points | 53.7% | 54.0% | targets script |
 | Outline | slice <= 9,300 um2, top <= 56,000 um2, 5:1 strip | 9,017 um2; 54,583 um2, 534.8 x 102.1 um (5.24:1) | unchanged | release sign-off, targets script |
 | Channels between slices | <= 12 um | 5.6 um | unchanged | targets script on T15 |
-| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44% (slice) | release sign-off; ECO try 4 |
-| Routing, DRC, LVS | clean | clean at both levels | slice clean | release sign-off; ECO try 4 |
+| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44%, top passes | release sign-off; ECO try 4 |
+| Routing, DRC, LVS | clean | clean at both levels | clean at both levels | release sign-off; ECO try 4 |
 | Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | pass at both levels | own scripts |
 | ECO cells moved | <= 250 | - | 1 (262 added, 128 removed, 6 resized) | ECO try 4 sign-off |
 
@@ -62,6 +63,11 @@ The run stopped before the project's own scripts and the ECO, because `make -k s
 sign-off runs pass. The own scripts ran on the identical results of S10 and T15 in the working build instead (flat
 timing fails, the rest pass), and the ECO in the working build too. `signoff run --release` has not been run on any
 of the four configurations, so release 1.0 is not made.
+
+The ECO top (`signoff/jimma_tiler_eco.toml`, T15's database with try 4's slice) failed its whole run on a pending row
+for a check that had come to pass and on the power, IR and levels checks, which found no report of the ECO slice's
+run because that run was being written at the same time. A second run of those four checks alone passed them all, so
+every check of the ECO top has passed, over two runs.
 
 ## Layout of the repository
 
