@@ -67,7 +67,8 @@ of the four configurations, so release 1.0 is not made.
 The ECO top (`signoff/jimma_tiler_eco.toml`, T15's database with try 4's slice) failed its whole run on a pending row
 for a check that had come to pass and on the power, IR and levels checks, which found no report of the ECO slice's
 run because that run was being written at the same time. A second run of those four checks alone passed them all, so
-every check of the ECO top has passed, over two runs.
+every check of the ECO top has passed, over two runs. `make handoff` and `make handoff-eco` wrote and checked the views
+of both levels of both revisions in the working build (doc/integration.rst, Hand-off views).
 
 ## Layout of the repository
 
