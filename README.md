@@ -10,8 +10,8 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement 
 
 Both levels of the base revision give `SIGNOFF PASS` in the release run (below), and the ECO revision's slice gives
 `SIGNOFF PASS`, but the design is **not signed off**: the project's flat-timing script fails at both revisions
-(signoff/pending), the ECO top's every check passed only over two runs (below), and `signoff run --release` has not
-been run.
+(signoff/pending), the ECO top's every check passed only over two runs (below), and `signoff run --release` has passed
+only on the base slice.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
@@ -61,8 +61,9 @@ stages from 2c99694. Its verdicts:
 
 The run stopped before the project's own scripts and the ECO, because `make -k signoff` runs them only after both
 sign-off runs pass. The own scripts ran on the identical results of S10 and T15 in the working build instead (flat
-timing fails, the rest pass), and the ECO in the working build too. `signoff run --release` has not been run on any
-of the four configurations, so release 1.0 is not made.
+timing fails, the rest pass), and the ECO in the working build too. `signoff run --release` passed on `tiler_slice`
+(SIGNOFF PASS, 29 checks, at commit a2a082f on S10's database) and has not been run on the other three
+configurations, so release 1.0 is not made.
 
 The ECO top (`signoff/jimma_tiler_eco.toml`, T15's database with try 4's slice) failed its whole run on a pending row
 for a check that had come to pass and on the power, IR and levels checks, which found no report of the ECO slice's
