@@ -325,21 +325,25 @@ flat-timing-bc-func:
 flat-timing-bc-shift:
 	$(call flat_timing,BC,shift)
 
-# Sign-off from a clean checkout: both levels to GDS, the whole sign-off run
-# of each (the slice first, since the top's levels check reads its run), and
-# the project's own scripts, then the same for the second revision and the
-# hand-off views of both. It takes hours, so it stays out of CI; run it
-# with make -k to see every miss.
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
-	$(MAKE) -k own-checks
-	$(MAKE) -k signoff-eco own-checks-eco handoff handoff-eco
+# Sign-off from a clean checkout: both levels of both revisions to GDS, the
+# four sign-off runs, the project's own scripts and the hand-off views. The
+# slice's run goes first at each revision, since the top's levels check reads
+# it. It takes hours, so it stays out of CI. With make -k -j3 the top, the
+# second revision's slice and the sign-off runs go side by side, and
+# SIGNOFF_FLAGS=--release makes the four runs the release runs.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-slice signoff-top signoff-own
+signoff: signoff-slice signoff-top signoff-own signoff-eco own-checks-eco handoff handoff-eco
 
 signoff-slice: $(SLICE_FINAL) $(SLICE_VIEWS_6_final)
-	signoff run signoff/tiler_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice
+	signoff run signoff/tiler_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice
 
 signoff-top: $(TOP_FINAL) signoff-slice
-	signoff run signoff/jimma_tiler.toml -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler
+	signoff run signoff/jimma_tiler.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler
+
+signoff-own: $(SLICE_FINAL) $(SLICE_VIEWS_6_final) $(TOP_FINAL)
+	$(MAKE) -k own-checks
 
 # The second revision's sources and the hand-off views of both revisions
 include eco/source.mk

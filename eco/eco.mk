@@ -24,7 +24,7 @@ ECO_SLICE_FINAL := $(ECO)/stamps/slice-$(ECO_SLICE_HASH)
 ECO_SLICE_VIEWS := $(ECO)/stamps/views-$(ECO_VIEWS_HASH)
 ECO_TOP_FINAL := $(ECO)/stamps/top-$(ECO_TOP_HASH)
 
-.PHONY: eco eco-synth eco-slice eco-top signoff-eco own-checks-eco
+.PHONY: eco eco-synth eco-slice eco-top signoff-eco signoff-eco-slice signoff-eco-top own-checks-eco
 eco: eco-slice eco-top
 eco-synth: $(ECO_SYNTH)
 eco-slice: $(ECO_SLICE_FINAL) $(ECO_SLICE_VIEWS)
@@ -83,9 +83,14 @@ $(ECO_TOP_FINAL): $(ECO_SLICE_VIEWS) $(TOP_FINAL)
 # Sign-off of both ECO configurations, the slice first, since the top's
 # levels check reads the slice's run. Each compares with the base results
 # that this Makefile names.
-signoff-eco: eco
-	signoff run signoff/tiler_slice_eco.toml -D base=$(SLICE_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice_eco
-	signoff run signoff/jimma_tiler_eco.toml -D base=$(TOP_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler_eco
+# The ECO top's levels check reads the ECO slice's run, so they never overlap.
+signoff-eco: signoff-eco-slice signoff-eco-top
+
+signoff-eco-slice: eco-slice
+	signoff run signoff/tiler_slice_eco.toml $(SIGNOFF_FLAGS) -D base=$(SLICE_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice_eco
+
+signoff-eco-top: eco-top signoff-eco-slice
+	signoff run signoff/jimma_tiler_eco.toml $(SIGNOFF_FLAGS) -D base=$(TOP_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler_eco
 
 # The project's own scripts on the ECO revision: the same rules, pointed at
 # the ECO's results
