@@ -46,7 +46,7 @@ set top_netlist [setting FLAT_TOP_NETLIST $results/jimma_tiler/results/asap7/jim
 set slice_netlist [setting FLAT_SLICE_NETLIST $results/tiler_slice/results/asap7/tiler_slice/base/6_final.v]
 set top_spef [setting FLAT_TOP_SPEF $results/jimma_tiler/results/asap7/jimma_tiler/base/6_final.spef]
 set slice_spef [setting FLAT_SLICE_SPEF $results/tiler_slice/results/asap7/tiler_slice/base/6_final.spef]
-set sdc $root/constraints/jimma_tiler.sdc
+set sdc [setting FLAT_SDC $root/constraints/jimma_tiler.sdc]
 set missing {}
 foreach file [concat $liberty_files [list $top_netlist $slice_netlist $top_spef $slice_spef $sdc]] {
   if {![file isfile $file]} {
@@ -77,11 +77,62 @@ foreach slice $slices {
   }
 }
 
-# Constraints come before the parasitics, because a load set after read_spef
-# is timed wrongly until the SPEF is read again.
+# parasitics
+proc read_parasitics {} {
+  if {![read_spef $::top_spef]} {
+    stop "read_spef $::top_spef failed"
+  }
+  foreach slice $::slices {
+    if {![read_spef -path $slice $::slice_spef]} {
+      stop "read_spef -path $slice $::slice_spef failed"
+    }
+  }
+}
+read_parasitics
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick on extracted arrivals, so the parasitics come
+# first. A load set after read_spef is timed wrongly until the SPEF is read
+# again, so they are read once more after the constraints.
+#
+# That mean is the top's own registers, as in the top's sign-off, where the
+# slices are timing views. Flat, the slices' flops would join it and move
+# every port budget by the slices' offset from the top (20 ps in run T14), so
+# the constraints see the top's registers only while they are read.
+proc top_registers_only {command code result operation} {
+  if {![string match */signoff/sdc.tcl [lindex $command end]]} {
+    return
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::every_latency $skip] {
+      dict for {pin corners} $pins {
+        if {![string match u_slice* [get_full_name $pin]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+trace add execution source leave top_registers_only
 read_sdc $sdc
+trace remove execution source leave top_registers_only
+if {[info commands ::clock_arrival::every_latency] eq ""} {
+  stop "$sdc did not source the port budget helper"
+}
+rename ::clock_arrival::latencies {}
+rename ::clock_arrival::every_latency ::clock_arrival::latencies
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  if {[string match u_slice* $pin]} {
+    stop "the $clock port budgets count from $pin, inside a slice"
+  }
+  puts "$tag $clock port budgets count from $pin"
+}
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
@@ -113,15 +164,7 @@ foreach slice $slices {
   set_false_path -hold -to $synchroniser_inputs
 }
 
-# parasitics
-if {![read_spef $top_spef]} {
-  stop "read_spef $top_spef failed"
-}
-foreach slice $slices {
-  if {![read_spef -path $slice $slice_spef]} {
-    stop "read_spef -path $slice $slice_spef failed"
-  }
-}
+read_parasitics
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
