@@ -16,7 +16,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 # flow, and the placed ones where the slice is only placed, as in CI.
 SLICE_VIEW_SOURCE ?= 6_final
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's targets go one at a time: a stage names several of them in one
+# call, and they have no order between them, so make -j would run them at once.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) \

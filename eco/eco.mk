@@ -7,7 +7,7 @@ ECO_SYNTH_RESULTS := $(ECO)/synth/results/asap7/tiler_slice/base
 ECO_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
 # an ORFS call for one ECO work folder and configuration
-eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(2) \
   WORK_HOME=$(CURDIR)/$(ECO)/$(1) \
   ECO_SOURCE=$(CURDIR)/$(ECO)/src \
