@@ -343,6 +343,11 @@ Port budgets count from the mean clock arrival at the level's registers: 480 ps 
 the top, counting 1.5 mW for each ``fakeram7_256x32``, 2.5 mW for each ``fakeregfile_128x64`` and 4 mW for each
 ``fakeram_256x128`` (estimates). SLVT cells stay at or below 28% of the cells at each level.
 
+Every top net that drives a slice input must reach the pin within 120 ps at SS. The slice's timing views give each
+input one setup and one hold value, written with a BUFx4 driving the pin, so a slower edge makes the slice's first
+cell slower than the views say, and the top's sign-off cannot see it. The top's repair step puts a chain of repeaters
+on each slower net, the last one beside the pin (runs T16 and T17).
+
 Second revision
 ---------------
 

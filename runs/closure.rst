@@ -263,3 +263,75 @@ The row had been written for try 3 and was removed once try 4's electrical check
 starting the ECO slice's run at the same time, which empties its folder first. A run of ``--only
 power,ir,levels,electrical`` after the slice's run passed all four (power 183.6 mW). No single whole run of the ECO top
 has passed.
+
+Flat timing (runs T16 and T17)
+------------------------------
+
+Flat timing on T15 and S10 missed setup by 66.0 ps in ``func`` on the scan path from ``scan_in[10]`` into
+``u_slice0``, where the top's sign-off read +128.6 ps at the slice pin. Two causes added up.
+
+First, the script read the constraints before the parasitics, so the register that the port budgets count from was
+picked on unannotated clock arrivals, and among the slices' 15,572 flops as well as the top's own. It picked
+``u_slice0/u_setup_slots.g_slot[3].setup_held[115]``, 595.1 ps late at SS, where the top's sign-off counts from
+``u_walker.corner[355]`` among the top's registers. The script now reads the SPEF before and again after the
+constraints, as sign-off does, and keeps the slices' flops out of that pick. On the same T15 and S10 results the
+``scan_in[10]`` path then misses by 37.1 ps and the ``tile_ready`` paths pass (+4.6 ps; -24.3 ps before). Given an
+SDC that does not source the budget helper, the script stops with ``FAIL (... did not source the port budget
+helper)``.
+
+Second, ``scan_in[10]`` reaches the slice over 187 um of wire from a BUFx3 at the die edge (the port is at
+y = 40.8 um, the slice's scan pins at y = 92 to 94 um, across the three buffer macros). Its slew at the slice pin is
+530 ps at SS, and the slice's own hold buffer behind the pin (``hold3943``, HB4xp67) then takes 306 ps. The slice's
+timing views give each input one setup and one hold value, written with a BUFx4 driving the pin::
+
+    pin("scan_in[10]") ... timing_type : setup_rising; rise_constraint(scalar) { values("-50.02487"); }
+
+so the top's sign-off cannot see the slow edge. Over the 16 core scan inputs, flat timing read 36 to 69 ps less slack
+than sign-off on inputs up to 200 ps, about the OCV that flat timing applies inside the slice, and 80, 134 and 166 ps
+less on ``scan_in[8]``, ``[9]`` and ``[10]`` (238, 429 and 530 ps). The top's repair step now gives each top net into
+a slice input slower than 120 ps at SS a chain of repeaters, the last one beside the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Repeaters
+     - Flat setup WNS
+     - Flat hold WNS
+     - ``core_clk`` window SS, FF
+     - ``ring_clk`` window SS, FF
+   * - T15
+     - none
+     - -37.1 ps, ``scan_in[10]``
+     - +12.9 ps, +3.8 ps
+     - 29.9, 30.1 ps
+     - 36.8, 28.5 ps
+   * - T16
+     - 66 R-vt BUFx4, one every 50 um at most
+     - -63.4 ps, ``scan_in[8]``
+     - +12.9 ps, +3.8 ps
+     - 29.5, 29.8 ps
+     - 37.1, 28.7 ps
+   * - T17
+     - 40 LVT BUFx6f, one every 100 um at most
+     - +8.0 ps
+     - +12.9 ps, +3.5 ps
+     - 31.1, 31.2 ps
+     - 37.2, 28.8 ps
+
+All three figures are from the corrected script. In T16 each BUFx4 stage took 62 to 70 ps, so four of them on
+``scan_in[8]``, which a BUFx10 already drove, cost more than the sharper edge saved, and three other scan inputs missed
+as well. The 26 inputs over the limit are 17 scan inputs of ``u_slice0``, its ring inputs and ``lane_out_ready[0]``
+of ``u_slice3``. The functional chain inputs stay at or below 101 ps.
+
+The clock windows move by a picosecond or two from one routing of the top to the next, and ``core_clk`` now lies on
+the 30 ps edge at both corners. ``ring_clk`` at SS is held back by the ring's own registers at the west edge
+(``u_ring.in_valid`` and the ring node, 476 ps) against the east ring registers at 524 ps. These windows stay in
+signoff/pending after the three attempts recorded above.
+
+T17's whole sign-off run, in a separate folder on the working build, passed::
+
+    SIGNOFF PASS jimma_tiler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    setup_slack_ns=0.008244 hold_slack_ns=0.003489 port_skew_ns=0.0504 placed_cells=32729 ir_drop_pct=1.17
+
+T17 came after the release run had started from T15's repair step, so release 1.0 holds T15 (below).

@@ -244,6 +244,24 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 25,256
      - 3,708
      - Closure runs (ECO route)
+   * - T16
+     - ``jimma_tiler``
+     - GDS on S10 from T15's route stage, flat timing only
+     - -63.4 (flat)
+     -
+     - +3.8 (flat, FF)
+     -
+     -
+     - Closure runs (flat timing)
+   * - T17
+     - ``jimma_tiler``
+     - GDS on S10 from T15's route stage, whole sign-off run, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +3.5
+     - 32,729
+     - 4,594
+     - Closure runs (flat timing)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

@@ -266,6 +266,129 @@ foreach clock $::level_clocks {
     $clock $worst $bound $resized]
 }
 
+# Slice inputs driven from the top
+
+# The slices' timing views are written with a BUFx4 driving every input, and
+# their setup and hold constraints are single values, so they hold only for
+# inputs about that sharp. In run T15 scan_in[10] reached u_slice0 at 530 ps
+# over 187 um of wire from a BUFx3 at the die edge, and flat timing read
+# 166 ps less setup slack on it than the top's sign-off, against about 40 ps
+# on the sharp scan inputs. Each top net into a slice input slower than
+# 120 ps at SS gets a chain of LVT BUFx6f along an L from its driver (up or
+# down first, then across to the pin), one every 100 um at most, the last one
+# beside the pin. A repeater every 50 um with R-vt BUFx4 (run T16) cost 65 ps
+# a stage and broke flat setup on four other scan inputs. The functional
+# inputs stayed at or below 101 ps in run T15, so this reaches the scan, ring
+# and lane-ready inputs only.
+set input_slew_limit 120.0
+set repeater_step 100.0
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+# macro outlines, with abutting macros merged
+set outlines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend outlines [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+  }
+}
+set blocked {}
+foreach box [lsort -real -index 0 $outlines] {
+  lassign $box left bottom right top
+  set last [lindex $blocked end]
+  if {[llength $last] && $left <= [lindex $last 2] + 2.0 && $bottom < [lindex $last 3] && $top > [lindex $last 1]} {
+    lassign $last last_left last_bottom last_right last_top
+    lset blocked end [list $last_left [expr {min($bottom, $last_bottom)}] [expr {max($right, $last_right)}] \
+      [expr {max($top, $last_top)}]]
+  } else {
+    lappend blocked $box
+  }
+}
+
+# A point on a macro moves across to the nearer side edge, 1 um clear of it.
+proc clear_of_macros {x y} {
+  foreach box $::blocked {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set x [expr {$x - $left < $right - $x ? $left - 1.0 : $right + 1.0}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc point_location {iterm_or_bterm} {
+  lassign [$iterm_or_bterm getAvgXY] found x y
+  if {!$found} {
+    set box [$iterm_or_bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+sta::worst_slack_cmd max
+set slow_inputs {}
+foreach pin [get_pins {u_slice0/* u_slice1/* u_slice2/* u_slice3/*}] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $input_slew_limit} {
+    lappend slow_inputs [list $iterm $driver $slew]
+  }
+}
+
+set repeaters 0
+foreach entry $slow_inputs {
+  lassign $entry iterm driver slew
+  set net [$iterm getNet]
+  if {$driver eq "NULL"} {
+    set start [point_location [lindex [$net getBTerms] 0]]
+  } else {
+    set start [point_location $driver]
+  }
+  set end [point_location $iterm]
+  lassign $start start_x start_y
+  lassign $end end_x end_y
+  set rise [expr {abs($end_y - $start_y)}]
+  set length [expr {$rise + abs($end_x - $start_x)}]
+  set count [expr {max(1, int(ceil($length / $repeater_step)))}]
+  set side [expr {$end_x > $start_x ? -1.0 : 1.0}]
+
+  set feed $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$length * $index / $count}]
+    if {$index == $count} {
+      set point [list [expr {$end_x + 2.0 * $side}] $end_y]
+    } elseif {$distance <= $rise} {
+      set point [list $start_x [expr {$start_y + ($end_y > $start_y ? $distance : -$distance)}]]
+    } else {
+      set point [list [expr {$start_x - $side * ($distance - $rise)}] $end_y]
+    }
+    incr repeaters
+    set repeater [odb::dbInst_create $block $repeater_master slice_input_repeater_$repeaters]
+    set output [odb::dbNet_create $block slice_input_net_$repeaters]
+    lassign [clear_of_macros {*}$point] x y
+    $repeater setLocation [dbu $x] [dbu $y]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $output
+    set feed $output
+  }
+  $iterm disconnect
+  $iterm connect $feed
+  lappend ::repair_touched_nets $net
+  puts [format "repair: %s/%s at %.1f ps over %.1f um, %d repeaters" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $length $count]
+}
+puts "repair: [llength $slow_inputs] slice inputs over $input_slew_limit ps, $repeaters repeaters"
+
 # Hold on the port paths, with buffers only. The east registers arrive about
 # 45 ps after the mean at FF, where the wire-heavy east branch is slow against
 # the cells, so their input paths need delay. The slow HB delay cells, which
