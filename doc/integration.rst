@@ -165,9 +165,11 @@ port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on 
      - same
 
 The release run met every budget at the top, with +4.6 ps of setup slack at SS and +4.5 ps of hold slack over the
-whole top (run T15). Flat timing, which counts the budgets from the mean over the slices' flops as well, reads the
-``tile_ready`` paths up to 20.4 ps short (run T14) and the func-mode path from ``scan_in[10]`` into ``u_slice0`` 66.0 ps
-short (run T15); both are listed in signoff/pending.
+whole top (run T15). Flat timing over both levels reads the func-mode path from ``scan_in[10]`` into ``u_slice0``
+37.1 ps short on T15, because that input reaches the slice with a 530 ps edge that the slice's views do not model.
+Run T17 repeats the slow top nets into the slices and passes flat setup (+8.0 ps), but it came after the release.
+Note that the block's own views have the same limit: each input's setup and hold are single values written with a
+BUFx4 driving the pin, so the inputs should be driven with edges of that order.
 
 Resets
 ------

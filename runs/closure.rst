@@ -335,3 +335,38 @@ T17's whole sign-off run, in a separate folder on the working build, passed::
     setup_slack_ns=0.008244 hold_slack_ns=0.003489 port_skew_ns=0.0504 placed_cells=32729 ir_drop_pct=1.17
 
 T17 came after the release run had started from T15's repair step, so release 1.0 holds T15 (below).
+
+Release 1.0
+-----------
+
+``make -k -j3 signoff SIGNOFF_FLAGS=--release`` runs both revisions in a fresh clone with an empty build folder,
+with the top, the ECO slice and the sign-off runs side by side. The first start, at b11e055, lost the ECO slice at
+its detailed route::
+
+    cp: cannot stat '.../eco/tiler_slice/results/asap7/tiler_slice/base/5_3_fillcell.odb': No such file or directory
+    [ERROR ORD-0007] .../eco/tiler_slice/results/asap7/tiler_slice/base/5_2_route.odb does not exist.
+
+The stage calls the flow's detailed route, fill and copy targets in one make, and under ``-j3`` that make ran them at
+once. The flow's make now always gets ``-j1`` (168d3ab), and the run started again from an empty build folder at
+23:01. The slice's final database was written at 23:55, the ECO slice's at 00:22, the top's and the ECO top's at
+01:09, and the last sign-off run ended at 01:46, with the stage hashes of S10, T15 and ECO try 4::
+
+    SIGNOFF PASS tiler_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tiler_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS jimma_tiler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  record       16 of 17 items passed
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+    SIGNOFF FAIL jimma_tiler_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+All four were release runs. The ECO top's record had been written by a run whose power check could not run (ECO top,
+above), so it lacked the power figure (183.62 mW in this run). A ``--record`` run of the ECO top on the release
+database wrote it (below). The own scripts gave the same results as on S10, T15 and ECO try 4: scan shift (17
+chains), four-state reset, setup slots and targets pass at both revisions, and flat timing fails as in
+signoff/pending (setup -37.1 ps at the base, -41.4 ps at the ECO, on ``scan_in[10]``, and the clock windows). The
+hand-off views of both revisions were written and checked.
+
+The ``--record`` run of the ECO top on the release database gave ``SIGNOFF PASS jimma_tiler_eco: 30 passed`` and
+added only ``jimma_tiler_eco,power_mw,183.617`` to runs/signoff.csv. A second release run of the ECO top then gave
+``SIGNOFF PASS jimma_tiler_eco: 31 passed; not applicable: antenna, rebuilt, faults`` (setup +4.6 ps, hold +4.5 ps),
+so each of the four configurations has passed a release run on the databases of this run.
+

@@ -26,6 +26,7 @@ jimma_tiler_eco,exceptions,8
 jimma_tiler_eco,hold_slack_ns,0.004529
 jimma_tiler_eco,max_delays_ns,1
 jimma_tiler_eco,period_ns,1.06667
+jimma_tiler_eco,power_mw,183.617
 jimma_tiler_eco,setup_slack_ns,0.004624
 jimma_tiler_eco,synth_cells,29771
 jimma_tiler_eco,timed_endpoints,23291

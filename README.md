@@ -8,18 +8,21 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement 
 
 ![Routed top: west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
 
-Both levels of the base revision give `SIGNOFF PASS` in the release run (below), and the ECO revision's slice gives
-`SIGNOFF PASS`, but the design is **not signed off**: the project's flat-timing script fails at both revisions
-(signoff/pending), the ECO top's every check passed only over two runs (below), and `signoff run --release` has passed
-only on the base slice.
+Release 1.0 is one `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder at
+commit 168d3ab (below). Both levels of both revisions give `SIGNOFF PASS` in release runs of `signoff` (the ECO
+top's after its record was completed), but the design is **not signed off**: the project's flat-timing script fails
+at both revisions (signoff/pending). Its setup miss on the scan path into `u_slice0` is fixed after the release by
+run T17, which has its own `SIGNOFF PASS` and is what the Makefile now builds, and the clock arrival windows over the
+top's port registers and the slices' flops stay over 30 ps after three attempts.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
 
 ## Targets and results
 
-Base revision: slice run S10 and top run T15 on it, rebuilt in the release run with the same content and the same
-figures. ECO revision: ECO try 4 on S10 with the unchanged top T15 (runs/closure.rst, ECO route). Timing is at SS (setup) and at SS and FF
+Base revision: slice run S10 and top run T15 on it, rebuilt in release 1.0 with the same content and the same
+figures. ECO revision: ECO try 4 on S10 with the unchanged top T15 (runs/closure.rst, ECO route), also rebuilt in
+release 1.0 with the same figures. T17 is the top after the release. Timing is at SS (setup) and at SS and FF
 (hold) with extracted parasitics, 5% OCV and 32 ps setup and 8 ps hold uncertainty.
 
 | Target | Limit | Base | ECO | Run |
@@ -32,8 +35,8 @@ figures. ECO revision: ECO try 4 on S10 with the unchanged top T15 (runs/closure
 | Top hold, SS and FF | >= 0 | +4.5 ps | +4.5 ps | same |
 | Port register skew | 53.3 ps (5% of the period) | slice 22.8 ps, top 48.3 ps | slice 23.2 ps | release sign-off; ECO try 4 |
 | Slew, capacitance | Liberty and 320 ps | pass at both levels | pass at both levels (the top failed in try 3 on the slices' `scan_enable` feed) | release sign-off; ECO try 4 |
-| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 29.9 ps (SS), 30.1 ps (FF); `ring_clk` 36.8 ps, 28.5 ps | the same | flat-timing script on T15 and ECO try 4 |
-| Flat setup over both levels | >= 0 | -66.0 ps (`scan_in[10]` into `u_slice0`) | -70.2 ps, the same path | flat-timing script on T15 and ECO try 4 |
+| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 29.9 ps (SS), 30.1 ps (FF); `ring_clk` 36.8 ps, 28.5 ps (T17: 31.1, 31.2, 37.2, 28.8 ps) | the same | flat-timing script in release 1.0; T17 |
+| Flat setup over both levels | >= 0 | -37.1 ps (`scan_in[10]` into `u_slice0`); T17 +8.0 ps | -41.4 ps, the same path | flat-timing script in release 1.0; T17 |
 | SLVT share | <= 28% of cells | 0% at both levels | 0% | targets script |
 | Slice utilisation (routed) | 52% +/- 2 points | 53.7% | 54.0% | targets script |
 | Outline | slice <= 9,300 um2, top <= 56,000 um2, 5:1 strip | 9,017 um2; 54,583 um2, 534.8 x 102.1 um (5.24:1) | unchanged | release sign-off, targets script |
@@ -49,27 +52,26 @@ meets the clock, which the first estimate left out (specification, Size).
 
 ## Release 1.0
 
-The release run started `make -k signoff` in a clean clone with an empty build folder at commit 334a07c. It was
-stopped and started again at c5a87c7, 9adf6de and 2c99694 as the top's repair step changed, keeping the stages whose
-content hashes were unchanged, so the slice's stages come from the first start and the top's repair and final
-stages from 2c99694. Its verdicts:
+`make -k -j3 signoff SIGNOFF_FLAGS=--release` ran from 23:01 to 01:48 in a fresh clone of commit 168d3ab
+with an empty build folder, next to a read-only copy of the lock. It built both levels of both revisions to GDS, ran
+the four sign-off runs as release runs, the project's own scripts at both revisions and the hand-off views. It
+stopped with errors from the flat-timing script and from the ECO top's record check alone:
 
-| Level | Verdict | Setup | Hold | Commit of the run |
+| Configuration | Verdict | Setup | Hold | Other figures |
 |---|---|---|---|---|
-| `tiler_slice` | SIGNOFF PASS (29 checks passed, the record included) | +8.0 ps | +3.8 ps | 2c99694 |
-| `jimma_tiler` | SIGNOFF FAIL on a pending row for a check that had come to pass, and on the record; both renewed at 4ad0c3e, after which the same database gave SIGNOFF PASS (`--record`) | +4.6 ps | +4.5 ps | 2c99694, 4ad0c3e |
+| `tiler_slice` | SIGNOFF PASS, 29 checks | +8.0 ps | +3.8 ps | 25,122 cells, port skew 22.8 ps, IR 0.44% |
+| `jimma_tiler` | SIGNOFF PASS, 30 checks | +4.6 ps | +4.5 ps | 32,689 cells, port skew 48.3 ps, IR 1.17% |
+| `tiler_slice_eco` | SIGNOFF PASS, 30 checks | +4.1 ps | +3.8 ps | 262 cells added, 1 moved, 11,764 nets rerouted |
+| `jimma_tiler_eco` | SIGNOFF FAIL on the record alone (`power_mw` missing from runs/signoff.csv); after a `--record` run wrote it, a second release run gave SIGNOFF PASS, 30 checks | +4.6 ps | +4.5 ps | T15's database with the ECO slice, 183.6 mW |
 
-The run stopped before the project's own scripts and the ECO, because `make -k signoff` runs them only after both
-sign-off runs pass. The own scripts ran on the identical results of S10 and T15 in the working build instead (flat
-timing fails, the rest pass), and the ECO in the working build too. `signoff run --release` passed on `tiler_slice`
-(SIGNOFF PASS, 29 checks, at commit a2a082f on S10's database) and has not been run on the other three
-configurations, so release 1.0 is not made.
+Own scripts at both revisions: scan shift through all 17 chains, four-state reset, three setup slots (4.000 appends
+a cycle) and targets pass; flat timing fails as listed in signoff/pending. The databases equal those of S10, T15 and
+ECO try 4 (the same stage hashes and the same sign-off figures). The hand-off views of both levels of both revisions
+were written and checked (doc/integration.rst, Hand-off views).
 
-The ECO top (`signoff/jimma_tiler_eco.toml`, T15's database with try 4's slice) failed its whole run on a pending row
-for a check that had come to pass and on the power, IR and levels checks, which found no report of the ECO slice's
-run because that run was being written at the same time. A second run of those four checks alone passed them all, so
-every check of the ECO top has passed, over two runs. `make handoff` and `make handoff-eco` wrote and checked the views
-of both levels of both revisions in the working build (doc/integration.rst, Hand-off views).
+After the release, commit f6bfdc0 adds the top's repeaters on slow nets into the slices (run T17, runs/closure.rst,
+Flat timing): T17 passed a whole sign-off run (setup +8.2 ps, hold +3.5 ps, port skew 50.4 ps) and flat setup
+(+8.0 ps) on the working build, but has not been through a clean `make signoff`.
 
 ## Layout of the repository
 
@@ -101,7 +103,7 @@ the ASAP7 kit (`$PDK_ROOT/asap7`).
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, and `signoff run --early` at both levels |
 | `make place` | Synthesis, floorplan and placement of the slice, then the top on the slice's final views (`SLICE_VIEW_SOURCE=3_place` for its placed ones) |
 | `make final` | Both levels through clock tree, routing and GDS (`make cts`, `make route` stop earlier) |
-| `make signoff` | Both levels to GDS, `signoff run` whole at each level, then the project's own scripts |
+| `make -k -j3 signoff` | Both levels of both revisions to GDS, the four whole `signoff run`s, the project's own scripts and the hand-off views, independent parts side by side; `SIGNOFF_FLAGS=--release` makes the four runs release runs |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, workload at three setup slots, targets (utilisation, SLVT share, channels, outline, pin sides, routing layers) and flat timing over both levels, on the final results |
 | `make flow-check` | Floorplan and scan checks on both placed databases |
 
