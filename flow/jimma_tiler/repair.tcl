@@ -10,7 +10,6 @@ source $::env(LEVEL_CTS_TCL)
 source [file join [file dirname [file dirname [file normalize [info script]]]] scripts cts_procs.tcl]
 
 set scenes {WC BC}
-set window 30.0
 set block [ord::get_db_block]
 
 # One parasitics file for each corner, as sign-off reads them. Read once for
@@ -164,11 +163,212 @@ foreach clock $::level_clocks {
     set changes $best
   }
   puts [format "repair: %s window %.1f ps expected, pad changes %s" $clock $error $changes]
+  set pad_changes($clock) $changes
+  set pad_roots($clock) $roots
+}
 
-  dict for {group change} $changes {
-    set root [$block findInst [dict get $roots $group]]
+# Port register window
+
+# Flat timing holds the top's port registers and each slice's mean arrival
+# within 30 ps of their common mean at every corner, and in run T17 they
+# still spread over 62 ps at SS and FF. The input registers at the die edge
+# hang on leaves that branch buffers feed across the first buffer macro, and
+# u_ring.in_valid, which its ring logic pulls 105 um east of the other ring
+# input registers, has a leaf of its own 37 ps before the mean at SS.
+#
+# Here the tree buffers above the port registers at either end of the window,
+# and the pads of a slice feed there, are resized one at a time, with the pad
+# changes above counted in. Each round keeps the size that narrows the worst
+# corner's window most, if by 0.5 ps or more. A change must keep the port
+# registers within 45 ps of the mean of all the top's registers (sign-off
+# allows 53 ps) and give no register that it clocks a slower edge than the
+# slowest of the clock's registers had before. Each trial times the whole top
+# again, so a round takes about four minutes and the step stops after twelve.
+#
+# This step runs before the pad changes are made. A buffer put into a net or
+# taken out leaves the net's extracted parasitics partly unannotated. Read
+# after the pad changes, the window was 40.4 ps in run T17, where flat timing
+# read 31.1 ps on the routed result, and one pad put in and taken out again
+# moved a neighbouring leaf by 2 ps.
+set window_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set port_skew_limit 45.0
+
+proc top_registers {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc clock_pin_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc register_clock_loads {inst} {
+  set pins {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Window error, port skew and clock pin slew of one clock as it will stand
+# after the pad changes, and the samples at both ends of the window in each
+# scene (a port register's clock pin, or a slice's).
+proc window_state {clock slew_pins} {
+  sta::worst_slack_cmd max
+  set error 0.0
+  set skew 0.0
+  set ends {}
+  foreach scene $::scenes {
+    set samples {}
+    foreach pin $::window_ports($clock) group $::window_groups($clock) {
+      set time [expr {[clock_pin_arrival $pin $scene] + [dict get $::window_shifts($clock,$scene) $group]}]
+      if {![string match u_slice* $group]} {
+        set skew [expr {max($skew, abs($time - $::register_means($clock,$scene)))}]
+      } else {
+        set time [expr {$time + $::window_insertion($clock,$scene)}]
+      }
+      lappend samples $time
+    }
+    set mean [expr {[tcl::mathop::+ {*}$samples] / [llength $samples]}]
+    foreach sample $samples {
+      set error [expr {max($error, abs($sample - $mean))}]
+    }
+    set order [lsort -real -indices $samples]
+    lappend ends [lindex $::window_ports($clock) [lindex $order 0]] [lindex $::window_ports($clock) [lindex $order end]]
+  }
+  set slew [clock_pin_slew [concat $::window_ports($clock) $slew_pins]]
+  return [list $error $skew $slew [lsort -unique $ends]]
+}
+
+# Buffers that set a sample's arrival: from a port register's leaf up to the
+# scripted branch, or the pads of a slice feed whose pads stay as they are.
+proc window_buffers {clock pin} {
+  set buffers {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set slice [[$inst getMaster] isBlock]
+  if {$slice && [dict get $::pad_changes($clock) [$inst getName]] != 0} {
+    return {}
+  }
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {$slice} {
+      if {[string match clock_pad_*_slice* $name]} {
+        lappend buffers $inst
+      } elseif {![string match clock_feed_* $name]} {
+        break
+      }
+    } elseif {[string match clock_* $name]} {
+      break
+    } else {
+      lappend buffers $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+foreach clock $::level_clocks {
+  set window_ports($clock) {}
+  set window_groups($clock) {}
+  dict for {side pins} [port_register_pins $clock] {
+    foreach pin $pins {
+      lappend window_ports($clock) $pin
+      lappend window_groups($clock) $side
+    }
+  }
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    lappend window_ports($clock) [get_pins $slice/$clock]
+    lappend window_groups($clock) $slice
+  }
+
+  # group shifts from the pad changes, and the mean of all the top's
+  # registers that the port budgets count from
+  set registers [top_registers $clock]
+  set west_count [llength [register_clock_pins $clock west]]
+  set east_count [llength [register_clock_pins $clock east]]
+  foreach scene $scenes {
+    set window_insertion($clock,$scene) [view_insertion_delay $scene $clock]
+    set window_shifts($clock,$scene) [dict create]
+    dict for {group change} $pad_changes($clock) {
+      dict set window_shifts($clock,$scene) $group [expr {$change * $pad_delay($scene)}]
+    }
+    set register_means($clock,$scene) [expr {[register_mean $registers $scene] +
+      ($west_count * [dict get $window_shifts($clock,$scene) west] +
+       $east_count * [dict get $window_shifts($clock,$scene) east]) / ($west_count + $east_count)}]
+  }
+
+  lassign [window_state $clock {}] error skew slew ends
+  set slew_limit [clock_pin_slew $registers]
+  set skew_limit [expr {max($port_skew_limit, $skew)}]
+  puts [format "repair: %s port register window %.1f ps, port skew %.1f ps before, clock pin slew limit %.1f ps" \
+    $clock $error $skew $slew_limit]
+
+  set changes 0
+  while {$changes < 12} {
+    set best {}
+    set best_error [expr {$error - 0.5}]
+    set candidates {}
+    foreach pin $ends {
+      foreach inst [window_buffers $clock $pin] {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+    dict for {name inst} $candidates {
+      set master [[$inst getMaster] getName]
+      set loads [register_clock_loads $inst]
+      foreach size $window_sizes {
+        if {$size eq $master} {
+          continue
+        }
+        replace_cell [get_cells $name] $size
+        lassign [window_state $clock $loads] trial trial_skew trial_slew
+        if {$trial < $best_error && $trial_skew <= $skew_limit && $trial_slew <= $slew_limit} {
+          set best_error $trial
+          set best [list $name $size]
+        }
+      }
+      replace_cell [get_cells $name] $master
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best name size
+    replace_cell [get_cells $name] $size
+    lassign [window_state $clock {}] error skew slew ends
+    puts [format "repair: %s %s as %s, window %.1f ps, port skew %.1f ps" $clock $name $size $error $skew]
+    incr changes
+  }
+  puts [format "repair: %s port register window %.1f ps and port skew %.1f ps expected after %d changes" \
+    $clock $error $skew $changes]
+}
+
+# group pads as chosen above
+foreach clock $::level_clocks {
+  dict for {group change} $pad_changes($clock) {
+    set root [$block findInst [dict get $pad_roots($clock) $group]]
     if {$root eq "NULL"} {
-      error "repair: root [dict get $roots $group] of $clock $group not found"
+      error "repair: root [dict get $pad_roots($clock) $group] of $clock $group not found"
     }
     set pads [group_pads $clock $group]
     set next [expr {[llength $pads] + 1}]
@@ -185,85 +385,6 @@ foreach clock $::level_clocks {
       add_pad $root clock_pad_${clock}_[string map {u_ {}} $group]_[expr {$next + $index}]
     }
   }
-}
-
-# Port registers against the mean of all the top's registers, which the
-# port budgets count from. The input registers at the west die edge hang on
-# leaf buffers that their branch buffers feed over the first buffer macro,
-# about 55 um away, and arrived up to 55 ps after that mean at SS in run T12,
-# against the sign-off bound of 5% of the period. A smaller leaf buffer puts
-# less load on that long net: each leaf of a port register more than three
-# quarters of the bound from the mean takes the size that brings its port
-# registers closest to the mean at both corners.
-proc top_registers {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc leaf_deviation {pins means} {
-  sta::worst_slack_cmd max
-  set worst 0.0
-  foreach scene $::scenes {
-    foreach pin $pins {
-      set worst [expr {max($worst, abs([clock_pin_arrival $pin $scene] - [dict get $means $scene]))}]
-    }
-  }
-  return $worst
-}
-
-set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-foreach clock $::level_clocks {
-  set bound [expr {0.05 * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
-  set registers [top_registers $clock]
-  set means [dict create]
-  foreach scene $scenes {
-    dict set means $scene [register_mean $registers $scene]
-  }
-
-  set by_leaf [dict create]
-  dict for {side pins} [port_register_pins $clock] {
-    foreach pin $pins {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      dict lappend by_leaf [$net getName] $pin
-    }
-  }
-
-  set resized 0
-  dict for {leaf pins} $by_leaf {
-    set deviation [leaf_deviation $pins $means]
-    set driver [[[$block findNet $leaf] getFirstOutput] getInst]
-    if {$deviation <= 0.75 * $bound || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set best [list [[$driver getMaster] getName] $deviation]
-    foreach size $leaf_sizes {
-      replace_cell [get_cells [$driver getName]] $size
-      set trial [leaf_deviation $pins $means]
-      if {$trial < [lindex $best 1] - 0.5} {
-        set best [list $size $trial]
-      }
-    }
-    replace_cell [get_cells [$driver getName]] [lindex $best 0]
-    puts [format "repair: %s leaf %s %.1f ps from the mean, %.1f ps as %s" $clock $leaf $deviation \
-      [lindex $best 1] [lindex $best 0]]
-    incr resized
-  }
-
-  set worst 0.0
-  set all_ports [concat {*}[dict values $by_leaf]]
-  foreach scene $scenes {
-    set mean [register_mean $registers $scene]
-    foreach pin $all_ports {
-      set worst [expr {max($worst, abs([clock_pin_arrival $pin $scene] - $mean))}]
-    }
-  }
-  puts [format "repair: %s port registers at most %.1f ps from the mean of all registers (bound %.1f), %d leaves resized" \
-    $clock $worst $bound $resized]
 }
 
 # Slice inputs driven from the top
