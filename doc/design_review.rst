@@ -59,9 +59,9 @@ and final netlists. Other covering runs are named in the table.
      - A west-fed clock spine put the east port registers 258 ps from the mean arrival
      - high
      - Clocks run unloaded to mid-strip and branch east and west
-     - Top sign-off clocks check passes at SS and FF (port registers within 48.3 ps of the mean against 53.3 ps,
-       release run, T15); flat timing's 30 ps window over port registers and slice flops misses (``core_clk``
-       30.1 ps at FF, ``ring_clk`` 36.8 ps at SS, run T15), listed in signoff/pending
+     - Top sign-off clocks check passes at SS, TT and FF (port registers within 40.2 ps of the mean against
+       53.3 ps, run T18); flat timing's 30 ps window over port registers and slice flops passes at SS and FF
+       (``core_clk`` 25.4 and 26.8 ps, ``ring_clk`` 21.1 and 23.6 ps, run T18)
    * - DR-7
      - A 100 x 100 um slice gave 30 to 43% utilisation
      - medium

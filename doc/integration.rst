@@ -4,9 +4,9 @@ Jimma-Tiler integration notes
 Jimma-Tiler is delivered as one hardened block, ``jimma_tiler``, which holds four placed copies of the hardened slice
 ``tiler_slice``. It is a 5:1 strip that sits between two shader clusters, with the setup unit on its west side and the
 four raster pipes on its east side. Ports, words and registers are defined in the interface document (Jimma-Tiler
-interface). Every figure below names the run that made it, the latest being slice run S10 and top run T15, which the
-release run rebuilt with the same figures. Both give SIGNOFF PASS, and the run records (Closure runs) give what is still
-open.
+interface). Every figure below names the run that made it, the latest being slice run S10 and top run T18, which
+release 1.1 rebuilt from a clean checkout. T18 keeps T15's floorplan, pins and grid and changes only clock buffers,
+repeaters and hold buffers in its repair stage. The run records (Closure runs) give the history.
 
 Outline and pins
 ----------------
@@ -82,8 +82,8 @@ The block may drop 3% of the supply statically on each rail. The drops of the tw
    * - ``jimma_tiler``, own grid
      - 2.0%
      - 1.17% (8.2 mV)
-     - 183.3 mW, slices included
-     - release sign-off (T15)
+     - 183.4 mW, slices included
+     - sign-off of T18
    * - ``tiler_slice``
      - 1.0%
      - 0.44% (3.1 mV)
@@ -113,20 +113,20 @@ of 1.0 ns, so the two clocks need no relation at chip level either.
    * - ``core_clk``
      - 1066.67 ps (937.5 MHz)
      - 10 ns
-     - 531.6, 415.2, 347.6 ps
+     - 534.5, 417.9, 350.2 ps
      - 257.8, 189.5, 151.7 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 488.3, 376.8, 312.5 ps
+     - 489.3, 375.8, 310.8 ps
      - 105.6, 76.8, 61.2 ps
 
-Insertion is the mean clock arrival at the level's own registers, from its clock pin, as the release run's sign-off
-measured it (slice S10, top T15). The top's figure does not count the slices' flops, which the top's tree feeds with
-their own insertion taken into account. The top's port registers lie within 48.3 ps of that mean (bound 53.3 ps).
-Flat timing over both levels in run T15 found the top's port registers and the slices' flops within 29.9 ps of their
-mean on ``core_clk`` at SS and 30.1 ps at FF, and within 36.8 ps on ``ring_clk`` at SS, against a 30 ps window, so
-the block's internal skew is still open.
+Insertion is the mean clock arrival at the level's own registers, from its clock pin, as sign-off
+measured it (slice S10, top T18). The top's figure does not count the slices' flops, which the top's tree feeds with
+their own insertion taken into account. The top's port registers lie within 40.2 ps of that mean (bound 53.3 ps).
+Flat timing over both levels in run T18 finds the top's port registers and the slices' mean flop arrivals within
+25.4 ps of their common mean on ``core_clk`` at SS and 26.8 ps at FF, and within 21.1 and 23.6 ps on ``ring_clk``,
+against a window of 30 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -164,10 +164,10 @@ port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on 
      - 1.0 ns max delay, no hold check
      - same
 
-The release run met every budget at the top, with +4.6 ps of setup slack at SS and +4.5 ps of hold slack over the
-whole top (run T15). Flat timing over both levels reads the func-mode path from ``scan_in[10]`` into ``u_slice0``
-37.1 ps short on T15, because that input reaches the slice with a 530 ps edge that the slice's views do not model.
-Run T17 repeats the slow top nets into the slices and passes flat setup (+8.0 ps), but it came after the release.
+Every budget is met at the top, with +7.6 ps of setup slack at SS and +3.4 ps of hold slack over the whole top
+(run T18), and flat timing over both levels reads +7.6 ps of setup and +3.4 ps of hold. Flat timing once read the
+func-mode path from ``scan_in[10]`` into ``u_slice0`` 37.1 ps short (run T15), because that input reached the slice
+with a 530 ps edge that the slice's views do not model. The top now repeats such nets (runs T17 and T18).
 Note that the block's own views have the same limit: each input's setup and hold are single values written with a
 BUFx4 driving the pin, so the inputs should be driven with edges of that order.
 

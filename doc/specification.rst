@@ -348,6 +348,12 @@ input one setup and one hold value, written with a BUFx4 driving the pin, so a s
 cell slower than the views say, and the top's sign-off cannot see it. The top's repair step puts a chain of repeaters
 on each slower net, the last one beside the pin (runs T16 and T17).
 
+The top's clock tree must bring its port registers and each slice's mean flop arrival within 30 ps of their common
+mean at SS and at FF, as flat timing over both levels measures it, so that the port budgets, which count from the
+top's registers, hold at the slices' flops too. The tree stage balances the branches and the slice feeds with pad
+buffers on placement estimates. On the routed database the repair stage chooses the pad counts again from the
+extracted arrivals and resizes the tree buffers above the port registers at either end of the window (run T18).
+
 Second revision
 ---------------
 

@@ -327,7 +327,7 @@ of ``u_slice3``. The functional chain inputs stay at or below 101 ps.
 The clock windows move by a picosecond or two from one routing of the top to the next, and ``core_clk`` now lies on
 the 30 ps edge at both corners. ``ring_clk`` at SS is held back by the ring's own registers at the west edge
 (``u_ring.in_valid`` and the ring node, 476 ps) against the east ring registers at 524 ps. These windows stay in
-signoff/pending after the three attempts recorded above.
+signoff/pending after the three attempts recorded above, until the fourth, run T18 (below).
 
 T17's whole sign-off run, in a separate folder on the working build, passed::
 
@@ -369,4 +369,122 @@ The ``--record`` run of the ECO top on the release database gave ``SIGNOFF PASS 
 added only ``jimma_tiler_eco,power_mw,183.617`` to runs/signoff.csv. A second release run of the ECO top then gave
 ``SIGNOFF PASS jimma_tiler_eco: 31 passed; not applicable: antenna, rebuilt, faults`` (setup +4.6 ps, hold +4.5 ps),
 so each of the four configurations has passed a release run on the databases of this run.
+
+Clock arrival windows (run T18)
+-------------------------------
+
+Flat timing holds the top's port registers and each slice's mean flop arrival within 30 ps of their common mean. On
+T17 it read::
+
+    flat_timing WC func core_clk arrival at 518 top port registers: mean 552.4 ps, 521.3 to 583.3 ps
+    flat_timing WC func core_clk arrival within 31.1 ps of the mean 552.4 ps, window 30.0 ps: FAIL
+    flat_timing WC func ring_clk arrival at 35 top port registers: mean 514.4 ps, 476.5 to 524.1 ps
+    flat_timing WC func ring_clk arrival within 37.2 ps of the mean 513.7 ps, window 30.0 ps: FAIL
+
+The 518 port registers outweigh the four slice means, so on ``core_clk`` the window is half the port registers'
+spread. Walking the tree up from each port register's leaf on T17's final database showed where it comes from. The
+latest registers (583 ps) sit at the die edge on leaves fed by ``clkbuf_6_21_0_core_clk_west`` from x = 57 um, across
+the first buffer macro, and the leaf inputs there arrive at 543 ps against 526 ps for leaves of a sibling branch
+buffer and 496 ps in the east column, whose registers are the earliest (521 ps). On ``ring_clk`` one register
+set the window: ``u_ring.in_valid`` stands at x = 107 um beside the ring logic that it feeds, 105 um east of the other
+ring input registers, on a leaf of its own that the branch reaches 35 ps sooner.
+
+The third attempt (T14) had sized only leaf buffers, against the port-skew bound of 53 ps rather than the 30 ps
+window, and read the arrivals after the group pads had gone in. A trial on T17's database showed that this reading is
+off: a buffer put into a net leaves that net's extracted parasitics partly unannotated, and one pad put in and taken
+out again moved a neighbouring leaf by 2 ps (``Found 1 partially unannotated drivers``). In T17 the repair stage read
+a ``core_clk`` window of 40.4 ps where flat timing later read 31.1 ps.
+
+T18 therefore changes the repair stage's clock steps. The group pads are chosen as before but put in last. Before
+them, a new step resizes, one at a time, the tree buffers above the port registers at either end of the window (and
+the pads of a slice feed there), counting the pad changes in, and keeps each change that narrows the worse corner's
+window by 0.5 ps or more while the port registers stay within 45 ps of the mean of all the top's registers and no
+register gets a slower clock edge than the slowest before. It replaces T14's leaf sizing. In T18's repair stage::
+
+    repair: core_clk port register window 32.9 ps, port skew 55.4 ps before, clock pin slew limit 44.4 ps
+    repair: core_clk clkbuf_6_21_0_core_clk_west as BUFx12f_ASAP7_75t_L, window 29.4 ps, port skew 47.7 ps
+    repair: core_clk clkbuf_3_2_0_core_clk_west as BUFx12f_ASAP7_75t_L, window 25.3 ps, port skew 40.9 ps
+    repair: core_clk clkbuf_2_1_0_core_clk_west as BUFx6f_ASAP7_75t_L, window 24.0 ps, port skew 36.9 ps
+    repair: core_clk clkbuf_leaf_87_core_clk_west as BUFx3_ASAP7_75t_L, window 23.4 ps, port skew 35.9 ps
+    repair: ring_clk port register window 26.4 ps, port skew 37.1 ps before, clock pin slew limit 25.5 ps
+    repair: ring_clk clkbuf_leaf_22_ring_clk_west as BUFx6f_ASAP7_75t_L, window 24.1 ps, port skew 38.0 ps
+    repair: ring_clk clkbuf_leaf_0_ring_clk_west as BUFx6f_ASAP7_75t_L, window 22.1 ps, port skew 26.5 ps
+    repair: ring_clk clkbuf_1_1__f_ring_clk_west as BUFx5_ASAP7_75t_L, window 21.4 ps, port skew 25.7 ps
+    repair: ring_clk clkbuf_0_ring_clk_west as BUFx12f_ASAP7_75t_L, window 19.6 ps, port skew 19.4 ps
+
+The step took eight rounds of about four minutes, since every trial times the whole top again. The stronger branch
+buffers over the first macro bring the die-edge leaves earlier, and the smaller ring branch buffer makes
+``u_ring.in_valid`` later. After routing, flat timing on T18 and S10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` window SS, FF
+     - ``ring_clk`` window SS, FF
+     - Port registers, SS
+     - Flat setup WNS
+     - Flat hold WNS SS, FF
+   * - T17
+     - 31.1, 31.2 ps
+     - 37.2, 28.8 ps
+     - 521.3 to 583.3 ps
+     - +8.0 ps
+     - +12.9, +3.5 ps
+   * - T18
+     - 25.4, 26.8 ps
+     - 21.1, 23.6 ps
+     - 526.4 to 574.7 ps
+     - +7.6 ps
+     - +12.9, +3.4 ps
+
+All four corner and mode runs of the flat-timing script pass on T18. The routed windows are 1.5 to 4 ps wider than
+the repair stage expected (23.4 and 19.6 ps), and the narrowest margin is 3.2 ps, on ``core_clk`` at FF. T18's whole sign-off run, in a separate folder on the
+working build, passed::
+
+    SIGNOFF PASS jimma_tiler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    setup_slack_ns=0.007605 hold_slack_ns=0.003441 port_skew_ns=0.0402 placed_cells=32621 clock_slew_ps=35.7
+
+The top's port registers now lie within 40.2 ps of the mean of its registers (50.4 ps in T17), and the routed picture
+(runs/images/jimma_tiler_route.png) is T18's.
+
+Release 1.1
+-----------
+
+``make -k -j3 signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit b33170e with an empty build folder,
+next to a read-only copy of the lock, from 04:00 to 06:47. The slice's final database was written at 04:50, the ECO
+slice's at 05:21, the top's at 06:13 and the ECO top's at 06:15. The stage hashes equal those of S10, ECO try 4 and
+T18, and the repair stage printed the same eight buffer changes as T18's. All four sign-off runs were release runs::
+
+    SIGNOFF PASS tiler_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tiler_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS jimma_tiler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS jimma_tiler_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own scripts passed at both revisions: scan shift through all 17 chains, four-state reset (no unknown sample on
+the control outputs), three setup slots (4.000 appends a cycle), targets, and flat timing in ``func`` and ``shift``
+at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Flat setup WNS
+     - Flat hold WNS SS, FF
+     - ``core_clk`` window SS, FF
+     - ``ring_clk`` window SS, FF
+   * - Base
+     - +7.6 ps
+     - +12.9, +3.4 ps
+     - 25.4, 26.8 ps
+     - 21.1, 23.6 ps
+   * - ECO
+     - +7.6 ps
+     - +13.0, +3.4 ps
+     - 25.4, 26.8 ps
+     - 21.2, 23.6 ps
+
+The hand-off views of both levels of both revisions were written and checked. The record check of every run passed
+against runs/signoff.csv as written for release 1.0, so the file was left as it was. With this run every level of
+both revisions gives SIGNOFF PASS in one clean ``make signoff`` and the own scripts pass, and signoff/pending is empty.
 

@@ -262,6 +262,16 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 32,729
      - 4,594
      - Closure runs (flat timing)
+   * - T18
+     - ``jimma_tiler``
+     - GDS on S10 from T15's route stage, whole sign-off run, SIGNOFF PASS, flat timing passes; rebuilt from a clean
+       checkout in release 1.1 with the same figures
+     - +7.6
+     - 0
+     - +3.4
+     - 32,621
+     - 4,584
+     - Closure runs (clock arrival windows)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -270,4 +280,4 @@ The placed pictures in runs/images/ are saved from the placed databases by OpenR
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
 flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S10,
-``tiler_slice_eco_route.png`` from ECO try 4 and ``jimma_tiler_route.png`` from run T15 (1,600 pixels wide).
+``tiler_slice_eco_route.png`` from ECO try 4 and ``jimma_tiler_route.png`` from run T18 (1,600 pixels wide).

@@ -8,70 +8,67 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement 
 
 ![Routed top: west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
 
-Release 1.0 is one `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder at
-commit 168d3ab (below). Both levels of both revisions give `SIGNOFF PASS` in release runs of `signoff` (the ECO
-top's after its record was completed), but the design is **not signed off**: the project's flat-timing script fails
-at both revisions (signoff/pending). Its setup miss on the scan path into `u_slice0` is fixed after the release by
-run T17, which has its own `SIGNOFF PASS` and is what the Makefile now builds, and the clock arrival windows over the
-top's port registers and the slices' flops stay over 30 ps after three attempts.
+Release 1.1 is one `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder at
+commit b33170e (below). Both levels of both revisions give `SIGNOFF PASS` in its release runs of `signoff`, and the
+project's own scripts (scan shift, four-state reset, setup slots, targets and flat timing over both levels) pass at
+both revisions, so the design is signed off. signoff/pending is empty.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
 
 ## Targets and results
 
-Base revision: slice run S10 and top run T15 on it, rebuilt in release 1.0 with the same content and the same
-figures. ECO revision: ECO try 4 on S10 with the unchanged top T15 (runs/closure.rst, ECO route), also rebuilt in
-release 1.0 with the same figures. T17 is the top after the release. Timing is at SS (setup) and at SS and FF
-(hold) with extracted parasitics, 5% OCV and 32 ps setup and 8 ps hold uncertainty.
+Base revision: slice run S10 and top run T18 on it. ECO revision: ECO try 4 on S10 with the unchanged top T18
+(runs/closure.rst, ECO route). Every figure is from release 1.1, which rebuilt these runs with the same stage
+hashes. Timing is at SS (setup) and at SS and FF (hold) with extracted parasitics, 5% OCV and 32 ps setup and 8 ps
+hold uncertainty.
 
 | Target | Limit | Base | ECO | Run |
 |---|---|---|---|---|
-| Appends per cycle (workload) | >= 3.9 | 4.00, also 4.000 at three setup slots | 4.00 | bench `+test=workload`; setup-slots script on T15 |
+| Appends per cycle (workload) | >= 3.9 | 4.00, also 4.000 at three setup slots | 4.00 | bench `+test=workload`; setup-slots script |
 | Readout words per cycle (workload) | >= 0.95 | 0.997 | 0.997 | bench `+test=workload` |
-| Slice setup | >= 0 | +8.0 ps | +4.1 ps | S10 and release sign-off; ECO try 4 sign-off |
-| Slice hold, SS and FF | >= 0 | +3.8 ps | +3.8 ps | same |
-| Top setup | >= 0 | +4.6 ps | +4.6 ps | T15 and release sign-off; ECO top sign-off |
-| Top hold, SS and FF | >= 0 | +4.5 ps | +4.5 ps | same |
-| Port register skew | 53.3 ps (5% of the period) | slice 22.8 ps, top 48.3 ps | slice 23.2 ps | release sign-off; ECO try 4 |
-| Slew, capacitance | Liberty and 320 ps | pass at both levels | pass at both levels (the top failed in try 3 on the slices' `scan_enable` feed) | release sign-off; ECO try 4 |
-| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 29.9 ps (SS), 30.1 ps (FF); `ring_clk` 36.8 ps, 28.5 ps (T17: 31.1, 31.2, 37.2, 28.8 ps) | the same | flat-timing script in release 1.0; T17 |
-| Flat setup over both levels | >= 0 | -37.1 ps (`scan_in[10]` into `u_slice0`); T17 +8.0 ps | -41.4 ps, the same path | flat-timing script in release 1.0; T17 |
+| Slice setup | >= 0 | +8.0 ps | +4.1 ps | sign-off |
+| Slice hold, SS and FF | >= 0 | +3.8 ps | +3.8 ps | sign-off |
+| Top setup | >= 0 | +7.6 ps | +7.6 ps | sign-off |
+| Top hold, SS and FF | >= 0 | +3.4 ps | +3.4 ps | sign-off |
+| Port register skew | 53.3 ps (5% of the period) | slice 22.8 ps, top 40.2 ps | slice 23.2 ps, top 40.2 ps | sign-off |
+| Slew, capacitance | Liberty and 320 ps | pass at both levels | pass at both levels | sign-off |
+| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 25.4 ps (SS), 26.8 ps (FF); `ring_clk` 21.1 ps, 23.6 ps | 25.4, 26.8, 21.2, 23.6 ps | flat-timing script |
+| Flat setup, flat hold over both levels | >= 0 | +7.6 ps; +3.4 ps | +7.6 ps; +3.4 ps | flat-timing script |
 | SLVT share | <= 28% of cells | 0% at both levels | 0% | targets script |
 | Slice utilisation (routed) | 52% +/- 2 points | 53.7% | 54.0% | targets script |
-| Outline | slice <= 9,300 um2, top <= 56,000 um2, 5:1 strip | 9,017 um2; 54,583 um2, 534.8 x 102.1 um (5.24:1) | unchanged | release sign-off, targets script |
-| Channels between slices | <= 12 um | 5.6 um | unchanged | targets script on T15 |
-| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44%, top passes | release sign-off; ECO try 4 |
-| Routing, DRC, LVS | clean | clean at both levels | clean at both levels | release sign-off; ECO try 4 |
+| Outline | slice <= 9,300 um2, top <= 56,000 um2, 5:1 strip | 9,017 um2; 54,583 um2, 534.8 x 102.1 um (5.24:1) | unchanged | sign-off, targets script |
+| Channels between slices | <= 12 um | 5.6 um | unchanged | targets script |
+| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44%, 1.17% | sign-off |
+| Routing, DRC, LVS | clean | clean at both levels | clean at both levels | sign-off |
 | Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | pass at both levels | own scripts |
-| ECO cells moved | <= 250 | - | 1 (262 added, 128 removed, 6 resized) | ECO try 4 sign-off |
+| ECO cells moved | <= 250 | - | 1 (262 added, 128 removed, 6 resized) | sign-off of `tiler_slice_eco` |
 
-The block holds 133,177 placed cells (32,689 at the top and 25,122 in each slice), against the requirements' figure of
+The block holds 133,109 placed cells (32,621 at the top and 25,122 in each slice), against the requirements' figure of
 about 107,000. The top keeps the edge functions of four bins and their next values in registers so that the walker
 meets the clock, which the first estimate left out (specification, Size).
 
-## Release 1.0
+## Release 1.1
 
-`make -k -j3 signoff SIGNOFF_FLAGS=--release` ran from 23:01 to 01:48 in a fresh clone of commit 168d3ab
-with an empty build folder, next to a read-only copy of the lock. It built both levels of both revisions to GDS, ran
-the four sign-off runs as release runs, the project's own scripts at both revisions and the hand-off views. It
-stopped with errors from the flat-timing script and from the ECO top's record check alone:
+`make -k -j3 signoff SIGNOFF_FLAGS=--release` ran from 04:00 to 06:47 in a fresh clone of commit b33170e with
+an empty build folder, next to a read-only copy of the lock. It built both levels of both revisions to GDS, ran the
+four sign-off runs as release runs, the project's own scripts at both revisions and the hand-off views:
 
 | Configuration | Verdict | Setup | Hold | Other figures |
 |---|---|---|---|---|
 | `tiler_slice` | SIGNOFF PASS, 29 checks | +8.0 ps | +3.8 ps | 25,122 cells, port skew 22.8 ps, IR 0.44% |
-| `jimma_tiler` | SIGNOFF PASS, 30 checks | +4.6 ps | +4.5 ps | 32,689 cells, port skew 48.3 ps, IR 1.17% |
+| `jimma_tiler` | SIGNOFF PASS, 30 checks | +7.6 ps | +3.4 ps | 32,621 cells, port skew 40.2 ps, IR 1.17% |
 | `tiler_slice_eco` | SIGNOFF PASS, 30 checks | +4.1 ps | +3.8 ps | 262 cells added, 1 moved, 11,764 nets rerouted |
-| `jimma_tiler_eco` | SIGNOFF FAIL on the record alone (`power_mw` missing from runs/signoff.csv); after a `--record` run wrote it, a second release run gave SIGNOFF PASS, 30 checks | +4.6 ps | +4.5 ps | T15's database with the ECO slice, 183.6 mW |
+| `jimma_tiler_eco` | SIGNOFF PASS, 31 checks | +7.6 ps | +3.4 ps | T18's database with the ECO slice, 183.6 mW |
 
 Own scripts at both revisions: scan shift through all 17 chains, four-state reset, three setup slots (4.000 appends
-a cycle) and targets pass; flat timing fails as listed in signoff/pending. The databases equal those of S10, T15 and
-ECO try 4 (the same stage hashes and the same sign-off figures). The hand-off views of both levels of both revisions
-were written and checked (doc/integration.rst, Hand-off views).
+a cycle), targets and flat timing in both modes at SS and FF pass. The hand-off views of both levels of both
+revisions were written and checked (doc/integration.rst, Hand-off views). The run is recorded in runs/closure.rst
+(Release 1.1).
 
-After the release, commit f6bfdc0 adds the top's repeaters on slow nets into the slices (run T17, runs/closure.rst,
-Flat timing): T17 passed a whole sign-off run (setup +8.2 ps, hold +3.5 ps, port skew 50.4 ps) and flat setup
-(+8.0 ps) on the working build, but has not been through a clean `make signoff`.
+Release 1.0 (commit 168d3ab, top run T15) passed the four sign-off runs but not flat timing, which missed setup on
+`scan_in[10]` into `u_slice0` and the 30 ps clock arrival windows. Runs T17 (repeaters on slow top nets into the
+slices) and T18 (clock buffers resized against the window) closed both (runs/closure.rst).
 
 ## Layout of the repository
 
