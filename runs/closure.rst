@@ -462,8 +462,8 @@ T18, and the repair stage printed the same eight buffer changes as T18's. All fo
     SIGNOFF PASS jimma_tiler_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The own scripts passed at both revisions: scan shift through all 17 chains, four-state reset (no unknown sample on
-the control outputs), three setup slots (4.000 appends a cycle), targets, and flat timing in ``func`` and ``shift``
-at SS and FF:
+the control outputs), targets, and flat timing in ``func`` and ``shift`` at SS and FF. The workload at three setup
+slots, which runs on the base RTL only, gave 4.000 appends a cycle. Flat timing read:
 
 .. list-table::
    :header-rows: 1

@@ -61,8 +61,8 @@ four sign-off runs as release runs, the project's own scripts at both revisions 
 | `tiler_slice_eco` | SIGNOFF PASS, 30 checks | +4.1 ps | +3.8 ps | 262 cells added, 1 moved, 11,764 nets rerouted |
 | `jimma_tiler_eco` | SIGNOFF PASS, 31 checks | +7.6 ps | +3.4 ps | T18's database with the ECO slice, 183.6 mW |
 
-Own scripts at both revisions: scan shift through all 17 chains, four-state reset, three setup slots (4.000 appends
-a cycle), targets and flat timing in both modes at SS and FF pass. The hand-off views of both levels of both
+Own scripts: scan shift through all 17 chains, four-state reset, targets and flat timing in both modes at SS and FF
+pass at both revisions, and the workload at three setup slots (4.000 appends a cycle) passes on the base RTL. The hand-off views of both levels of both
 revisions were written and checked (doc/integration.rst, Hand-off views). The run is recorded in runs/closure.rst
 (Release 1.1).
 
