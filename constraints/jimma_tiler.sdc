@@ -40,14 +40,12 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # scan mode
-if {$mode_named} {
-  if {$mode eq "func"} {
-    # Scan shift is off in functional mode.
-    set_case_analysis 0 [get_ports scan_enable]
-  } else {
-    # The tester holds scan_enable high for the whole shift.
-    set_case_analysis 1 [get_ports scan_enable]
-  }
+
+# Scan shift is off in functional mode. In shift, scan_enable stays free with
+# the tester's budget, so its tree is timed at every scan-enable pin, clock
+# gate test enable and SRAM enable, for setup and for hold.
+if {$mode_named && $mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_enable]
 }
 
 # port drivers and loads
@@ -81,10 +79,11 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_outside -min 0 [get_ports {tile_valid* tile_data*}]
 
   # Scan ports carry nothing in functional mode, but the last flop of each
-  # chain still drives its output. They take the budget of their edge.
+  # chain still drives its output. They take the budget of their edge, which
+  # is the west edge for both.
   set_input_delay {*}$core_outside -max 480 $core_scan_in
   set_input_delay {*}$core_outside -min 0 $core_scan_in
-  set_output_delay {*}$core_outside -max 535 $core_scan_out
+  set_output_delay {*}$core_outside -max 480 $core_scan_out
   set_output_delay {*}$core_outside -min 0 $core_scan_out
   set_input_delay {*}$core_outside -max 480 [get_ports scan_enable]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_enable]
@@ -120,14 +119,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 # Release is synchronised inside, so the reset pins have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
+# The flow times scan_enable for setup by the shift period, as in shift, so
+# that repair does not build a fast tree for it. Hold keeps the port budget.
 if {!$mode_named} {
-  # scan_enable is static in every sign-off mode, held there by case analysis.
-  # The flow leaves it free and bounds it by the shift period, so repair does
-  # not build a fast tree for it.
   set_max_delay $ring_period -from [get_ports scan_enable]
-
-  # Nor does the flow pad the scan_enable tree for hold.
-  set_false_path -hold -from [get_ports scan_enable]
 }
 
 # clock domain crossings
@@ -144,10 +139,12 @@ set_max_delay 1000 -ignore_clock_latency -from $crossing_hold -to $crossing_load
 # hold check between the clocks has no meaning.
 set_false_path -hold -from $crossing_hold -to $crossing_load
 
-# Request and acknowledge enter the other clock through the first stage of a
-# two-flop synchroniser. The bound keeps their wire delay inside one period of
-# the faster clock, so the handshake latency stays as counted.
-set synchroniser_inputs [get_cells {*.u_request_sync.first_stage* *.u_acknowledge_sync.first_stage*}]
+# Request and acknowledge enter the other clock through the data pin of the
+# first stage of a two-flop synchroniser. The bound keeps their wire delay
+# inside one period of the faster clock, so the handshake latency stays as
+# counted. The stage's scan enable and scan input are timed as in any flop.
+set synchroniser_cells [get_cells {*.u_request_sync.first_stage* *.u_acknowledge_sync.first_stage*}]
+set synchroniser_inputs [get_pins -of_objects $synchroniser_cells -filter "lib_pin_name == D"]
 set_max_delay 1000 -ignore_clock_latency -to $synchroniser_inputs
 
 # A synchroniser input may change at any time relative to its clock, which is

@@ -40,14 +40,12 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # scan mode
-if {$mode_named} {
-  if {$mode eq "func"} {
-    # Scan shift is off in functional mode.
-    set_case_analysis 0 [get_ports scan_enable]
-  } else {
-    # The tester holds scan_enable high for the whole shift.
-    set_case_analysis 1 [get_ports scan_enable]
-  }
+
+# Scan shift is off in functional mode. In shift, scan_enable stays free with
+# the tester's budget, so its tree is timed at every scan-enable pin, clock
+# gate test enable and SRAM enable, for setup and for hold.
+if {$mode_named && $mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_enable]
 }
 
 # port drivers and loads
@@ -71,8 +69,9 @@ set_load 4 [all_outputs]
 # Put together, 2 S + channel + skew <= T - U must hold.
 #
 #   core_clk, func: T = 1066.67, U = 32, S = 480, so D = 555 ps and
-#     T - U - 2 S = 74.67 ps remain for the 8 um channel (under 10 ps) and the
-#     skew between neighbouring slices (at most 30 ps at the top)
+#     T - U - 2 S = 74.67 ps remain for the 5.6 um channel (under 10 ps) and
+#     the skew between neighbouring slices. Each slice's mean lies within
+#     30 ps of the top's mean, so two slices can be 60 ps apart.
 #   core_clk, shift, and ring_clk: T = 10000, S = 4000, so D = 5968 ps
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -122,14 +121,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports slice_id*]
 # A tied input has no hold requirement.
 set_false_path -hold -from [get_ports slice_id*]
 
+# The flow times scan_enable for setup by the shift period, as in shift, so
+# that repair does not build a fast tree for it. Hold keeps the port budget.
 if {!$mode_named} {
-  # scan_enable is static in every sign-off mode, held there by case analysis.
-  # The flow leaves it free and bounds it by the shift period, so repair does
-  # not build a fast tree for it.
   set_max_delay $ring_period -from [get_ports scan_enable]
-
-  # Nor does the flow pad the scan_enable tree for hold.
-  set_false_path -hold -from [get_ports scan_enable]
 }
 
 # clock domain crossings
@@ -146,10 +141,12 @@ set_max_delay 1000 -ignore_clock_latency -from $crossing_hold -to $crossing_load
 # hold check between the clocks has no meaning.
 set_false_path -hold -from $crossing_hold -to $crossing_load
 
-# Request and acknowledge enter the other clock through the first stage of a
-# two-flop synchroniser. The bound keeps their wire delay inside one period of
-# the faster clock, so the handshake latency stays as counted.
-set synchroniser_inputs [get_cells {*.u_request_sync.first_stage* *.u_acknowledge_sync.first_stage*}]
+# Request and acknowledge enter the other clock through the data pin of the
+# first stage of a two-flop synchroniser. The bound keeps their wire delay
+# inside one period of the faster clock, so the handshake latency stays as
+# counted. The stage's scan enable and scan input are timed as in any flop.
+set synchroniser_cells [get_cells {*.u_request_sync.first_stage* *.u_acknowledge_sync.first_stage*}]
+set synchroniser_inputs [get_pins -of_objects $synchroniser_cells -filter "lib_pin_name == D"]
 set_max_delay 1000 -ignore_clock_latency -to $synchroniser_inputs
 
 # A synchroniser input may change at any time relative to its clock, which is

@@ -9,7 +9,7 @@ export LEVEL_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
-  -clk_nets {core_clk_west core_clk_east ring_clk_west ring_clk_east}
+  -clk_nets {core_clk_input core_clk_west core_clk_east ring_clk_input ring_clk_west ring_clk_east}
 
 # The feeds take each slice's insertion delay from its timing views.
 export SLICE_WC_VIEW = $(WC_BLOCK_LIBS)

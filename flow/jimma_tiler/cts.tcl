@@ -1,10 +1,11 @@
 # jimma_tiler clock tree
 #
 # Each clock runs unloaded along the south corridor from its west pin to
-# mid-strip. There it branches into a west and an east net, below which the
-# stock builder makes the leaves, and into one feed for each slice. The feeds
-# are padded so that every slice's registers see the clock when the top's own
-# registers do, and the earlier branch is padded to meet the later one.
+# mid-strip. There it branches into an input, a west and an east net, below
+# which the stock builder makes the leaves, and into one feed for each slice.
+# The feeds are padded so that every slice's registers see the clock when the
+# top's own registers do, and the earlier branches are padded to meet the
+# latest one.
 
 set ::level_clocks {core_clk ring_clk}
 set ::slice_pattern tiler_slice
@@ -158,27 +159,63 @@ proc prepare_clock_tree {} {
     set trunk [buffer_chain clock_trunk_$clock $port_net $y [microns $pin_x] $middle]
     set ::trunk_end($clock) [$trunk getName]
 
-    # west and east branches
-    foreach side {west east} {
-      set root [place_buffer clock_${side}_$clock $::tree_buffer $middle $y]
-      [$root findITerm A] connect $trunk
+    # West and east branches start at mid-strip. The input strip west of the
+    # first buffer macro gets a branch of its own, which runs back from
+    # mid-strip along the corridor, so that its leaves do not cross the macro
+    # and its length matches the east branch's.
+    foreach side {input west east} {
+      set root_x $middle
+      set feed $trunk
+      if {$side eq "input"} {
+        set root_x [expr {[microns [strip_edge]] / 2.0}]
+        set feed [buffer_chain clock_input_chain_$clock $trunk $y $middle $root_x]
+      }
+      set root [place_buffer clock_${side}_$clock $::tree_buffer $root_x $y]
+      [$root findITerm A] connect $feed
       set net [make_clock_net ${clock}_$side]
       [$root findITerm Y] connect $net
       set branch($side) $net
+      set count($side) 0
       lappend ::branch_roots $clock $side [$root getName]
     }
 
-    set count(west) 0
-    set count(east) 0
     foreach iterm $loads {
       lassign [$iterm getAvgXY] ok x y
-      set side [expr {[microns $x] < $middle ? "west" : "east"}]
+      set side [register_side $x]
       $iterm disconnect
       $iterm connect $branch($side)
       incr count($side)
     }
-    puts "$clock: trunk to [format %.1f $middle] um, $count(west) sinks west and $count(east) east"
+    puts "$clock: trunk to [format %.1f $middle] um, $count(input) sinks in the input strip, $count(west) west and $count(east) east"
   }
+}
+
+# west edge of the first buffer macro, which closes the input strip
+proc strip_edge {} {
+  set edge ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram_256x128* [[$inst getMaster] getName]]} {
+      set x [[$inst getBBox] xMin]
+      if {$edge eq "" || $x < $edge} {
+        set edge $x
+      }
+    }
+  }
+  if {$edge eq ""} {
+    error "no buffer macro found to close the input strip"
+  }
+  return $edge
+}
+
+# branch of a top register at x (database units)
+proc register_side {x} {
+  set die [[ord::get_db_block] getDieArea]
+  if {$x < [strip_edge]} {
+    return input
+  } elseif {$x < ([$die xMin] + [$die xMax]) / 2} {
+    return west
+  }
+  return east
 }
 
 proc complete_clock_tree {} {
@@ -318,24 +355,20 @@ proc remove_pad {root name} {
   odb::dbNet_destroy $net
 }
 
-# register clock pins of one clock on one side of mid-strip
+# register clock pins of one clock on one branch
 proc register_clock_pins {clock side} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set x [lindex [$inst getLocation] 0]
-    if {($side eq "west") == ($x < $middle)} {
+    if {[register_side [lindex [$inst getLocation] 0]] eq $side} {
       lappend pins $pin
     }
   }
   if {![llength $pins]} {
-    error "no $clock register on the $side side"
+    error "no $clock register on the $side branch"
   }
   return $pins
 }

@@ -38,3 +38,43 @@ foreach flop [lsort -index 0 $synchroniser_flops] entry $east_rows {
   $inst setLocation $x [lindex $entry 0]
   $inst setPlacementStatus FIRM
 }
+
+# Ring input registers at their pins
+
+# u_ring.in_valid has a synchronous reset, and the reset's other loads pulled
+# it 105 um east of the other ring input registers in run T17, onto a leaf of
+# its own. Each ring input register starts in the row of its pin at the die
+# edge, and global_place_done releases it for sizing and legalisation.
+set core [$block getCoreArea]
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ring\.in_(valid|data\\\[(\d+)\\\])} [$inst getName] -> field bit] &&
+      [[$inst getMaster] isSequential]} {
+    set pin [expr {$field eq "valid" ? "ring_in_valid" : "ring_in_data\[$bit\]"}]
+    lappend ring_flops [list $pin $inst]
+  }
+}
+if {[llength $ring_flops] != 17} {
+  error "expected the 17 ring input registers, found [llength $ring_flops]"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::pre_placed_registers {}
+foreach entry $ring_flops {
+  lassign $entry pin inst
+  set box [[$block findBTerm $pin] getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height) * $row_height}]
+  set x [expr {[$core xMin] + round(1.0 * [$block getDbUnitsPerMicron])}]
+  while {[info exists taken($row_y,$x)]} {
+    incr x [[$inst getMaster] getWidth]
+  }
+  set taken($row_y,$x) 1
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $row_y && [[$row getBBox] xMin] <= $x} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  lappend ::pre_placed_registers $inst
+}

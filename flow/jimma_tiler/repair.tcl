@@ -42,16 +42,14 @@ proc port_register_pins {clock} {
       dict set instances [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
-  set middle [expr {([[$::block getDieArea] xMin] + [[$::block getDieArea] xMax]) / 2}]
-  set pins [dict create west {} east {}]
+  set pins [dict create input {} west {} east {}]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
     if {![dict exists $instances $name]} {
       continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    set side [expr {[lindex [$inst getLocation] 0] < $middle ? "west" : "east"}]
-    dict lappend pins $side $pin
+    dict lappend pins [register_side [lindex [$inst getLocation] 0]] $pin
   }
   return $pins
 }
@@ -112,7 +110,7 @@ foreach scene $scenes {
 foreach clock $::level_clocks {
   set port_pins [port_register_pins $clock]
   set roots [dict create]
-  foreach side {west east} {
+  foreach side {input west east} {
     dict set roots $side clock_${side}_$clock
   }
   foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
@@ -124,7 +122,7 @@ foreach clock $::level_clocks {
   foreach scene $scenes {
     set insertion [view_insertion_delay $scene $clock]
     set arrivals($clock,$scene) [dict create]
-    foreach side {west east} {
+    foreach side {input west east} {
       dict set arrivals($clock,$scene) $side [lmap pin [dict get $port_pins $side] {clock_pin_arrival $pin $scene}]
     }
     foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
@@ -305,17 +303,22 @@ foreach clock $::level_clocks {
   # group shifts from the pad changes, and the mean of all the top's
   # registers that the port budgets count from
   set registers [top_registers $clock]
-  set west_count [llength [register_clock_pins $clock west]]
-  set east_count [llength [register_clock_pins $clock east]]
+  foreach side {input west east} {
+    set side_count($side) [llength [register_clock_pins $clock $side]]
+  }
   foreach scene $scenes {
     set window_insertion($clock,$scene) [view_insertion_delay $scene $clock]
     set window_shifts($clock,$scene) [dict create]
     dict for {group change} $pad_changes($clock) {
       dict set window_shifts($clock,$scene) $group [expr {$change * $pad_delay($scene)}]
     }
-    set register_means($clock,$scene) [expr {[register_mean $registers $scene] +
-      ($west_count * [dict get $window_shifts($clock,$scene) west] +
-       $east_count * [dict get $window_shifts($clock,$scene) east]) / ($west_count + $east_count)}]
+    set shift 0.0
+    set count 0
+    foreach side {input west east} {
+      set shift [expr {$shift + $side_count($side) * [dict get $window_shifts($clock,$scene) $side]}]
+      incr count $side_count($side)
+    }
+    set register_means($clock,$scene) [expr {[register_mean $registers $scene] + $shift / $count}]
   }
 
   lassign [window_state $clock {}] error skew slew ends
