@@ -74,7 +74,7 @@ fi
 # compile and run
 sources=("$root/rtl/tiler_pkg.sv" "$here/${level}_reset_tb.sv" "$work/cells.v" "$root/models/ICGx1_ASAP7_75t_R.sv")
 for macro in "${macros[@]}"; do
-  sources+=("$here/$macro.sv")
+  sources+=("$root/tests/cases/four_state/$macro.sv")
 done
 sources+=("${netlists[@]}")
 

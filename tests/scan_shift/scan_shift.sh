@@ -11,6 +11,7 @@ if [ $# -lt 2 ]; then
   exit 2
 fi
 here=$(cd "$(dirname "$0")" && pwd)
+cases=$here/../cases/scan_shift
 work=$1
 design_db=$2
 shift 2
@@ -59,7 +60,7 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func ${libraries[*]}
 
 # compile and shift
 iverilog -g2012 -DSCAN_SHIFT_DUT="$design" -o "$work/scan_shift.vvp" \
-  "$here/scan_shift_tb.sv" "$here/clock_gate_cells.v" "$here/sram_stubs.v" \
+  "$here/scan_shift_tb.sv" "$cases/clock_gate_cells.v" "$cases/sram_stubs.v" \
   "$work/cells.v" "${netlists[@]}" > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log" >&2; exit 1; }
 status=0
 timeout "$time_limit" vvp -n "$work/scan_shift.vvp" +chains="$chain_file" > "$work/scan_shift.log" 2>&1 || status=$?
