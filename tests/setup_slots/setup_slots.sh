@@ -63,6 +63,12 @@ if [ "$status" != 0 ] || grep -qE "BENCH FAIL|%Error|Assertion failed" "$build/w
   fail "workload run failed (exit $status), see $build/workload.log"
 fi
 grep -qx "BENCH PASS" "$build/workload.log" || fail "no BENCH PASS in $build/workload.log"
-for figure in appends_per_cycle readout_per_cycle; do
-  grep -qE "^FIGURE $figure [0-9.]+\$" "$build/workload.log" || fail "no FIGURE $figure in $build/workload.log"
+
+# throughput bounds of the specification
+for bound in "appends_per_cycle 3.9" "readout_per_cycle 0.95"; do
+  read -r figure minimum <<< "$bound"
+  value=$(sed -nE "s/^FIGURE $figure ([0-9.]+)\$/\1/p" "$build/workload.log")
+  [ -n "$value" ] || fail "no FIGURE $figure in $build/workload.log"
+  awk -v value="$value" -v minimum="$minimum" 'BEGIN { exit !(value >= minimum) }' ||
+    fail "$figure $value at $slots setup slots, below $minimum"
 done
