@@ -88,7 +88,7 @@ TOP_FINAL := $(TOP)/stamps/final-$(TOP_FINAL_HASH)
 .PHONY: synth floorplan place cts route repair final \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-repair slice-final slice-views \
   top-synth top-floorplan top-place top-cts top-route top-repair top-final \
-  ci-place flow-check clean-flow
+  ci-place flow-check flow-check-slice flow-check-top clean-flow
 
 synth: slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
@@ -244,21 +244,26 @@ ci-place: $(SLICE_FLOORPLAN)
 	FLOW_CHECK_DB=3_3_place_gp.odb FLOW_CHECK_GLOBAL=1 $(call orfs_run,tiler_slice,tests/flow_check/flow_check.tcl,ci_flow_check)
 
 # floorplan and scan checks on the placed databases
-flow-check: $(SLICE_PLACE) $(TOP_PLACE)
+flow-check: flow-check-slice flow-check-top
+
+flow-check-slice: $(SLICE_PLACE)
 	$(call orfs_run,tiler_slice,tests/flow_check/flow_check.tcl,flow_check)
+
+flow-check-top: $(TOP_PLACE)
 	$(call orfs_run,jimma_tiler,tests/flow_check/flow_check.tcl,flow_check)
 
 clean-flow:
 	rm -rf $(BUILD)
 
 # Continuous integration, the README's test command: the function checks at
-# both levels, the slice placed and held to its floorplan, and the early
+# both levels, the slice placed and held to its floorplan, the early
 # constraint checks of both levels (the top on its synthesised netlist, with
-# the slice's placed views)
+# the slice's placed views) and the own checks' cases that need no built
+# database
 SIGNOFF_JOBS ?= 6
 
 .PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow
+ci: ci-function ci-flow check-cases-ci
 
 ci-function:
 	signoff run signoff/jimma_tiler.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_jimma_tiler
@@ -280,12 +285,16 @@ SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
 TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TARGETS_DB ?= 6_final.odb
 
-.PHONY: own-checks scan-shift four-state setup-slots targets targets-slice targets-top flat-timing \
-  flat-timing-wc-func flat-timing-wc-shift flat-timing-bc-func flat-timing-bc-shift
+.PHONY: own-checks scan-shift scan-shift-slice scan-shift-top four-state setup-slots targets targets-slice targets-top \
+  flat-timing flat-timing-wc-func flat-timing-wc-shift flat-timing-bc-func flat-timing-bc-shift
 own-checks: scan-shift four-state setup-slots targets flat-timing
 
-scan-shift:
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
 	tests/scan_shift/scan_shift.sh $(CHECKS)/scan_shift/tiler_slice $(SLICE_RESULTS)/$(basename $(TARGETS_DB)).odb
+
+scan-shift-top:
 	tests/scan_shift/scan_shift.sh $(CHECKS)/scan_shift/jimma_tiler $(TOP_RESULTS)/$(basename $(TARGETS_DB)).odb \
 	  $(SLICE_RESULTS)/$(basename $(TARGETS_DB)).odb
 
@@ -351,3 +360,6 @@ signoff-own: $(SLICE_FINAL) $(SLICE_VIEWS_6_final) $(TOP_FINAL)
 include eco/source.mk
 include eco/eco.mk
 include flow/handoff.mk
+
+# bad inputs for the own checks
+include tests/cases.mk
