@@ -102,3 +102,14 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.rst_n", "u_east_column.u_ring_reset_sync.first_stage", "u_east_column.u_ring_reset_sync.rst_n"]
 reason = "asserted asynchronously and released through the two-flop reset synchronisers of the west region and the east column"
+
+# Fault for flat timing, planted in the copied build by the script of its
+# case (tests/cases.mk). A flat session takes minutes, so it runs in release
+# runs only.
+[[fault]]
+name = "slow_slice_clock"
+build = "tests/cases/flat_timing/slow_slice_clock.sh build/flow/jimma_tiler/results/asap7/jimma_tiler/base/6_final.v"
+command = "make flat-timing-wc-func"
+says = "window 30.0 ps: FAIL"
+release = true
+needs = ["build/flow/jimma_tiler/results/asap7/jimma_tiler/base/6_final.v", "build/flow/jimma_tiler/results/asap7/jimma_tiler/base/6_final.spef", "build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.v", "build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.spef"]

@@ -79,3 +79,26 @@ reason = "the mirror word waits still in its hold register, and the ring side lo
 scheme = "static"
 from = ["slice_id"]
 reason = "tied at the top to the slice's position, so it never changes while the clocks run"
+
+# Faults for the project's own checks, planted in the copied build by the
+# scripts of their cases (tests/cases.mk)
+[[fault]]
+name = "slvt_share"
+build = "CASE_DB=build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.odb openroad -no_init -no_splash -exit tests/cases/targets/slvt_share.tcl"
+command = "make targets-slice"
+says = "limit 28 %: FAIL"
+needs = ["build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.odb", "build/flow/tiler_slice/results/asap7/tiler_slice/base/1_synth.odb"]
+
+[[fault]]
+name = "flipped_entry_bank"
+build = "CASE_DB=build/flow/tiler_slice/results/asap7/tiler_slice/base/3_place.odb openroad -no_init -no_splash -exit tests/cases/flow_check/flip_macro.tcl"
+command = "make flow-check-slice"
+says = "FAIL macro u_entries.g_bank[0].u_sram.u_macro is MX, planned R180"
+needs = ["build/flow/tiler_slice/results/asap7/tiler_slice/base/3_place.odb"]
+
+[[fault]]
+name = "open_scan_link"
+build = "CASE_DB=build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.odb openroad -no_init -no_splash -exit tests/cases/scan_shift/open_link.tcl"
+command = "make scan-shift-slice"
+says = "chain  5  FAIL: scan_out[5] is X"
+needs = ["build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.odb"]
