@@ -82,7 +82,7 @@ slices) and T18 (clock buffers resized against the window) closed both (runs/clo
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, run records and layout pictures |
-| `tests/` | The flow check script and its cases |
+| `tests/` | The project's own check scripts, with their test inputs and one bad input for each in `tests/cases/` |
 
 ## Tools
 
@@ -97,12 +97,13 @@ the ASAP7 kit (`$PDK_ROOT/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, and `signoff run --early` at both levels |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, `signoff run --early` at both levels, and the own checks' cases that need no built database (`make check-cases-ci`) |
 | `make place` | Synthesis, floorplan and placement of the slice, then the top on the slice's final views (`SLICE_VIEW_SOURCE=3_place` for its placed ones) |
 | `make final` | Both levels through clock tree, routing and GDS (`make cts`, `make route` stop earlier) |
 | `make -k -j3 signoff` | Both levels of both revisions to GDS, the four whole `signoff run`s, the project's own scripts and the hand-off views, independent parts side by side; `SIGNOFF_FLAGS=--release` makes the four runs release runs |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, workload at three setup slots, targets (utilisation, SLVT share, channels, outline, pin sides, routing layers) and flat timing over both levels, on the final results |
 | `make flow-check` | Floorplan and scan checks on both placed databases |
+| `make check-cases` | Each own check on its bad input from `tests/cases/`, passing only when the check fails with its expected line. Four cases plant their fault in a copy of the routed build (runs/own_checks.rst) |
 
 `build/` is created by the flow; point it at a folder under `/var/cache` before a long run. Every stage is redone
 when the content of its inputs changes.
