@@ -12,7 +12,7 @@ check-cases: case-scan-shift case-four-state case-setup-slots case-scan-shift-ro
   case-flat-timing
 check-cases-ci: case-scan-shift case-four-state case-setup-slots
 
-# scan shift: the link into the second stage of chain 5 is open
+# scan shift with the link into chain 5's second stage open
 case-scan-shift:
 	rm -rf $(CASES)/scan_shift
 	mkdir -p $(CASES)/scan_shift/db
@@ -23,17 +23,17 @@ case-scan-shift:
 	FLOW_HOME=$(FLOW_HOME) $(call expect_failure,scan_shift/check) 'chain  5  FAIL: scan_out\[5\] is X' \
 	  tests/scan_shift/scan_shift.sh $(CASES)/scan_shift/work $(CASES)/scan_shift/db/open_link.odb
 
-# four-state reset: a slice netlist whose lane 0 valid register has no reset
+# four-state reset of a slice netlist whose lane 0 valid register has no reset
 case-four-state:
 	rm -rf $(CASES)/four_state
 	FLOW_HOME=$(FLOW_HOME) FOUR_STATE_DIR=$(CURDIR)/$(CASES)/four_state/work \
 	  $(call expect_failure,four_state/check) '^four_state: lane_out_valid unknown' \
 	  tests/four_state/run.sh tiler_slice tests/cases/four_state/tiler_slice_unreset.v
 
-# Setup slots: each slot is held for the whole chain latency (design review,
-# DR-2), at three slots. It is a real fault that the bench passes
-# functionally, so only the throughput bound can catch it, which neither a
-# planted figure nor a slot count outside 3 to 5 would show.
+# Setup slots held for the whole chain latency (design review, DR-2), at
+# three slots. We chose a real fault that the bench passes functionally, since
+# only the throughput bound can catch it, and neither a planted figure nor a
+# slot count outside 3 to 5 would show that the script judges a real run.
 case-setup-slots:
 	rm -rf $(CASES)/setup_slots
 	mkdir -p $(CASES)/setup_slots/source/tests
@@ -49,7 +49,7 @@ case-setup-slots:
 # so they need the routed build. The sign-off configurations plant the same
 # faults in their copy of the build as [[fault]] entries.
 
-# scan shift: the scan input of one flop on chain 5 of the routed slice open
+# scan shift of the routed slice with one flop's scan input on chain 5 open
 case-scan-shift-routed:
 	rm -rf $(CASES)/scan_shift_routed
 	mkdir -p $(CASES)/scan_shift_routed/db
@@ -59,7 +59,7 @@ case-scan-shift-routed:
 	$(call expect_failure,scan_shift_routed/check) 'chain  5  FAIL: scan_out\[5\] is X' \
 	  tests/scan_shift/scan_shift.sh $(CASES)/scan_shift_routed/work $(CASES)/scan_shift_routed/db/6_final.odb
 
-# targets: three in ten of the routed slice's logic cells swapped to SLVT
+# targets with three in ten of the routed slice's logic cells swapped to SLVT
 case-targets:
 	rm -rf $(CASES)/targets
 	mkdir -p $(CASES)/targets
@@ -69,7 +69,7 @@ case-targets:
 	  $(call expect_failure,targets/check) 'SLVT [0-9.]+ % .*limit 28 %: FAIL' \
 	  $(call orfs_run,tiler_slice,tests/targets/targets.tcl,case_targets)
 
-# flow check: entry bank 0 of the placed slice flipped from R180 to MX
+# flow check with entry bank 0 of the placed slice flipped from R180 to MX
 case-flow-check:
 	rm -rf $(CASES)/flow_check
 	mkdir -p $(CASES)/flow_check
@@ -79,8 +79,8 @@ case-flow-check:
 	  $(call expect_failure,flow_check/check) '^FAIL macro u_entries.g_bank\[0\].u_sram.u_macro is MX, planned R180' \
 	  $(call orfs_run,tiler_slice,tests/flow_check/flow_check.tcl,case_flow_check)
 
-# flat timing: slice 2's last core_clk feed buffer downsized, which makes its
-# mean flop arrival about 45 ps later at SS
+# Flat timing with slice 2's last core_clk feed buffer downsized, which makes
+# its mean flop arrival about 45 ps later at SS
 case-flat-timing:
 	rm -rf $(CASES)/flat_timing
 	mkdir -p $(CASES)/flat_timing
