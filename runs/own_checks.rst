@@ -46,7 +46,7 @@ The last four plant their fault in a copy of a routed or placed database or netl
 
 ``make ci`` passed in a fresh clone with an empty build folder in 19 min 39 s, of which the three cases of
 ``check-cases-ci`` took 78 s. That run used four threads (``NUM_CORES=4 SIGNOFF_JOBS=4``), where CI uses eight and
-six, so CI itself should take less.
+six. CI's own time at those settings was not measured.
 
 Each script printed only the expected failure, apart from the lines that follow from it (the count of failed
 chains, the level's verdict). In the flat-timing case, ``u_slice2``'s mean flop arrival moved from 550.2 ps to
