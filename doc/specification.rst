@@ -292,12 +292,20 @@ Outline and utilisation
 Utilisation is the standard-cell area, with taps, buffers and the clock tree but without fill and decap, over the core
 area less the macros. The slice's target is 52% on the routed design.
 
-We derived the outlines at RTL freeze from the routed slice of run S7, which holds 3,773 um2 of standard cells by that
+We derived the limits at RTL freeze from the routed slice of run S7, which held 3,773 um2 of standard cells by that
 definition. At 52% those cells need 7,256 um2 of core beside the 1,966 um2 of the six macros, 9,222 um2 in all, and
-with a free row above and below the rows the slice comes to at most 9,300 um2 (about 96 x 96 um). The top places four
-such slices between its west region (128.7 um wide) and its east column (10.8 um), with three channels of 5.6 um, and
-adds 6.48 um of corridor below the slices and a row above them. With 96.4 um slices that is a strip of 542 x 103 um,
-so the top is at most 56,000 um2. Both limits are goals on the sign-off figure ``die_area_um2``.
+with a free row above and below the rows the slice comes to at most 9,300 um2. Four such slices with the top's west
+region, east column, channels and corridor come to at most 56,000 um2. Both limits are goals on the sign-off figure
+``die_area_um2``.
+
+The built outline comes from the routed slice of release 1.1 (run S10), which holds 3,761 um2 of cells. At 52% they
+need 7,233 um2 of rows beside the macros, 9,199 um2 of core. The slice has 359 rows of 0.27 um (96.93 um) and 220
+placement sites of 0.432 um (95.04 um), which give 9,212 um2 of core, or 51.9% for those cells, and with the free rows
+it is 95.04 x 97.47 um. The top places the four slices between its west region (128.7 um wide) and its east column
+(10.8 um), with three channels of 5.6 um, and adds 6.48 um of corridor below them and a row above. That makes a strip of
+536.5 x 104.2 um. The slice is a little taller than wide because the strip takes its height: a square slice of
+96.3 um gives the same utilisation and a strip of 5.25:1, against 5.15:1 here. The requirements give the strip as 5:1
+to one figure, so the targets script accepts any ratio that rounds to 5.
 
 .. list-table::
    :header-rows: 1
@@ -308,15 +316,15 @@ so the top is at most 56,000 um2. Both limits are goals on the sign-off figure `
      - Built area (um2)
    * - ``tiler_slice``
      - 9,300
-     - 94.608 x 95.31
-     - 9,017
+     - 95.04 x 97.47
+     - 9,263
    * - ``jimma_tiler``
      - 56,000
-     - 534.816 x 102.06
-     - 54,583
+     - 536.544 x 104.22
+     - 55,919
 
-The built slice is a little smaller than the limit, so it routes at 53.9% rather than 52% (3,773 um2 of cells in
-7,000 um2, run S7).
+Release 1.1 built the slice at 94.608 x 95.31 um from the first synthesis's cell area, and it routed at 53.7%, which
+left the second revision 0.3 points below the band's upper edge.
 
 The routed slice must lie within 2 points of 52%. Only the routed database is held to this band, because most of the
 clock tree and hold buffers come after placement. On run S7's databases the targets script reads 47.7% after
@@ -325,8 +333,6 @@ placement, 53.7% after the clock tree and its hold repair (2,194 hold buffers), 
 routed runs S6 and S7, which had different hold and slew margins, ended 0.1 points apart (53.8% and 53.9%). Two
 points are about 140 um2, or some 950 cells of the slice's average size, which is well above that spread. A larger
 change means that the outline or the repair settings no longer fit this derivation, and the derivation is redone.
-Note that the routed slice is only 7 um2 under the band's upper edge, so cells added to it must be offset by cells
-removed, or the band is missed.
 
 Budgets
 -------
@@ -339,7 +345,9 @@ hold, about 58 ps with uncertainty, so each slice expects a few hundred hold buf
 utilisation target has room for them.
 
 Port budgets count from the mean clock arrival at the level's registers: 480 ps on ``prim_*``, 535 ps on ``tile_*``,
-4.0 ns on the ring ports and on every port in ``shift``. Static IR drop is shared as 1.0% in each slice and 2.0% at
+4.0 ns on the ring ports and on every port in ``shift``. In ``func`` the scan ports take the budget of the west edge,
+where both ``scan_in`` and ``scan_out`` lie, and ``scan_enable`` is held at 0. In ``shift`` it is a tester input like
+the others, so its tree is timed for setup and hold at every scan-enable pin, clock-gate test enable and SRAM enable. Static IR drop is shared as 1.0% in each slice and 2.0% at
 the top, counting 1.5 mW for each ``fakeram7_256x32``, 2.5 mW for each ``fakeregfile_128x64`` and 4 mW for each
 ``fakeram_256x128`` (estimates). SLVT cells stay at or below 28% of the cells at each level.
 
@@ -352,7 +360,10 @@ The top's clock tree must bring its port registers and each slice's mean flop ar
 mean at SS and at FF, as flat timing over both levels measures it, so that the port budgets, which count from the
 top's registers, hold at the slices' flops too. The tree stage balances the branches and the slice feeds with pad
 buffers on placement estimates. On the routed database the repair stage chooses the pad counts again from the
-extracted arrivals and resizes the tree buffers above the port registers at either end of the window (run T18).
+extracted arrivals and resizes the tree buffers above the port registers at either end of the window (run T18),
+aiming at 25 ps, so that 5 ps of the bound are left for the second detailed route. The input registers at the die
+edge have a branch of their own, which runs back from mid-strip along the corridor and reaches them without crossing
+the first buffer macro, and the ring input registers start next to their pins.
 
 Second revision
 ---------------

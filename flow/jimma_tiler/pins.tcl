@@ -9,14 +9,13 @@ source $::env(FLOORPLAN_SCRIPTS)/pins.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
-set slice [$db findMaster tiler_slice]
-set corridor $::env(CORRIDOR_HEIGHT)
 
 # height of a slice pin once the slices stand on the corridor
 proc slice_pin_y {slice_pin} {
-  set shape [lindex [[lindex [[$::slice findMTerm $slice_pin] getMPins] 0] getGeometry] 0]
-  return [expr {$::corridor + ([$shape yMin] + [$shape yMax]) / 2.0 / $::dbu}]
+  set slice [[ord::get_db] findMaster tiler_slice]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set shape [lindex [[lindex [[$slice findMTerm $slice_pin] getMPins] 0] getGeometry] 0]
+  return [expr {$::env(CORRIDOR_HEIGHT) + ([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
 }
 
 # Scan inputs, resets and the ring enter level with the u_slice0 pins that

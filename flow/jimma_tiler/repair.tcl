@@ -1,20 +1,17 @@
 # Clock groups balanced again on extracted parasitics
 
-# The tree stage balanced the groups on placement estimates, and the top's
-# own branches, which are mostly wire, came out up to 108 ps faster once
-# routed (run T10). Here each slice feed and each branch gets the number of
-# pad buffers that brings the slices' flops and the top's port registers
-# closest to their common mean at both corners, which may be fewer than the
-# tree stage put in. Pads go in at the group's root and come out nearest it.
+# The tree stage padded the groups on placement estimates, which read the
+# top's wire-heavy branches slow. Each slice feed and branch gets the pad count
+# that brings the port registers and the slices' flops closest to their common
+# mean at both corners.
 source $::env(LEVEL_CTS_TCL)
 source [file join [file dirname [file dirname [file normalize [info script]]]] scripts cts_procs.tcl]
 
 set scenes {WC BC}
 set block [ord::get_db_block]
 
-# One parasitics file for each corner, as sign-off reads them. Read once for
-# both, the fast corner's hold here came out 8 ps better than at sign-off,
-# where 22 port paths missed by up to 3.2 ps (run T12).
+# Read for each corner, as sign-off does. Read once, the fast corner's hold
+# comes out better than sign-off's.
 foreach scene $scenes {
   read_spef -corner $scene $::env(RESULTS_DIR)/5_4_repair_routed.spef
 }
@@ -167,30 +164,19 @@ foreach clock $::level_clocks {
 
 # Port register window
 
-# Flat timing holds the top's port registers and each slice's mean arrival
-# within 30 ps of their common mean at every corner, and in run T17 they
-# still spread over 62 ps at SS and FF. The input registers at the die edge
-# hang on leaves that branch buffers feed across the first buffer macro, and
-# u_ring.in_valid, which its ring logic pulls 105 um east of the other ring
-# input registers, has a leaf of its own 37 ps before the mean at SS.
+# The tree buffers above the port registers at either end of the window, and
+# a slice feed's pads, are resized one at a time, with the pad changes above
+# counted in. A change must narrow the worst corner's window by 0.5 ps, keep
+# port skew within 45 ps (sign-off allows 53 ps) and slow no register's clock
+# edge past the slowest one before. The window is aimed at 25 ps, which
+# leaves 5 ps of the 30 ps bound for the second detailed route.
 #
-# Here the tree buffers above the port registers at either end of the window,
-# and the pads of a slice feed there, are resized one at a time, with the pad
-# changes above counted in. Each round keeps the size that narrows the worst
-# corner's window most, if by 0.5 ps or more. A change must keep the port
-# registers within 45 ps of the mean of all the top's registers (sign-off
-# allows 53 ps) and give no register that it clocks a slower edge than the
-# slowest of the clock's registers had before. Each trial times the whole top
-# again, so a round takes about four minutes and the step stops after twelve.
-#
-# This step runs before the pad changes are made. A buffer put into a net or
-# taken out leaves the net's extracted parasitics partly unannotated. Read
-# after the pad changes, the window was 40.4 ps in run T17, where flat timing
-# read 31.1 ps on the routed result, and one pad put in and taken out again
-# moved a neighbouring leaf by 2 ps.
+# This runs before the pads go in, because a buffer put into a net or taken
+# out leaves the net partly unannotated and misreads its neighbours.
 set window_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set port_skew_limit 45.0
+set window_aim 25.0
 
 proc top_registers {clock} {
   set pins {}
@@ -362,8 +348,11 @@ foreach clock $::level_clocks {
     puts [format "repair: %s %s as %s, window %.1f ps, port skew %.1f ps" $clock $name $size $error $skew]
     incr changes
   }
-  puts [format "repair: %s port register window %.1f ps and port skew %.1f ps expected after %d changes" \
-    $clock $error $skew $changes]
+  puts [format "repair: %s port register window %.1f ps (aim %.1f ps) and port skew %.1f ps expected after %d changes" \
+    $clock $error $window_aim $skew $changes]
+  if {$error > $window_aim} {
+    puts [format "repair: %s window misses its aim by %.1f ps" $clock [expr {$error - $window_aim}]]
+  }
 }
 
 # group pads as chosen above
@@ -392,18 +381,10 @@ foreach clock $::level_clocks {
 
 # Slice inputs driven from the top
 
-# The slices' timing views are written with a BUFx4 driving every input, and
-# their setup and hold constraints are single values, so they hold only for
-# inputs about that sharp. In run T15 scan_in[10] reached u_slice0 at 530 ps
-# over 187 um of wire from a BUFx3 at the die edge, and flat timing read
-# 166 ps less setup slack on it than the top's sign-off, against about 40 ps
-# on the sharp scan inputs. Each top net into a slice input slower than
-# 120 ps at SS gets a chain of LVT BUFx6f along an L from its driver (up or
-# down first, then across to the pin), one every 100 um at most, the last one
-# beside the pin. A repeater every 50 um with R-vt BUFx4 (run T16) cost 65 ps
-# a stage and broke flat setup on four other scan inputs. The functional
-# inputs stayed at or below 101 ps in run T15, so this reaches the scan, ring
-# and lane-ready inputs only.
+# The slices' views are written with a BUFx4 driving each input, so a slower
+# edge makes the slice's first cell slower than its view says. Each top net
+# into a slice input slower than 120 ps at SS gets LVT BUFx6f repeaters
+# along an L from its driver, one every 100 um at most, the last beside the pin.
 set input_slew_limit 120.0
 set repeater_step 100.0
 set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
@@ -513,20 +494,15 @@ foreach entry $slow_inputs {
 }
 puts "repair: [llength $slow_inputs] slice inputs over $input_slew_limit ps, $repeaters repeaters"
 
-# Hold on the port paths, with buffers only. The east registers arrive about
-# 45 ps after the mean at FF, where the wire-heavy east branch is slow against
-# the cells, so their input paths need delay. The slow HB delay cells, which
-# the general hold repair below may use, put two of 106 and 135 ps on
-# tile_ready[2] in run T12 and broke its setup at SS.
+# Hold on the port paths, with buffers only, because the HB delay cells of
+# the general repair below are slow enough to break setup at SS.
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_check 1.2 [get_cells -hierarchical -filter "ref_name =~ fake*"]
 
-# The port budgets count from one register near the mean, which each
-# session picks again from its own arrivals, and at FF such registers differ
-# by up to 10 ps in early arrival. Sign-off's pick read the primitive input
-# paths 9.5 ps tighter than the flow's (327.6 ps against 337.1 ps at FF, run
-# T14), so those paths are repaired here with 12 ps more hold. The
-# constraints are read again after this step.
+# The port budgets count from a register near the mean that each session
+# picks for itself, and sign-off's pick can read the primitive inputs 10 ps
+# tighter at FF. Those paths get 12 ps more hold here, and the constraints
+# are read again after this step.
 set_input_delay {*}$::core_outside -min -12 [get_ports {prim_valid prim_data* prim_last}]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40 -verbose
