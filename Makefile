@@ -354,7 +354,7 @@ signoff-top: $(TOP_FINAL) signoff-slice
 	signoff run signoff/jimma_tiler.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler
 
 signoff-own: $(SLICE_FINAL) $(SLICE_VIEWS_6_final) $(TOP_FINAL)
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks check-cases
 
 # The second revision's sources and the hand-off views of both revisions
 include eco/source.mk

@@ -272,6 +272,15 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 32,621
      - 4,584
      - Closure runs (clock arrival windows)
+   * - S11
+     - ``tiler_slice``
+     - GDS at 95.04 x 97.47 um, whole sign-off run: every check passes but the record, which holds S10's outline
+     - +15.6
+     - 0
+     - +5.0
+     - 25,033
+     - 3,685
+     - Closure runs (slice outline at 52%)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -279,5 +288,5 @@ T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering
 The placed pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
-flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S10,
+flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S11,
 ``tiler_slice_eco_route.png`` from ECO try 4 and ``jimma_tiler_route.png`` from run T18 (1,600 pixels wide).
