@@ -24,7 +24,8 @@ ECO_SLICE_FINAL := $(ECO)/stamps/slice-$(ECO_SLICE_HASH)
 ECO_SLICE_VIEWS := $(ECO)/stamps/views-$(ECO_VIEWS_HASH)
 ECO_TOP_FINAL := $(ECO)/stamps/top-$(ECO_TOP_HASH)
 
-.PHONY: eco eco-synth eco-slice eco-top signoff-eco signoff-eco-slice signoff-eco-top own-checks-eco
+.PHONY: eco eco-synth eco-slice eco-top signoff-eco signoff-eco-slice signoff-eco-top own-checks-eco \
+  clock-wires clock-wires-case
 eco: eco-slice eco-top
 eco-synth: $(ECO_SYNTH)
 eco-slice: $(ECO_SLICE_FINAL) $(ECO_SLICE_VIEWS)
@@ -92,9 +93,28 @@ signoff-eco-slice: eco-slice
 signoff-eco-top: eco-top signoff-eco-slice
 	signoff run signoff/jimma_tiler_eco.toml $(SIGNOFF_FLAGS) -D base=$(TOP_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler_eco
 
+# Clock wires of the ECO slice against the base slice's
+CLOCK_WIRES := $(ECO)/checks/clock_wires
+clock_wires = CLOCK_WIRES_BASE=$(SLICE_RESULTS)/6_final.odb CLOCK_WIRES_ECO=$(1) \
+  openroad -no_init -exit tests/clock_wires/clock_wires.tcl
+
+clock-wires: eco-slice
+	$(call clock_wires,$(ECO_SLICE_RESULTS)/6_final.odb)
+
+# A copy of the ECO database with one clock leaf's wire a track higher must
+# fail the comparison, with the moved wire named.
+clock-wires-case: eco-slice
+	mkdir -p $(CLOCK_WIRES)
+	CLOCK_WIRES_SOURCE=$(ECO_SLICE_RESULTS)/6_final.odb CLOCK_WIRES_MOVED=$(CLOCK_WIRES)/moved.odb \
+	  openroad -no_init -exit tests/cases/clock_wires/move_clock_wire.tcl
+	! $(call clock_wires,$(CLOCK_WIRES)/moved.odb) > $(CLOCK_WIRES)/moved.log 2>&1
+	cat $(CLOCK_WIRES)/moved.log
+	grep -q "base shapes moved or gone" $(CLOCK_WIRES)/moved.log
+	grep -q "clock_wires: FAIL (1 of" $(CLOCK_WIRES)/moved.log
+
 # The project's own scripts on the ECO revision: the same rules, pointed at
 # the ECO's results
-own-checks-eco: eco
+own-checks-eco: eco clock-wires clock-wires-case
 	$(ECO_MAKE) -k BUILD=$(ECO) CHECKS=$(ECO)/checks \
 	  SLICE_RESULTS=$(ECO_SLICE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
 	  SLICE_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \

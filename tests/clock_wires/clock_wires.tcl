@@ -1,0 +1,149 @@
+# Clock wires of the ECO slice against the base slice
+
+# A clock net with the base's pins must keep its wire word for word, patches
+# included. A leaf that new flops joined must keep the base wire as the
+# start of its own and may only add branches after it. Any other change to
+# the clock tree fails.
+foreach variable {CLOCK_WIRES_BASE CLOCK_WIRES_ECO} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    puts "clock_wires: FAIL (no database in $variable)"
+    exit 1
+  }
+}
+
+proc open_block {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  return [[$db getChip] getBlock]
+}
+
+# segments and vias of a net's wire, one sorted entry each
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes "via [$via getName] $box"
+      } else {
+        lappend shapes "[[$shape getTechLayer] getName] $box"
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# the wire's encoding, one opcode and operand per entry
+proc wire_words {net} {
+  set wire [$net getWire]
+  set words {}
+  if {$wire ne "NULL"} {
+    for {set index 0} {$index < [$wire count]} {incr index} {
+      lappend words [$wire getOpcode $index]:[$wire getData $index]
+    }
+  }
+  return $words
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# shapes of the first list that the second lacks, counting repeats
+proc missing_shapes {wanted present} {
+  set count [dict create]
+  foreach shape $present {
+    dict incr count $shape
+  }
+  set missing {}
+  foreach shape $wanted {
+    if {[dict exists $count $shape] && [dict get $count $shape] > 0} {
+      dict incr count $shape -1
+    } else {
+      lappend missing $shape
+    }
+  }
+  return $missing
+}
+
+set base [open_block $::env(CLOCK_WIRES_BASE)]
+set eco [open_block $::env(CLOCK_WIRES_ECO)]
+
+set identical 0
+set extended 0
+set added_shapes 0
+set faults {}
+foreach net [$base getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set name [$net getName]
+  set eco_net [$eco findNet $name]
+  if {$eco_net eq "NULL"} {
+    lappend faults "$name is missing"
+    continue
+  }
+  set base_words [wire_words $net]
+  set eco_words [wire_words $eco_net]
+  set base_pins [net_pins $net]
+  set eco_pins [net_pins $eco_net]
+  if {![llength $base_words]} {
+    lappend faults "$name has no wire in the base"
+    continue
+  }
+  set new_pins [missing_shapes $eco_pins $base_pins]
+  set kept [expr {[lrange $eco_words 0 [llength $base_words]-1] eq $base_words}]
+  set shapes [wire_shapes $net]
+  set moved [missing_shapes $shapes [wire_shapes $eco_net]]
+  if {[llength [missing_shapes $base_pins $eco_pins]]} {
+    lappend faults "$name lost pins: [missing_shapes $base_pins $eco_pins]"
+  } elseif {$kept && [llength $eco_words] == [llength $base_words]} {
+    incr identical
+  } elseif {$kept && [llength $new_pins]} {
+    incr extended
+    set added [missing_shapes [wire_shapes $eco_net] $shapes]
+    incr added_shapes [llength $added]
+    puts "clock_wires: $name keeps its base wire and adds [llength $added] shapes for [join $new_pins {, }]"
+  } elseif {[llength $moved]} {
+    lappend faults "$name: [llength $moved] of [llength $shapes] base shapes moved or gone, first ([lindex $moved 0])"
+  } else {
+    lappend faults "$name: wire written differently, [llength $base_words] words in the base, [llength $eco_words] here"
+  }
+}
+set clock_nets [expr {$identical + $extended + [llength $faults]}]
+
+foreach net [$eco getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$base findNet [$net getName]] eq "NULL"} {
+    lappend faults "[$net getName] is a new clock net"
+  }
+}
+
+foreach fault [lrange $faults 0 19] {
+  puts "clock_wires: $fault"
+}
+if {[llength $faults]} {
+  puts "clock_wires: FAIL ([llength $faults] of $clock_nets clock nets differ from the base)"
+  exit 1
+}
+puts "clock_wires: PASS ($clock_nets clock nets: $identical identical, $extended with new sinks keep their base\
+  wire and add $added_shapes shapes)"
