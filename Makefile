@@ -50,6 +50,7 @@ COMMON_PLACE := flow/scripts/global_place_done.tcl flow/scripts/connect_supplies
   flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
 COMMON_CTS := $(wildcard flow/scripts/cts_*.tcl)
 COMMON_ROUTE := $(wildcard flow/scripts/route_*.tcl)
+HELD_ROUTE := flow/scripts/held_nets.tcl flow/scripts/held_free.tcl flow/scripts/held_release.tcl
 COMMON_REPAIR := flow/scripts/repair_routed.tcl
 
 level_hashes = \
@@ -146,6 +147,25 @@ $(SLICE_ROUTE): $(SLICE_CTS)
 	$(call orfs,tiler_slice) do-route
 	cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_3_routed.odb
 	touch $@
+
+# Route stage on a database whose held nets are special (flow/scripts/held_nets.tcl):
+# the detailed router first runs for at most five iterations, held nets that
+# its remaining violations name are routed again (held_free.tcl) in the
+# route stage's own settings, at most twice, and the held nets then get
+# their wires back. $(1) is the level's flow call, $(2) its reports and
+# $(3) its logs.
+define held_route
+$(1) DETAILED_ROUTE_END_ITERATION=5 do-5_2_route
+cp $(3)/5_2_route.log $(3)/5_2_route_0.log
+for pass in 1 2; do \
+  grep -q "violation type" $(2)/5_route_drc.rpt || break; \
+  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_free.tcl RUN_LOG_NAME_STEM=5_2_free_$$pass || exit 1; \
+  $(1) do-5_2_route || exit 1; \
+  cp $(3)/5_2_route.log $(3)/5_2_route_$$pass.log; \
+done
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_release.tcl RUN_LOG_NAME_STEM=5_2_release
+endef
+level_dir = $(1)/$(2)/asap7/$(notdir $(1))/base
 
 # Repair on the routed database, from the router's own result each time.
 # The repaired design goes back to the route stage's detailed router as its

@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $here/eco_procs.tcl
 source $here/../flow/scripts/cts_procs.tcl
+source $here/../flow/scripts/held_nets.tcl
 
 set base $::env(ECO_BASE)
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
@@ -233,7 +234,7 @@ foreach cell $new_cells {
 
 # A reused net whose new loads lie far from its driver gets a buffer beside
 # the driver for them, so that the old paths through it see one more pin and
-# not the new branch. The routed ECO lost 86 ps on the skip path without it.
+# not the new branch.
 set isolated 0
 dict for {name unused} $::eco_reused {
   set net [$block findNet $name]
@@ -273,9 +274,8 @@ dict for {name unused} $::eco_reused {
 puts $report "isolation buffers: $isolated"
 
 # Scan enable: each new flop takes the branch of the nearest existing scan
-# flop. On the port's own net they added 14 pins to the slice's
-# scan_enable input, and the top's unchanged buffer into it then broke the
-# slew limit (0.455 ns at SS against 0.32, try 3).
+# flop. Pins on the port's own net would load the top's frozen buffer that
+# drives the slice's scan_enable input.
 set scan_enable_port [[$block findBTerm scan_enable] getNet]
 foreach flop $new_flops {
   set best ""
@@ -393,25 +393,7 @@ close $stream
 # legalise, then repair the new logic only
 eco_legalise $new_cells
 
-# Every net is routed again at the end, which took 9.3 ps from a coverage
-# path in the first ECO on S10 (+8.0 ps in the base, -1.3 ps at sign-off).
-# Setup is therefore repaired to 15 ps over the whole design, on the base's
-# extracted parasitics, as the repair stage does to 10 ps before its own
-# route. It sizes cells only, and comes after the old cones are removed:
-# run before that, the later repair_design crashed (signal 11 in
-# dbModITerm::getParent), with and without its buffering moves.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -skip_pin_swap -verbose
-set early_repair {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_masters $name] && [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
-    lappend early_repair $inst
-  }
-}
-puts $report "setup repair over the whole design: [llength $early_repair] cells resized"
-eco_legalise $early_repair
 estimate_parasitics -placement
 
 # Repair may change only the nets that the ECO touched and the cells on
@@ -457,24 +439,80 @@ foreach inst [$block getInsts] {
 }
 puts $report "repair: [llength $repair_cells] cells added or resized"
 eco_legalise [concat $new_cells $repair_cells]
+
+# Clock leaves that new flops joined keep their wires. For the route stage
+# the new flops' clock pins and the leaf's old sink nearest to them go on a
+# branch net, which the router connects at that sink's pin. After the route
+# the branch's wire is appended to the leaf's wire.
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set new_sinks {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend new_sinks $iterm
+    }
+  }
+  if {![llength $new_sinks]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $new_sinks {
+    lassign [eco_point [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set anchor ""
+  foreach sink [eco_leaf_sinks $net] {
+    if {[lsearch -exact $new_sinks $sink] < 0 &&
+        ($anchor eq "" || [eco_distance $centre [$sink getInst]] < [eco_distance $centre [$anchor getInst]])} {
+      set anchor $sink
+    }
+  }
+  set branch [odb::dbNet_create $block eco_branch_[llength $branches]]
+  $branch setSigType CLOCK
+  foreach iterm [concat $new_sinks [list $anchor]] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend branches [list [$net getName] [$branch getName] [[$anchor getInst] getName]/[[$anchor getMTerm] getName]]
+  puts $report "clock branch: [$branch getName] for [llength $new_sinks] new flops on [$net getName], from [[$anchor getInst] getName]"
+}
+set stream [open $::env(RESULTS_DIR)/eco_branches.txt w]
+puts -nonewline $stream [join $branches \n]
+close $stream
+
 log_cmd global_route -end_incremental
 
-# The detailed router cannot take the base's routed nets back: run again on
-# the unchanged base it stops on a pin with no access point (DRT-1231) and
-# leaves violations. So every signal net is routed again by the route
-# stage's router, over the guides, which are new only for the touched nets.
-set touched [eco_touched_nets $snapshot]
+# touched nets without wires
+set leaves [dict create]
+foreach branch $branches {
+  dict set leaves [lindex $branch 0] 1
+}
+set touched {}
+foreach net [eco_touched_nets $snapshot] {
+  if {![dict exists $leaves [$net getName]]} {
+    lappend touched $net
+  }
+}
 set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
 foreach net $touched {
   puts $stream [$net getName]
-}
-close $stream
-puts $report "nets with a new global route: [llength $touched]"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+close $stream
+puts $report "nets with a new global route: [llength $touched]"
+
+# Every other signal net is held for the route stage. Left as ordinary
+# wires, they are ripped up near the router's violations, and the router
+# then stops on their pins (DRT-1231).
+puts $report "nets held with their wires: [hold_nets]"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
