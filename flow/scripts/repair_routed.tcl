@@ -12,7 +12,11 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_repair_routed.spef
-read_spef $::env(RESULTS_DIR)/5_4_repair_routed.spef
+
+# one read of the parasitics for each corner, as sign-off reads them
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair_routed.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
