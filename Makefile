@@ -51,7 +51,7 @@ COMMON_PLACE := flow/scripts/global_place_done.tcl flow/scripts/connect_supplies
 COMMON_CTS := $(wildcard flow/scripts/cts_*.tcl)
 COMMON_ROUTE := $(wildcard flow/scripts/route_*.tcl)
 HELD_ROUTE := flow/scripts/held_nets.tcl flow/scripts/held_free.tcl flow/scripts/held_release.tcl
-COMMON_REPAIR := flow/scripts/repair_routed.tcl
+COMMON_REPAIR := flow/scripts/repair_routed.tcl $(HELD_ROUTE)
 
 level_hashes = \
   $(eval $(1)_FLOORPLAN_HASH := $(call stage_hash,flow/$(2)/floorplan.mk flow/$(2)/pins.tcl flow/$(2)/macros.tcl flow/$(2)/pdn.tcl $(COMMON_FLOORPLAN),$($(1)_SYNTH_HASH))) \
@@ -168,12 +168,13 @@ endef
 level_dir = $(1)/$(2)/asap7/$(notdir $(1))/base
 
 # Repair on the routed database, from the router's own result each time.
-# The repaired design goes back to the route stage's detailed router as its
-# global route.
+# The route stage's detailed router then routes the nets of the changed
+# cells around the held wires of all others.
 $(SLICE_REPAIR): $(SLICE_ROUTE)
 	$(call clear_stamps,$(SLICE),6)
 	LEVEL_REPAIR_TCL=$(wildcard $(CURDIR)/flow/tiler_slice/repair.tcl) $(call orfs_run,tiler_slice,flow/scripts/repair_routed.tcl,5_4_repair_routed)
-	$(call orfs,tiler_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call held_route,$(call orfs,tiler_slice),$(call level_dir,$(SLICE),reports),$(call level_dir,$(SLICE),logs))
+	$(call orfs,tiler_slice) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(SLICE_FINAL): $(SLICE_REPAIR)
@@ -231,13 +232,12 @@ $(TOP_ROUTE): $(TOP_CTS)
 	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_routed.odb
 	touch $@
 
-# Repair on the routed database, from the router's own result each time.
-# The repaired design goes back to the route stage's detailed router as its
-# global route.
+# Repair on the routed database, as for the slice
 $(TOP_REPAIR): $(TOP_ROUTE)
 	$(call clear_stamps,$(TOP),6)
 	LEVEL_REPAIR_TCL=$(wildcard $(CURDIR)/flow/jimma_tiler/repair.tcl) $(call orfs_run,jimma_tiler,flow/scripts/repair_routed.tcl,5_4_repair_routed)
-	$(call orfs,jimma_tiler) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call held_route,$(call orfs,jimma_tiler),$(call level_dir,$(TOP),reports),$(call level_dir,$(TOP),logs))
+	$(call orfs,jimma_tiler) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(TOP_FINAL): $(TOP_REPAIR)

@@ -1,9 +1,10 @@
 # Repair on the routed database, both levels
 
-# Slew, setup and hold are repaired once more on extracted parasitics, since
-# the global-route estimate read a long net's slew 38% low in run S7. Only
-# new and resized cells move.
+# Slew, setup and hold are repaired once more on extracted parasitics, which
+# read long nets' slews well above the global-route estimate. Only new and
+# resized cells move.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] held_nets.tcl]
 load_design 5_3_routed.odb 5_route.sdc
 set block [ord::get_db_block]
 
@@ -44,16 +45,15 @@ if {[env_var_exists_and_non_empty LEVEL_REPAIR_TCL]} {
   source $::env(LEVEL_REPAIR_TCL)
 
   # A level step that moves clock arrivals moves the mean that the port
-  # budgets count from, so the constraints are read again. Read before the
-  # change, they sent 213 hold fixes into the top's east ports (run T12).
+  # budgets count from, so the constraints are read again.
   read_sdc $::env(LEVEL_SDC_FILE)
   set_propagated_clock [all_clocks]
   set_timing_derate -early -cell_check 1.2 [get_cells -hierarchical -filter "ref_name =~ fake*"]
 }
 
 # Extracted slews need less margin than the placement estimate. Setup keeps
-# 10 ps, because the second detailed route took up to 8 ps from a path that
-# this stage had left at +5 ps (run S8).
+# 10 ps, since the route after this stage can still take a few ps from a
+# repaired path.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -86,13 +86,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets on the changed cells get a new global route, and every wire goes. The
-# route stage's detailed router then routes the design again from this
-# global route in a session of its own. With the other nets' wires kept, the
-# router's first pass counted 281,288 to 451,751 violations on the slice of
-# run S7, where a full pass starts near 4,000. Routed in the same session as
-# the repair, it left wire stubs a few nm long beside vias, which the
-# streamed GDS does not hold.
+# Nets on the changed cells get a new global route and lose their wires, and
+# every other signal net is held with its wire for the route stage.
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -105,12 +100,14 @@ foreach inst $changed {
 foreach net $::repair_touched_nets {
   dict set touched [$net getName] $net
 }
-puts "repair_routed: [llength $changed] cells added or resized, $moved cells moved, [dict size $touched] nets with a new global route"
 
 global_route -end_incremental
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set held [hold_nets]
+puts "repair_routed: [llength $changed] cells added or resized, $moved cells moved,\
+  [dict size $touched] nets routed again, $held nets held"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
