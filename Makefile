@@ -148,21 +148,24 @@ $(SLICE_ROUTE): $(SLICE_CTS)
 	cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_3_routed.odb
 	touch $@
 
-# Route stage on a database whose held nets are special (flow/scripts/held_nets.tcl):
-# the detailed router first runs for at most five iterations, held nets that
-# its remaining violations name are routed again (held_free.tcl) in the
-# route stage's own settings, at most twice, and the held nets then get
-# their wires back. $(1) is the level's flow call, $(2) its reports and
+# Route stage on a database whose held nets are special (flow/scripts/held_nets.tcl).
+# The detailed router runs for at most five iterations. Where violations
+# remain, the held nets that they name are routed again (held_free.tcl), at
+# most twice. Violations left after that go to one whole route in the route
+# stage's own settings, and the held nets then get their wires back. A
+# route that ends clean within five iterations is the one that the stage's
+# own settings give. $(1) is the level's flow call, $(2) its reports and
 # $(3) its logs.
 define held_route
-$(1) DETAILED_ROUTE_END_ITERATION=5 do-5_2_route
-cp $(3)/5_2_route.log $(3)/5_2_route_0.log
-for pass in 1 2; do \
-  grep -q "violation type" $(2)/5_route_drc.rpt || break; \
-  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_free.tcl RUN_LOG_NAME_STEM=5_2_free_$$pass || exit 1; \
-  $(1) do-5_2_route || exit 1; \
+for pass in 0 1 2; do \
+  if [ $$pass != 0 ]; then \
+    grep -q "violation type" $(2)/5_route_drc.rpt || break; \
+    $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_free.tcl RUN_LOG_NAME_STEM=5_2_free_$$pass || exit 1; \
+  fi; \
+  $(1) DETAILED_ROUTE_END_ITERATION=5 do-5_2_route || exit 1; \
   cp $(3)/5_2_route.log $(3)/5_2_route_$$pass.log; \
 done
+if grep -q "violation type" $(2)/5_route_drc.rpt; then $(1) do-5_2_route; fi
 $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_release.tcl RUN_LOG_NAME_STEM=5_2_release
 endef
 level_dir = $(1)/$(2)/asap7/$(notdir $(1))/base

@@ -443,8 +443,11 @@ eco_legalise [concat $new_cells $repair_cells]
 # Clock leaves that new flops joined keep their wires. For the route stage
 # the new flops' clock pins and the leaf's old sink nearest to them go on a
 # branch net, which the router connects at that sink's pin. After the route
-# the branch's wire is appended to the leaf's wire.
+# the branch's wire is appended to the leaf's wire. The leaf's wire is
+# detached while the global route ends, since that destroys the wires of
+# nets whose pins changed.
 set branches {}
+set leaf_wires {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
     continue
@@ -479,6 +482,9 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $branch
   }
+  set wire [$net getWire]
+  $wire detach
+  lappend leaf_wires [list $net $wire]
   lappend branches [list [$net getName] [$branch getName] [[$anchor getInst] getName]/[[$anchor getMTerm] getName]]
   puts $report "clock branch: [$branch getName] for [llength $new_sinks] new flops on [$net getName], from [[$anchor getInst] getName]"
 }
@@ -487,6 +493,10 @@ puts -nonewline $stream [join $branches \n]
 close $stream
 
 log_cmd global_route -end_incremental
+foreach entry $leaf_wires {
+  lassign $entry net wire
+  $wire attach $net
+}
 
 # touched nets without wires
 set leaves [dict create]
