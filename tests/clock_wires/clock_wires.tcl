@@ -1,9 +1,9 @@
 # Clock wires of the ECO slice against the base slice
 
 # A clock net with the base's pins must keep its wire word for word, patches
-# included. A leaf that new flops joined must keep the base wire as the
-# start of its own and may only add branches after it. Any other change to
-# the clock tree fails.
+# included. A leaf that new flops joined must keep every via and all the
+# metal of its base wire and may only add branches. Any other change to the
+# clock tree fails.
 foreach variable {CLOCK_WIRES_BASE CLOCK_WIRES_ECO} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
     puts "clock_wires: FAIL (no database in $variable)"
@@ -69,6 +69,49 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Base shapes that the ECO's metal no longer covers. A via must be there as
+# it was. A segment may be split or merged with a branch, so it counts as
+# kept where segments on its layer cover its length at its full width.
+proc uncovered_shapes {base_shapes eco_shapes} {
+  set by_layer [dict create]
+  foreach shape $eco_shapes {
+    dict lappend by_layer [lindex $shape 0] [lrange $shape end-3 end]
+  }
+  set uncovered {}
+  foreach shape [missing_shapes $base_shapes $eco_shapes] {
+    if {[lindex $shape 0] eq "via"} {
+      lappend uncovered $shape
+      continue
+    }
+    lassign [lrange $shape end-3 end] x1 y1 x2 y2
+    set boxes [expr {[dict exists $by_layer [lindex $shape 0]] ? [dict get $by_layer [lindex $shape 0]] : {}}]
+    if {![covered $x1 $y1 $x2 $y2 $boxes] && ![covered $y1 $x1 $y2 $x2 [lmap box $boxes {lassign $box a b c d; list $b $a $d $c}]]} {
+      lappend uncovered $shape
+    }
+  }
+  return $uncovered
+}
+
+# whether boxes that span y1 to y2 cover x1 to x2 without a gap
+proc covered {x1 y1 x2 y2 boxes} {
+  set spans {}
+  foreach box $boxes {
+    lassign $box a b c d
+    if {$b <= $y1 && $d >= $y2 && $c > $x1 && $a < $x2} {
+      lappend spans [list $a $c]
+    }
+  }
+  set reach $x1
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span a c
+    if {$a > $reach} {
+      return 0
+    }
+    set reach [expr {max($reach, $c)}]
+  }
+  return [expr {$reach >= $x2}]
+}
+
 # shapes of the first list that the second lacks, counting repeats
 proc missing_shapes {wanted present} {
   set count [dict create]
@@ -112,18 +155,18 @@ foreach net [$base getNets] {
     continue
   }
   set new_pins [missing_shapes $eco_pins $base_pins]
-  set kept [expr {[lrange $eco_words 0 [llength $base_words]-1] eq $base_words}]
   set shapes [wire_shapes $net]
-  set moved [missing_shapes $shapes [wire_shapes $eco_net]]
+  set eco_shapes [wire_shapes $eco_net]
+  set moved [uncovered_shapes $shapes $eco_shapes]
   if {[llength [missing_shapes $base_pins $eco_pins]]} {
     lappend faults "$name lost pins: [missing_shapes $base_pins $eco_pins]"
-  } elseif {$kept && [llength $eco_words] == [llength $base_words]} {
+  } elseif {$eco_words eq $base_words} {
     incr identical
-  } elseif {$kept && [llength $new_pins]} {
+  } elseif {[llength $new_pins] && ![llength $moved]} {
     incr extended
-    set added [missing_shapes [wire_shapes $eco_net] $shapes]
+    set added [missing_shapes $eco_shapes $shapes]
     incr added_shapes [llength $added]
-    puts "clock_wires: $name keeps its base wire and adds [llength $added] shapes for [join $new_pins {, }]"
+    puts "clock_wires: $name keeps its base metal and adds [llength $added] shapes for [join $new_pins {, }]"
   } elseif {[llength $moved]} {
     lappend faults "$name: [llength $moved] of [llength $shapes] base shapes moved or gone, first ([lindex $moved 0])"
   } else {
@@ -146,4 +189,4 @@ if {[llength $faults]} {
   exit 1
 }
 puts "clock_wires: PASS ($clock_nets clock nets: $identical identical, $extended with new sinks keep their base\
-  wire and add $added_shapes shapes)"
+  metal and add $added_shapes shapes)"
