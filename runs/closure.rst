@@ -136,6 +136,9 @@ general repair with the delay cells finds nothing left.
 ECO route
 ---------
 
+The route described here, with every net routed again, was replaced after release 1.1 by a route that keeps the
+untouched wires (ECO route on held wires).
+
 The ECO on S10 (eco/eco.tcl) first routed only its 411 touched nets over the kept wires in its own session. The
 router took the other nets' wires back as its own, stopped twice on pins of untouched nets (DRT-1231) and ended with
 1,210 violations that 60 passes did not reduce, most of them shorts and end-of-line spacing in the middle of the

@@ -272,6 +272,51 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 32,621
      - 4,584
      - Closure runs (clock arrival windows)
+   * - ECO 5
+     - ``tiler_slice`` second revision
+     - route stage stopped by DRT-1231 in two passes, third pass stopped; touched nets over ordinary kept wires
+     -
+     -
+     -
+     -
+     -
+     - ECO route on held wires
+   * - ECO 6
+     - ``tiler_slice`` second revision
+     - route stage with held nets, stopped at 92 violations after eight iterations
+     -
+     -
+     -
+     -
+     -
+     - ECO route on held wires
+   * - ECO 7
+     - ``tiler_slice`` second revision
+     - GDS, held route with 48 held nets routed again; clock leaves routed anew, own STA only
+     - +5.7
+     -
+     - +2.8
+     -
+     -
+     - ECO route on held wires
+   * - ECO 8
+     - ``tiler_slice`` second revision
+     - held route with the committed scripts, third route running when recorded
+     -
+     -
+     -
+     -
+     -
+     - ECO route on held wires
+   * - S11
+     - ``tiler_slice``
+     - final database from S10's route with the held repair route, own STA only
+     - +11.5
+     -
+     - +5.0
+     -
+     -
+     - ECO route on held wires
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

@@ -1,0 +1,228 @@
+ECO route on held wires
+=======================
+
+The functional ECO and the post-route repair stage change a few hundred nets of a routed slice. Both now keep the
+wire of every other signal net exactly as it was and have the route stage's detailed router route only the changed
+nets. Before this, both destroyed every signal wire and routed the whole slice again, so every metal mask changed
+and the clock tree, which the ECO must freeze, got new wires.
+
+How the route works
+-------------------
+
+The ECO script (``eco/eco.tcl``) and the repair stage (``flow/scripts/repair_routed.tcl``) end the same way. The
+touched nets lose their wires and keep their new global route. Every other signal net is held
+(``flow/scripts/held_nets.tcl``): it becomes a special net whose special wires are its own segments, vias and patch
+rectangles, its wire is detached and kept in the database, and its guides go to a file. The router treats special
+wires as fixed metal, so it routes around them and never rips them up, and it makes no access points for the pins
+of special nets. The route stage then runs in its own settings but for at most five iterations. Where violations
+remain, the held signal nets that they name lose their wires and join the routed nets (``held_free.tcl``), and the
+route stage runs again, at most twice, and once more at its full length if violations are still left. Clock nets
+always stay held. Finally ``held_release.tcl`` gives every held net its own wire and guides back.
+
+A clock leaf that the ECO's new flops join keeps its wire too. For the route stage the new flops' clock pins and the
+leaf's old sink nearest to them are moved to a branch net, which the router connects at that sink's pin. The
+release appends the branch's wire to the leaf's wire and moves the pins back, so the leaf's wire starts with the
+base's wire word for word. The ECO has five such leaves (1 to 4 new flops each).
+
+Three faults of this OpenROAD version shaped the scripts. Each one stopped a trial:
+
+* the route stage crashed while loading a database whose special nets still had guides (``signal 11`` in
+  ``GlobalRouter::mergeSegments``), so the guides are kept in a file;
+* the router's writer destroys every wire in the block that is not ``FIXED`` before it writes its own, so a held
+  net's wire is detached for the route stage and attached again afterwards;
+* the writer then crashed in ``dbITerm::setAccessPoint``, setting a pin's preferred access point to one that it had
+  just destroyed, because held pins get no new access points. The pins of held nets now drop their preferred
+  access points before the route stage.
+
+Touched nets over ordinary kept wires (attempt a)
+-------------------------------------------------
+
+The first attempt only destroyed the touched nets' wires and left every other wire as an ordinary routed wire.
+When the route stage stopped on a pin of an untouched net (DRT-1231), that net lost its wire too and the stage ran
+again in its own settings. With kept wires the router runs its first three iterations incrementally, routing only
+nets without wires, and from the fourth on it rips up any net near a violation. The held pins have no access
+points, so it stops on the first one that it rips up::
+
+    Completing 30% with 720 violations.
+    [ERROR DRT-1231] Pin u_lanes.g_lane\[2\].u_skid.skid_data\[27\]$_DFFE_PP_/SI does not have access point
+
+    [INFO DRT-0199]   Number of violations = 2329.
+    [INFO DRT-0199]   Number of violations = 519.
+    [ERROR DRT-1231] Pin u_ring.u_mirror.destination_data\[101\]$_DFFE_PP_/SI does not have access point
+
+The first pass stopped in the first iteration after 6 minutes, the second, with ``_00859_`` routed again, in the
+third iteration after 22 minutes (four threads). The third pass, with ``_00281_`` as well, counted 2,329 and then 509
+violations and was stopped. Each pass names one net and costs a whole route, and 2,329 violations after the first
+iteration leave room for many more, so this attempt was given up. The 2,329 violations are shorts and spacing
+between the new routes and kept wires, mostly on M2 to M4.
+
+Held nets (attempt b)
+---------------------
+
+With every untouched net held as a special net, the router routes only the touched nets and no DRT-1231 can occur
+on a held pin. Without freeing any held net the violations fell and then stalled::
+
+    [INFO DRT-0199]   Number of violations = 1502.
+    [INFO DRT-0199]   Number of violations = 435.
+    ...
+    [INFO DRT-0199]   Number of violations = 92.
+
+The remaining ones lay where a new route had no room beside a held wire, for example ``eco_isolation_net_1``
+(15 violations) and ``net6112`` (12) against held nets such as ``_13560_``. That is why the first route now stops
+after five iterations and the held nets that its violations name are routed again.
+
+In ECO 7 the first route (five iterations) ended at 97 violations and named 47 held nets. Routed again with them in
+the stage's whole 64 iterations, the route fell to one violation after nine iterations (``net608``, held, against
+``eco__07119_``) and stayed between one and four until the end (27 minutes). With ``net608`` routed again as well,
+the third route ended clean after ten iterations::
+
+    [INFO DRT-0199]   Number of violations = 1416.
+    [INFO DRT-0199]   Number of violations = 388.
+    ...
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The clock-wire check then failed on exactly the five leaves with new flops::
+
+    clock_wires: clknet_leaf_135_core_clk_regs: 24 of 47 base shapes moved or gone, first (M2 47340 52992 47538 53010)
+    ...
+    clock_wires: FAIL (5 of 710 clock nets differ from the base)
+
+The end of the incremental global route destroys the wire of every net whose pins changed, so the five leaves had
+gone into the route stage without wires and were routed anew. Their wires are now detached while the global route
+ends. The stalled middle route also showed that the whole route should come last: the stage now runs up to three
+routes of five iterations, freeing held nets after each, and a route of its own full length only where violations
+remain after them. A route that ends clean within five iterations is the one that the full settings would give,
+because the router stops at zero violations.
+
+Results of the ECO
+------------------
+
+ECO 7 is the last run that reached GDS, with the held route but with its five leaves routed anew. Its figures
+against the release's ECO (try 4, every net routed again), both on the release 1.1 base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on S10
+     - Cells added, removed, resized, moved
+     - Nets routed again
+     - Clock nets with the base's wire
+     - Setup, hold (own STA, SS and FF)
+     - Untouched setup endpoints within 1 ps of the base
+     - Router violations
+   * - try 4 (release 1.1)
+     - 262, 128, 6, 1
+     - 11,764 (sign-off's count)
+     - 178 of 710
+     - +13.6 ps, +2.9 ps
+     - 3,802 of 12,689
+     - 0
+   * - ECO 7, held route
+     - 264, 128, 0, 0
+     - 461 (413 touched, 48 named by the router)
+     - 705 of 710
+     - +5.7 ps, +2.8 ps
+     - 4,636 of 12,689
+     - 0
+
+The clock-wire figures are the check's own, and 25,082 signal nets kept their wires word for word. The setup figure
+of ECO 7 is on ``u_coverage.edge_slot[1]`` to ``plane_edge_carry[82]``, at +9.5 ps in the base in the same session,
+because try 4 had sized cells over the whole slice to 15 ps and ECO 7 no longer does. That path's wires are the
+base's, yet it lost 3.8 ps::
+
+    base:  12.04   57.88   25.07   25.07 ^ core_clk (in)
+           12.45   22.82   29.46  148.06 ^ clkbuf_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                                 1251.31   data arrival time          9.51   slack (MET)
+    ECO 7: 12.55   60.06   25.83   25.83 ^ core_clk (in)
+           13.50   24.08   30.00  150.50 ^ clkbuf_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                                 1258.41   data arrival time          5.71   slack (MET)
+
+The clock root's extracted load grew by 0.5 fF and the first register buffer's by 1 fF, and cells along the data
+path got 0.1 to 3 ps slower at nearly the same load. So a kept wire does not keep its parasitics: the extraction of
+the final database differs wherever neighbouring wires changed, the five rerouted leaves loaded the tree above
+them, and the port budgets' reference register moved (the ECO's SDC counts from another register than the base's),
+which shifts every port path. Only 37% of the untouched endpoints stayed within 1 ps (30% in try 4), and the target
+of about 1 ps on untouched paths is not met. ECO 8 keeps the leaves' wires as well.
+
+ECO 8 (the committed scripts) was still routing when this record was written: its first route of five iterations
+ended at 104 violations and named 48 held nets, the second ended at 18 and named four more, and the third was
+running.
+
+Repair stage on held wires (slice)
+----------------------------------
+
+The slice's repair stage was run again on the release 1.1 base (run S10's ``5_3_routed.odb``) with the held route
+and with the parasitics read for each corner, as sign-off reads them (run S11). With one read for both corners the
+stage had read hold before repair at 1.4 ps, and with a read for each corner it reads 3.0 ps, so it now adds
+15 hold buffers and resizes one cell, where the release's stage changed 37 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage on S10
+     - Cells added or resized
+     - Nets routed again
+     - Router violations, first iteration
+     - Iterations
+     - Route time
+     - Setup (SS)
+     - Hold (SS, FF)
+   * - release 1.1, every net routed again
+     - 37
+     - 25,371
+     - 7,447
+     - 7
+     - 16.9 min (8 threads)
+     - +8.0 ps
+     - +3.8 ps
+   * - held route, parasitics for each corner
+     - 16
+     - 35
+     - 33
+     - 2
+     - 2.6 min (4 threads)
+     - +11.5 ps
+     - +5.0 ps
+
+Both timing rows are from the same STA session on the final database and its SPEF, with the SPEF read for each
+corner (the release's row equals its sign-off figures). The route ended with no violation. The held nets' wires
+are the route stage's own, as the extraction at the start of the repair stage rewrote them, so they cannot be
+compared word for word with ``5_3_routed.odb``.
+
+Figures from the scripts
+------------------------
+
+The history that the two scripts' comments held is kept here.
+
+* The repair stage exists because the global-route estimate read a long net's slew 38% low in run S7.
+* The top's repair step moves clock arrivals, and the constraints are read again after it. Read before the change,
+  they sent 213 hold fixes into the top's east ports (run T12).
+* The repair stage keeps 10 ps of setup margin because the second detailed route took up to 8 ps from a path that
+  the stage had left at +5 ps (run S8). With every wire kept except the changed nets', that loss should shrink, but
+  the margin stays until a run shows it.
+* With the other nets' wires kept as ordinary wires, the router's first pass counted 281,288 to 451,751 violations
+  on S7's slice, where a full pass starts near 4,000. Routed in the repair session itself, it left wire stubs a few
+  nm long beside vias that the streamed GDS did not hold.
+* In the ECO, a reused net whose new loads lie far from its driver gets an isolation buffer. Without it the routed
+  ECO lost 86 ps on the skip path.
+* New flops take the scan-enable branch of the nearest existing scan flop. On the port's own net they added
+  14 pins to the slice's ``scan_enable`` input, and the top's unchanged buffer then broke the slew limit (0.455 ns
+  at SS against 0.32 ns, try 3).
+* With every net routed again, the first ECO on S10 lost 9.3 ps on a coverage path (+8.0 ps in the base, -1.3 ps
+  at sign-off), so the ECO sized cells to 15 ps of setup over the whole slice. That repair resized six cells that
+  the ECO does not touch, and it has been removed, since the held route leaves those paths' wires as they were.
+  Run before the old cones were removed, it had made the later ``repair_design`` crash (``signal 11`` in
+  ``dbModITerm::getParent``).
+
+What was not run
+----------------
+
+Every figure here is from trial runs at four threads (``NUM_CORES=4``) in a separate build folder, on the release
+1.1 databases, with the scripts of this record, run step by step as ``eco/eco.mk`` and the Makefile run them. The
+committed flow runs at eight threads, which changes the detailed router's results. ``make eco-slice`` itself was not
+run: on this branch it first rebuilds the base slice from its repair stage, because the repair stage changed. The
+top's repair stage has not been run with the held route, no ``signoff run`` was made on the new databases, and
+timing was read in an STA session of our own on each final database with its SPEF (both corners, the SPEF read for
+each), not by sign-off. The own scripts (scan shift, four-state reset, targets, flat timing) were not run on the
+new ECO.

@@ -70,6 +70,28 @@ Release 1.0 (commit 168d3ab, top run T15) passed the four sign-off runs but not 
 `scan_in[10]` into `u_slice0` and the 30 ps clock arrival windows. Runs T17 (repeaters on slow top nets into the
 slices) and T18 (clock buffers resized against the window) closed both (runs/closure.rst).
 
+## Routes that keep wires (after release 1.1)
+
+Release 1.1 routed every signal net again after the ECO and after the post-route repair, so the ECO changed every
+metal mask and gave the frozen clock tree new wires. Both steps now keep the wire of every net that they do not
+touch and route only the changed nets around them (runs/eco_route.rst). These trial runs used four threads on the
+release 1.1 base:
+
+| Step | Nets routed again | Wires kept | Clock nets with the base's wire | Setup, hold (own STA) | Router violations |
+|---|---|---|---|---|---|
+| Slice repair stage on S10, release 1.1 | 25,371 | none | - | +8.0 ps, +3.8 ps | 0 |
+| Slice repair stage on S10, held route (S11) | 35 | 25,351 | - | +11.5 ps, +5.0 ps | 0 |
+| ECO on S10, release 1.1 (try 4) | 11,764 | - | 178 of 710 | +13.6 ps, +2.9 ps | 0 |
+| ECO on S10, held route (ECO 7) | 461 | 25,082 | 705 of 710 | +5.7 ps, +2.8 ps | 0 |
+
+In ECO 7 the five clock leaves that new flops join were still routed anew, which the committed scripts fix (ECO 8,
+not finished), and untouched paths still moved by several ps, so the ECO's setup is lower than in release 1.1,
+where the whole slice was sized to 15 ps of setup after the full re-route.
+
+The repair stage is part of the base revision's flow at both levels, so this change rebuilds the base slice and top
+from their repair stages on. Release 1.1 above stays the signed-off state until a new `make signoff` passes with the
+held route; the top's repair stage and the sign-off runs have not been run with it yet.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -102,6 +124,7 @@ the ASAP7 kit (`$PDK_ROOT/asap7`).
 | `make final` | Both levels through clock tree, routing and GDS (`make cts`, `make route` stop earlier) |
 | `make -k -j3 signoff` | Both levels of both revisions to GDS, the four whole `signoff run`s, the project's own scripts and the hand-off views, independent parts side by side; `SIGNOFF_FLAGS=--release` makes the four runs release runs |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, workload at three setup slots, targets (utilisation, SLVT share, channels, outline, pin sides, routing layers) and flat timing over both levels, on the final results |
+| `make clock-wires` | The ECO slice's clock wires against the base's; `make clock-wires-case` checks that a moved clock wire fails it (both run in `make own-checks-eco`) |
 | `make flow-check` | Floorplan and scan checks on both placed databases |
 
 `build/` is created by the flow; point it at a folder under `/var/cache` before a long run. Every stage is redone
