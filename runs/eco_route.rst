@@ -215,6 +215,25 @@ The history that the two scripts' comments held is kept here.
   Run before the old cones were removed, it had made the later ``repair_design`` crash (``signal 11`` in
   ``dbModITerm::getParent``).
 
+Clock-wire check
+----------------
+
+``tests/clock_wires/clock_wires.tcl`` compares every clock net of the ECO's final database with the base's. A net
+with the base's pins must keep its wire word for word. A leaf that new flops joined must keep every base via and all
+its base metal, since appending a branch and the final extraction's wire ordering can split or merge its segments.
+On the base against itself it passes, and on a copy of the base with one leaf's wire moved one M2 track up
+(``tests/cases/clock_wires/move_clock_wire.tcl``, the case that ``make clock-wires-case`` runs on the ECO's
+database) it fails with exit status 1::
+
+    clock_wires: PASS (710 clock nets: 710 identical, 0 with new sinks keep their base metal and add 0 shapes)
+
+    moved the wire of clknet_leaf_56_u_setup_slots.g_slot\[4\].gated_clk up by 36 database units
+    clock_wires: clknet_leaf_56_u_setup_slots.g_slot\[4\].gated_clk: 13 of 15 base shapes moved or gone, first (M2 39204 12996 39834 13014)
+    clock_wires: FAIL (1 of 710 clock nets differ from the base)
+
+Coordinates are in database units (nm). Two of the moved leaf's segments still lie on metal of the moved wire, so
+13 of 15 count as gone.
+
 What was not run
 ----------------
 
