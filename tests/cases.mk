@@ -88,8 +88,6 @@ case-flat-timing:
 	$(call expect_failure,flat_timing/check) 'core_clk arrival within [0-9.]+ ps of the mean [0-9.]+ ps, window 30.0 ps: FAIL' \
 	  $(MAKE) --no-print-directory flat-timing-wc-func TOP_NETLIST=$(CASES)/flat_timing/6_final.v
 
-# The clock-wire comparison (tests/clock_wires) is not in the project yet, so
-# its case cannot run and fails. It stays out of check-cases until then.
-case-clock-wires:
-	@echo "case-clock-wires: FAIL, tests/clock_wires holds no clock-wire comparison to run"
-	@exit 1
+# The clock-wire comparison needs the ECO slice, so its case runs with the
+# ECO's own checks (eco/eco.mk).
+case-clock-wires: clock-wires-case
