@@ -491,3 +491,144 @@ The hand-off views of both levels of both revisions were written and checked. Th
 against runs/signoff.csv as written for release 1.0, so the file was left as it was. With this run every level of
 both revisions gives SIGNOFF PASS in one clean ``make signoff`` and the own scripts pass, and signoff/pending is empty.
 
+
+Slice outline at 52% (run S11)
+------------------------------
+
+Release 1.1's slice, 94.608 x 95.31 um, had been sized from the first synthesis's cell area and routed at 53.7%, so
+the second revision came to 54.0%, 0.3 points below the band's upper edge. S11 builds the outline that the routed
+cell area of S10 gives at 52%, 95.04 x 97.47 um (specification, Outline and utilisation), and the top grows around it
+to 536.544 x 104.22 um. The slice is otherwise built by the same scripts, but with ``scan_enable`` timed in ``shift``
+(next section). The targets script reads::
+
+    targets tiler_slice utilisation 51.8 % (3757 um2 of cells in 7246 um2), target 52.0 +/- 2.0 %: PASS
+    targets jimma_tiler outline 536.54 x 104.22 um, aspect ratio 5.148, target 5:1 to one figure: PASS
+
+The whole sign-off run of S11 passed every check but the record, which still holds S10's outline::
+
+    fail core_area_um2: 9212.2, recorded as 8966 (within 179)
+    fail die_area_um2: 9263.5, recorded as 9017.1 (within 180)
+    fail timed_endpoints: 21879, recorded as 17844 (within 357)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline (um)
+     - Utilisation
+     - Cells
+     - Setup, hold
+     - Port skew
+     - IR drop
+     - Wire
+   * - S10 (release 1.1)
+     - 94.608 x 95.31
+     - 53.7%
+     - 25,122
+     - +8.0, +3.8 ps
+     - 22.8 ps
+     - 0.44%
+     - 174.6 mm
+   * - S11
+     - 95.04 x 97.47
+     - 51.8%
+     - 25,033
+     - +15.6, +5.0 ps
+     - 38.7 ps
+     - 0.42%
+     - 171.8 mm
+
+Port skew grew by 16 ps within the 53.3 ps bound. The slice's insertion delay fell from 257.8 to 251.3 ps at SS.
+
+Scan enable timed in shift
+--------------------------
+
+Both sign-off modes held ``scan_enable`` by case analysis, so its tree over the whole strip, SRAM enables and clock
+gate test enables included, was timed only by the flow, at 10 ns and without hold. In ``shift`` it is now free with
+the tester's 4.0 ns budget. A sign-off timing run of S10 and T18 with only the constraints changed
+(``signoff run --only timing``) found two faults::
+
+    fail setup/shift/SS: -6.0244 ns (at least 0), scan_enable to u_ring.u_mirror.u_acknowledge_sync.first_stage$_DFF_P_/SE
+    fail hold/shift/FF: -0.012292 ns (at least 0), scan_enable to u_prepare.next_corner[132]$_DFFE_PP_/SE; 8 of 16014 endpoints miss
+
+The first is the crossing bound. Its set_max_delay of 1.0 ns named the synchronisers' first stages as cells, so it
+bound their scan-enable and scan inputs as well, and the hold false path beside it hid their hold checks. Both now
+name the data pins only. The second is real. The flow had dropped the hold check on ``scan_enable``, and eight
+scan-enable pins of the top's prepare stage saw the enable up to 12 ps too early at FF. The flow now keeps that check
+with the port's minimum delay of 0 and repairs it with the rest. S11 and T19 pass setup and hold in ``shift`` with
+``scan_enable`` free, and S11 times 21,879 endpoints where S10 timed 17,844.
+
+Top pin plan and input branch (run T19)
+---------------------------------------
+
+In release 1.1 the top's ``scan_in``, resets and ring inputs entered its west edge at y = 40 to 45 um, under the
+primitive bus, while ``u_slice0`` takes the same nets at y = 92 to 94 um. T19 places them level with the slice's
+pins and the primitive bus below them. The repair step's slew rule (repeaters on top nets into slice inputs slower
+than 120 ps at SS) then chose the repeaters again. Over the 36 nets into ``u_slice0``'s scan, reset and ring inputs,
+measured from the final databases with a short OpenDB script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wire
+     - Scan input nets
+     - Repeaters
+     - Other buffers
+   * - T18
+     - 4,758 um
+     - 186 to 257 um
+     - 39
+     - 39
+   * - T19
+     - 3,469 um
+     - 128 to 138 um
+     - 49
+     - 30
+
+The scan nets are a third shorter, but their edges at the slice pins still reached 123 to 296 ps at SS before repair,
+so each kept its two repeaters. The step also repeated the ring data nets, which the ring node drives from INVx1
+cells over about 45 um (120 to 149 ps). Fewer repeaters would need stronger drivers in the ring node, which is frozen
+RTL.
+
+The die-edge input registers took their clock from a branch buffer at x = 57 um across the first buffer macro, and
+``u_ring.in_valid`` sat 105 um east of the other ring input registers on a leaf of its own. Each clock now has an
+input branch, which runs back from mid-strip along the corridor to the input strip west of the first buffer macro,
+and the ring input registers start at their pins before global placement. The tree stage put 822 ``core_clk`` and
+19 ``ring_clk`` sinks on the input branches. The repair step's window (port registers and slice means) read 29.9 and
+36.7 ps before its pad changes and 12.9 and 12.8 ps after them and one buffer resize, where T17's step expected
+40.4 ps. Flat timing on T19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` window SS, FF
+     - ``ring_clk`` window SS, FF
+     - Flat setup, hold
+   * - T18
+     - 25.4, 26.8 ps
+     - 21.1, 23.6 ps
+     - +7.6, +3.4 ps
+   * - T19
+     - 10.1, 15.8 ps
+     - 14.1, 12.4 ps
+     - -4.5, +4.5 ps
+
+The narrowest margin to the 30 ps bound is now 14.2 ps (``core_clk`` at FF), against 3.2 ps. Port skew at sign-off
+fell from 40.2 to 21.5 ps. The tree is longer, because the input branch is the latest group and the others are padded
+to it: sign-off reads ``core_clk`` insertion at 561.3 ps at SS (534.5 ps in T18) and ``ring_clk`` at 530.0 ps
+(489.3 ps).
+
+T19's whole sign-off run failed three checks of its own, beside the record, which holds T15's outline, and the
+levels check, which reads S11's run::
+
+    fail slew/func/SS: 2 pins over; worst place4531/A 0.3516 ns (at most 0.32), wire6264/Y 0.3467 ns (at most 0.32)
+    fail setup/func/SS: -0.004539 ns (at least 0), u_buffer.fetch_word[115]$_DFFE_PP_/QN to u_prepare.tree_sum[46]$_DFFE_PP_/D; 3 of 11472 endpoints miss
+    fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: [0, 0.48] ns against the mean clock arrival at SS (min at most 0, max at least 0.535)
+
+The repair stage had left setup at +10 ps and slews 5% inside the limit, and the second detailed route, which routed
+every net again, took both back. That is what the held route of the repair stage prevents (ECO route on held wires),
+so T19 was not repaired further and the next run takes the held route. The third is the scan outputs' functional
+budget. The locked limits name none, and sign-off then asks the largest output budget of the mode, so ``scan_out``
+keeps 535 ps although it leaves on the west edge.
