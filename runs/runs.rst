@@ -326,6 +326,16 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 25,033
      - 3,685
      - Closure runs (slice outline at 52%)
+   * - T19
+     - ``jimma_tiler``
+     - GDS on S11, pins level with ``u_slice0``, input clock branches; whole sign-off run fails setup, two slews and
+       the ``scan_out`` budget; flat windows pass
+     - -4.5
+     - -9.1
+     - +4.5
+     - 32,445
+     - 4,580
+     - Closure runs (top pin plan and input branch)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
