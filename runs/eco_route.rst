@@ -145,9 +145,44 @@ them, and the port budgets' reference register moved (the ECO's SDC counts from 
 which shifts every port path. Only 37% of the untouched endpoints stayed within 1 ps (30% in try 4), and the target
 of about 1 ps on untouched paths is not met. ECO 8 keeps the leaves' wires as well.
 
-ECO 8 (the committed scripts) was still routing when this record was written: its first route of five iterations
-ended at 104 violations and named 48 held nets, the second ended at 18 and named four more, and the third was
-running.
+
+ECO 8 ran the committed scripts. The first route of five iterations ended at 104 violations and named 48 held
+nets, the second at 18 and named four more, the third at 9, and the route of the stage's full length ended clean
+after eight iterations (12 minutes)::
+
+    [INFO DRT-0199]   Number of violations = 1385.
+    [INFO DRT-0199]   Number of violations = 392.
+    ...
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+
+    held_release: 25083 held nets back to their own wires with 233875 guides, 5 clock branches joined to their leaves
+    nets_rerouted: 465 (413 touched, 52 named by the router), 25083 keep their wires
+    clock_wires: clknet_leaf_36_core_clk_regs keeps its base metal and adds 44 shapes for u_readout.final_bound_low\[10\]$_DFFE_PP_/CLK, ...
+    clock_wires: PASS (710 clock nets: 705 identical, 5 with new sinks keep their base metal and add 135 shapes)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on S10
+     - Cells added, removed, resized, moved
+     - Nets routed again
+     - Clock nets
+     - Setup, hold (own STA)
+     - Untouched endpoints within 1 ps (setup)
+     - Worst untouched setup, hold
+   * - ECO 8
+     - 264, 128, 0, 0
+     - 465 (413 touched, 52 named)
+     - 705 identical, 5 extended, check passes
+     - +10.1 ps, +3.0 ps
+     - 4,637 of 12,689
+     - +10.1 ps, +3.0 ps (base +8.0 ps, +3.8 ps)
+
+The clock tree keeps its wires, and the route touches 465 nets where release 1.1 touched 11,764. Untouched paths
+still move as in ECO 7, so the parasitics of kept wires are not kept, for the reasons above. Setup on untouched
+paths is no worse than the base, and their worst hold lost 0.8 ps, but most endpoints moved by more than 1 ps in
+either direction. A sign-off run on ECO 8 has not been made.
 
 Repair stage on held wires (slice)
 ----------------------------------

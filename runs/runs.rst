@@ -301,10 +301,10 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - ECO route on held wires
    * - ECO 8
      - ``tiler_slice`` second revision
-     - held route with the committed scripts, third route running when recorded
+     - GDS, held route with the committed scripts, clock-wire check passes, own STA only
+     - +10.1
      -
-     -
-     -
+     - +3.0
      -
      -
      - ECO route on held wires

@@ -82,11 +82,11 @@ release 1.1 base:
 | Slice repair stage on S10, release 1.1 | 25,371 | none | - | +8.0 ps, +3.8 ps | 0 |
 | Slice repair stage on S10, held route (S11) | 35 | 25,351 | - | +11.5 ps, +5.0 ps | 0 |
 | ECO on S10, release 1.1 (try 4) | 11,764 | - | 178 of 710 | +13.6 ps, +2.9 ps | 0 |
-| ECO on S10, held route (ECO 7) | 461 | 25,082 | 705 of 710 | +5.7 ps, +2.8 ps | 0 |
+| ECO on S10, held route (ECO 8) | 465 | 25,083 | 705 identical, 5 leaves keep their metal and add branches | +10.1 ps, +3.0 ps | 0 |
 
-In ECO 7 the five clock leaves that new flops join were still routed anew, which the committed scripts fix (ECO 8,
-not finished), and untouched paths still moved by several ps, so the ECO's setup is lower than in release 1.1,
-where the whole slice was sized to 15 ps of setup after the full re-route.
+The clock-wire check passes on ECO 8 (`clock_wires: PASS`). Paths that the ECO does not touch still move by a few ps,
+because the extracted parasitics of kept wires change with their neighbours and the port budgets' reference
+register moves, so the aim of keeping them within about 1 ps of the base is not met (runs/eco_route.rst).
 
 The repair stage is part of the base revision's flow at both levels, so this change rebuilds the base slice and top
 from their repair stages on. Release 1.1 above stays the signed-off state until a new `make signoff` passes with the
