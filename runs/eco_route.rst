@@ -98,8 +98,8 @@ because the router stops at zero violations.
 Results of the ECO
 ------------------
 
-ECO 7 is the last run that reached GDS, with the held route but with its five leaves routed anew. Its figures
-against the release's ECO (try 4, every net routed again), both on the release 1.1 base:
+ECO 7 reached GDS with the held route but with its five leaves routed anew. Its figures against the release's ECO
+(try 4, every net routed again), both on the release 1.1 base:
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,8 @@ database) it fails with exit status 1::
     clock_wires: clknet_leaf_56_u_setup_slots.g_slot\[4\].gated_clk: 13 of 15 base shapes moved or gone, first (M2 39204 12996 39834 13014)
     clock_wires: FAIL (1 of 710 clock nets differ from the base)
 
-Coordinates are in database units (nm). Two of the moved leaf's segments still lie on metal of the moved wire, so
+The same case on ECO 8's final database gives the same two lines and exit status 1. Coordinates are in database
+units (nm). Two of the moved leaf's segments still lie on metal of the moved wire, so
 13 of 15 count as gone.
 
 What was not run
