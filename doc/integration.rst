@@ -4,9 +4,9 @@ Jimma-Tiler integration notes
 Jimma-Tiler is delivered as one hardened block, ``jimma_tiler``, which holds four placed copies of the hardened slice
 ``tiler_slice``. It is a 5:1 strip that sits between two shader clusters, with the setup unit on its west side and the
 four raster pipes on its east side. Ports, words and registers are defined in the interface document (Jimma-Tiler
-interface). Every figure below names the run that made it, the latest being slice run S10 and top run T18, which
-release 1.1 rebuilt from a clean checkout. T18 keeps T15's floorplan, pins and grid and changes only clock buffers,
-repeaters and hold buffers in its repair stage. The run records (Closure runs) give the history.
+interface). Every figure below names the run that made it. The outline, pins and clocks are those of slice run S12
+and top run T20, which follow release 1.1 (S10 and T18) with the slice at its derived outline, the top's west pins
+level with ``u_slice0`` and an input branch in each clock tree. The run records (Closure runs) give the history.
 
 Outline and pins
 ----------------
@@ -20,19 +20,19 @@ Outline and pins
      - Signal pins
      - Supply pins
    * - ``jimma_tiler``
-     - 534.816 x 102.06
+     - 536.544 x 104.22
      - M2 to M7, M7 north-south only
      - M4, west and east edges
      - ``VDD`` and ``VSS`` on M7 straps, 0.544 um wide, one pair every 10.8 um over the whole die
    * - ``tiler_slice``
-     - 94.608 x 95.31
+     - 95.04 x 97.47
      - M2 to M6
      - M4 on the west and east edges, M5 on the south edge
      - ``VDD`` and ``VSS`` on M6 straps running east-west, 0.288 um wide, one pair every 5.4 um
 
 No signal pin is on the north or south edge of the block, so the shader clusters can abut it there. The chip grid
 connects to the top's M7 straps from M8. Each signal pin is a 0.2 x 0.024 um rectangle on M4 at the die edge. The
-top's pins, as the final database of run T15 gives them:
+top's pins, as the databases of runs T19 and T20 give them:
 
 .. list-table::
    :header-rows: 1
@@ -40,30 +40,31 @@ top's pins, as the final database of run T15 gives them:
    * - Pins
      - Edge
      - Height above the south edge (um)
-   * - ``prim_valid``, ``prim_ready``, ``prim_last``, ``prim_data[383:0]``
-     - west
-     - 45.5 to 101.1
-   * - ``core_rst_n``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``
-     - west
-     - 42.6 to 45.2
    * - ``scan_in[16:0]``
      - west
-     - 40.0 to 42.3
+     - 100.6 to 102.9
+   * - ``core_rst_n``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``
+     - west
+     - 97.9 to 100.5
+   * - ``prim_valid``, ``prim_ready``, ``prim_last``, ``prim_data[383:0]``
+     - west
+     - 42.0 to 97.6
    * - ``scan_out[16:0]``
      - west
-     - 37.4 to 39.7
+     - 39.4 to 41.7
    * - ``core_clk``, ``ring_clk``, ``scan_enable``
      - west
      - 5.0, 4.1 and 3.2
    * - ``tile_valid[3:0]``, ``tile_ready[3:0]``, ``tile_data[127:0]``
      - east
-     - 48.8 to 68.2
+     - 49.8 to 69.2
    * - ``ring_out_valid``, ``ring_out_data[15:0]``
      - east
-     - 98.8 to 101.1
+     - 100.9 to 103.2
 
 The clocks and ``scan_enable`` enter at the west end of a 6.48 um corridor along the south edge, which carries their
-trunks below the slices. Each raster pipe's pins face the lane of ``u_slice3`` that carries its stream.
+trunks below the slices. The scan inputs, resets and ring inputs enter level with the ``u_slice0`` pins that they
+feed, and each raster pipe's pins face the lane of ``u_slice3`` that carries its stream.
 
 Supplies and static IR drop
 ---------------------------
@@ -170,6 +171,16 @@ func-mode path from ``scan_in[10]`` into ``u_slice0`` 37.1 ps short (run T15), b
 with a 530 ps edge that the slice's views do not model. The top now repeats such nets (runs T17 and T18).
 Note that the block's own views have the same limit: each input's setup and hold are single values written with a
 BUFx4 driving the pin, so the inputs should be driven with edges of that order.
+
+Throughput
+----------
+
+While it bins, the block takes four bin updates per cycle (4.00 in the workload of the top testbench), and while it
+reads out, each slice sends one stream word per cycle (0.997). A pass does one after the other, because the entry
+banks are written only in binning and read only in readout. Over a whole pass the rate is therefore lower: a pass over
+32 x 32 bins with 1,024 updates per slice takes about 1,050 cycles of binning and 1,600 of readout, about 1.5 updates
+per cycle (Jimma-Tiler specification, Throughput). A raster pipe gets its words only in the readout phase, in bursts
+of up to about 1,600 words a pass.
 
 Resets
 ------

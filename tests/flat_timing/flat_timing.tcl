@@ -135,16 +135,6 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 }
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would leave every register behind a clock gate untimed in shift. Shift is
-# therefore timed with scan_enable free, which adds the functional paths at
-# the shift period to the shift paths. The tester still holds scan_enable
-# high for the whole shift, so no path starts at it.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_enable]
-  set_false_path -from [get_ports scan_enable]
-}
-
 # The slices' own exceptions, as the slice constraints give them, once for
 # each copy. The SRAM views are typical only and take twice the derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
@@ -158,8 +148,10 @@ foreach slice $slices {
   set_false_path -hold -from $crossing_hold -to $crossing_load
 
   # Request and acknowledge enter the other clock at a synchroniser's first
-  # stage, bounded to 1.0 ns, and may change at any time against its clock.
-  set synchroniser_inputs [get_cells "$slice/*.u_request_sync.first_stage* $slice/*.u_acknowledge_sync.first_stage*"]
+  # stage's data pin, bounded to 1.0 ns, and may change at any time against
+  # its clock.
+  set synchroniser_cells [get_cells "$slice/*.u_request_sync.first_stage* $slice/*.u_acknowledge_sync.first_stage*"]
+  set synchroniser_inputs [get_pins -of_objects $synchroniser_cells -filter "lib_pin_name == D"]
   set_max_delay 1000 -ignore_clock_latency -to $synchroniser_inputs
   set_false_path -hold -to $synchroniser_inputs
 }
