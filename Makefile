@@ -50,8 +50,7 @@ COMMON_PLACE := flow/scripts/global_place_done.tcl flow/scripts/connect_supplies
   flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
 COMMON_CTS := $(wildcard flow/scripts/cts_*.tcl)
 COMMON_ROUTE := $(wildcard flow/scripts/route_*.tcl)
-HELD_ROUTE := flow/scripts/held_nets.tcl flow/scripts/held_free.tcl flow/scripts/held_release.tcl
-COMMON_REPAIR := flow/scripts/repair_routed.tcl $(HELD_ROUTE)
+COMMON_REPAIR := flow/scripts/repair_routed.tcl
 
 level_hashes = \
   $(eval $(1)_FLOORPLAN_HASH := $(call stage_hash,flow/$(2)/floorplan.mk flow/$(2)/pins.tcl flow/$(2)/macros.tcl flow/$(2)/pdn.tcl $(COMMON_FLOORPLAN),$($(1)_SYNTH_HASH))) \
@@ -148,36 +147,13 @@ $(SLICE_ROUTE): $(SLICE_CTS)
 	cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_3_routed.odb
 	touch $@
 
-# Route stage on a database whose held nets are special (flow/scripts/held_nets.tcl).
-# The detailed router runs for at most five iterations. Where violations
-# remain, the held nets that they name are routed again (held_free.tcl), at
-# most twice. Violations left after that go to one whole route in the route
-# stage's own settings, and the held nets then get their wires back. A
-# route that ends clean within five iterations is the one that the stage's
-# own settings give. $(1) is the level's flow call, $(2) its reports and
-# $(3) its logs.
-define held_route
-for pass in 0 1 2; do \
-  if [ $$pass != 0 ]; then \
-    grep -q "violation type" $(2)/5_route_drc.rpt || break; \
-    $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_free.tcl RUN_LOG_NAME_STEM=5_2_free_$$pass || exit 1; \
-  fi; \
-  $(1) DETAILED_ROUTE_END_ITERATION=5 do-5_2_route || exit 1; \
-  cp $(3)/5_2_route.log $(3)/5_2_route_$$pass.log; \
-done
-if grep -q "violation type" $(2)/5_route_drc.rpt; then $(1) do-5_2_route; fi
-$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_release.tcl RUN_LOG_NAME_STEM=5_2_release
-endef
-level_dir = $(1)/$(2)/asap7/$(notdir $(1))/base
-
 # Repair on the routed database, from the router's own result each time.
-# The route stage's detailed router then routes the nets of the changed
-# cells around the held wires of all others.
+# The repaired design goes back to the route stage's detailed router as its
+# global route.
 $(SLICE_REPAIR): $(SLICE_ROUTE)
 	$(call clear_stamps,$(SLICE),6)
 	LEVEL_REPAIR_TCL=$(wildcard $(CURDIR)/flow/tiler_slice/repair.tcl) $(call orfs_run,tiler_slice,flow/scripts/repair_routed.tcl,5_4_repair_routed)
-	$(call held_route,$(call orfs,tiler_slice),$(call level_dir,$(SLICE),reports),$(call level_dir,$(SLICE),logs))
-	$(call orfs,tiler_slice) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,tiler_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(SLICE_FINAL): $(SLICE_REPAIR)
@@ -239,8 +215,7 @@ $(TOP_ROUTE): $(TOP_CTS)
 $(TOP_REPAIR): $(TOP_ROUTE)
 	$(call clear_stamps,$(TOP),6)
 	LEVEL_REPAIR_TCL=$(wildcard $(CURDIR)/flow/jimma_tiler/repair.tcl) $(call orfs_run,jimma_tiler,flow/scripts/repair_routed.tcl,5_4_repair_routed)
-	$(call held_route,$(call orfs,jimma_tiler),$(call level_dir,$(TOP),reports),$(call level_dir,$(TOP),logs))
-	$(call orfs,jimma_tiler) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,jimma_tiler) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(TOP_FINAL): $(TOP_REPAIR)

@@ -2,8 +2,6 @@
 
 ECO := build/eco
 ECO_SLICE_RESULTS := $(ECO)/tiler_slice/results/asap7/tiler_slice/base
-ECO_SLICE_REPORTS := $(ECO)/tiler_slice/reports/asap7/tiler_slice/base
-ECO_SLICE_LOGS := $(ECO)/tiler_slice/logs/asap7/tiler_slice/base
 ECO_TOP_RESULTS := $(ECO)/jimma_tiler/results/asap7/jimma_tiler/base
 ECO_SYNTH_RESULTS := $(ECO)/synth/results/asap7/tiler_slice/base
 ECO_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
@@ -17,7 +15,7 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   "DONT_USE_CELLS=$(DONT_USE)"
 
 ECO_SYNTH_HASH := $(call stage_hash,eco/tiler_slice.mk $(wildcard eco/*.patch eco/source.mk),$(SLICE_SYNTH_HASH))
-ECO_SLICE_HASH := $(call stage_hash,$(wildcard eco/*.tcl) $(HELD_ROUTE),$(ECO_SYNTH_HASH)$(SLICE_FINAL_HASH))
+ECO_SLICE_HASH := $(call stage_hash,$(wildcard eco/*.tcl),$(ECO_SYNTH_HASH)$(SLICE_FINAL_HASH))
 ECO_VIEWS_HASH := $(call stage_hash,flow/scripts/write_views.tcl,$(ECO_SLICE_HASH))
 ECO_TOP_HASH := $(call stage_hash,,$(ECO_VIEWS_HASH)$(TOP_FINAL_HASH))
 
@@ -42,11 +40,9 @@ $(ECO_SYNTH):
 	mkdir -p $(@D) && touch $@
 
 # eco/eco.tcl copies the changed cones into the base's final slice database
-# and writes its global route as 5_1_grt.odb, in which only the touched nets
-# lack wires and every other signal net is held. The route stage routes the
-# touched nets around the held wires (held_route in the Makefile), fill
-# follows as in the base, eco/eco_check.tcl reports the figures, and the
-# stock final report and GDS steps end it.
+# and writes its global route as 5_1_grt.odb. The route stage's detailed
+# router and fill follow, as in the base, then eco/eco_check.tcl reports
+# the figures, and the stock final report and GDS steps end it.
 $(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
 	rm -f $(ECO)/stamps/slice-* $(ECO)/stamps/views-* $(ECO)/stamps/top-*
 	rm -rf $(ECO)/tiler_slice
@@ -54,8 +50,7 @@ $(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
 	cp $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_SLICE_RESULTS)/
 	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) ECO_NETLIST=$(CURDIR)/$(ECO_SYNTH_RESULTS)/1_synth.odb \
 	  $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(call held_route,$(call eco_orfs,tiler_slice,eco/tiler_slice.mk),$(ECO_SLICE_REPORTS),$(ECO_SLICE_LOGS))
-	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) \
 	  $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) run RUN_SCRIPT=$(CURDIR)/eco/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
 	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-finish
@@ -106,11 +101,11 @@ clock_wires = CLOCK_WIRES_BASE=$(SLICE_RESULTS)/6_final.odb CLOCK_WIRES_ECO=$(1)
 clock-wires: eco-slice
 	$(call clock_wires,$(ECO_SLICE_RESULTS)/6_final.odb)
 
-# A copy of the ECO database with one clock leaf's wire a track higher must
+# A copy of the base database with one clock leaf's wire a track higher must
 # fail the comparison, with the moved wire named.
-clock-wires-case: eco-slice
+clock-wires-case: $(SLICE_FINAL)
 	mkdir -p $(CLOCK_WIRES)
-	CLOCK_WIRES_SOURCE=$(ECO_SLICE_RESULTS)/6_final.odb CLOCK_WIRES_MOVED=$(CLOCK_WIRES)/moved.odb \
+	CLOCK_WIRES_SOURCE=$(SLICE_RESULTS)/6_final.odb CLOCK_WIRES_MOVED=$(CLOCK_WIRES)/moved.odb \
 	  openroad -no_init -exit tests/cases/clock_wires/move_clock_wire.tcl
 	! $(call clock_wires,$(CLOCK_WIRES)/moved.odb) > $(CLOCK_WIRES)/moved.log 2>&1
 	cat $(CLOCK_WIRES)/moved.log

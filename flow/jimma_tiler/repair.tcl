@@ -506,3 +506,8 @@ set_timing_derate -early -cell_check 1.2 [get_cells -hierarchical -filter "ref_n
 # are read again after this step.
 set_input_delay {*}$::core_outside -min -12 [get_ports {prim_valid prim_data* prim_last}]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40 -verbose
+
+# The second detailed route took 14.5 ps of setup and raised two slews 16%
+# over what this stage had left on the top, so the top keeps wider margins.
+set setup_margin 20
+set slew_margin 15

@@ -1,10 +1,9 @@
 # Repair on the routed database, both levels
 
-# Slew, setup and hold are repaired once more on extracted parasitics, which
-# read long nets' slews well above the global-route estimate. Only new and
-# resized cells move.
+# Slew, setup and hold are repaired once more on extracted parasitics, since
+# the global-route estimate reads long nets' slews low. Only new and resized
+# cells move.
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] held_nets.tcl]
 load_design 5_3_routed.odb 5_route.sdc
 set block [ord::get_db_block]
 
@@ -14,7 +13,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_repair_routed.spef
 
-# one read of the parasitics for each corner, as sign-off reads them
+# one read for each corner, as sign-off reads them
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair_routed.spef
 }
@@ -39,8 +38,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# A level's own step may add nets to route again.
+# A level's own step may add nets to route again and set its own margins.
 set ::repair_touched_nets {}
+set setup_margin 10
+set slew_margin 5
 if {[env_var_exists_and_non_empty LEVEL_REPAIR_TCL]} {
   source $::env(LEVEL_REPAIR_TCL)
 
@@ -51,11 +52,10 @@ if {[env_var_exists_and_non_empty LEVEL_REPAIR_TCL]} {
   set_timing_derate -early -cell_check 1.2 [get_cells -hierarchical -filter "ref_name =~ fake*"]
 }
 
-# Extracted slews need less margin than the placement estimate. Setup keeps
-# 10 ps, since the route after this stage can still take a few ps from a
-# repaired path.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# The second detailed route routes every net again and moves slack and slew
+# a little, hence the margins.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold -max_buffer_percent 40
 
@@ -86,8 +86,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets on the changed cells get a new global route and lose their wires, and
-# every other signal net is held with its wire for the route stage.
+# Nets on the changed cells get a new global route, and every wire goes. The
+# route stage's detailed router then routes the design again from this
+# global route in a session of its own. It cannot take kept wires back, and
+# routed in this session it leaves stubs that the streamed GDS does not hold.
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -100,14 +102,12 @@ foreach inst $changed {
 foreach net $::repair_touched_nets {
   dict set touched [$net getName] $net
 }
+puts "repair_routed: [llength $changed] cells added or resized, $moved cells moved, [dict size $touched] nets with a new global route"
 
 global_route -end_incremental
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set held [hold_nets]
-puts "repair_routed: [llength $changed] cells added or resized, $moved cells moved,\
-  [dict size $touched] nets routed again, $held nets held"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
