@@ -79,13 +79,11 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_outside -min 0 [get_ports {tile_valid* tile_data*}]
 
   # Scan ports carry nothing in functional mode, but the last flop of each
-  # chain still drives its output. scan_in takes the west edge's budget. The
-  # locked limits name no functional budget for scan_out, and sign-off then
-  # asks the largest output budget of the mode, so it keeps 535 ps, although
-  # it leaves on the west edge.
+  # chain still drives its output. They take the budget of their edge, which
+  # is the west edge for both.
   set_input_delay {*}$core_outside -max 480 $core_scan_in
   set_input_delay {*}$core_outside -min 0 $core_scan_in
-  set_output_delay {*}$core_outside -max 535 $core_scan_out
+  set_output_delay {*}$core_outside -max 480 $core_scan_out
   set_output_delay {*}$core_outside -min 0 $core_scan_out
   set_input_delay {*}$core_outside -max 480 [get_ports scan_enable]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_enable]

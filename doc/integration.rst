@@ -154,7 +154,7 @@ port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on 
      - 4.0 ns
    * - ``scan_in[15:0]``, ``scan_enable`` (in), ``scan_out[15:0]`` (out)
      - ``core_clk``
-     - 480 ps in, 535 ps out
+     - 480 ps
      - 4.0 ns
    * - ``ring_in_*``, ``scan_in[16]`` (in), ``ring_out_*``, ``scan_out[16]`` (out)
      - ``ring_clk``

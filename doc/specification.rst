@@ -345,9 +345,8 @@ hold, about 58 ps with uncertainty, so each slice expects a few hundred hold buf
 utilisation target has room for them.
 
 Port budgets count from the mean clock arrival at the level's registers: 480 ps on ``prim_*``, 535 ps on ``tile_*``,
-4.0 ns on the ring ports and on every port in ``shift``. In ``func`` ``scan_enable`` is held at 0, ``scan_in`` takes the
-west edge's budget and ``scan_out`` 535 ps, the largest output budget, because the limits give the scan outputs no
-functional budget of their own. In ``shift`` it is a tester input like
+4.0 ns on the ring ports and on every port in ``shift``. In ``func`` the scan ports take the budget of the west edge,
+where both ``scan_in`` and ``scan_out`` lie, and ``scan_enable`` is held at 0. In ``shift`` it is a tester input like
 the others, so its tree is timed for setup and hold at every scan-enable pin, clock-gate test enable and SRAM enable. Static IR drop is shared as 1.0% in each slice and 2.0% at
 the top, counting 1.5 mW for each ``fakeram7_256x32``, 2.5 mW for each ``fakeregfile_128x64`` and 4 mW for each
 ``fakeram_256x128`` (estimates). SLVT cells stay at or below 28% of the cells at each level.

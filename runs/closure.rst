@@ -627,8 +627,8 @@ levels check, which reads S11's run::
     fail setup/func/SS: -0.004539 ns (at least 0), u_buffer.fetch_word[115]$_DFFE_PP_/QN to u_prepare.tree_sum[46]$_DFFE_PP_/D; 3 of 11472 endpoints miss
     fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: [0, 0.48] ns against the mean clock arrival at SS (min at most 0, max at least 0.535)
 
-The repair stage had left setup at +10 ps and slews 5% inside the limit, and the second detailed route, which routed
-every net again, took both back. That is what the held route of the repair stage prevents (ECO route on held wires),
-so T19 was not repaired further and the next run takes the held route. The third is the scan outputs' functional
-budget. The locked limits name none, and sign-off then asks the largest output budget of the mode, so ``scan_out``
-keeps 535 ps although it leaves on the west edge.
+The repair stage had left setup at +10 ps and slews 5% inside the limit, and the second detailed route, which routes
+every net again, took 14.5 ps and 16% back. The held route of the repair stage would have kept the repaired wires,
+but it lost the held nets' patch rectangles (ECO route on held wires), so the top's repair stage now keeps 20 ps of
+setup and 15% of slew instead. The third failure came from the project's own sign-off configuration, which still
+gave ``scan_out`` the east edge's 535 ps in ``func``. It now gives the west edge's 480 ps, as the constraints do.
