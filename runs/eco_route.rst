@@ -1,9 +1,10 @@
 ECO route on held wires
 =======================
 
-The functional ECO and the post-route repair stage change a few hundred nets of a routed slice. Both now keep the
-wire of every other signal net exactly as it was and have the route stage's detailed router route only the changed
-nets. Before this, both destroyed every signal wire and routed the whole slice again, so every metal mask changed
+The functional ECO and the post-route repair stage change a few hundred nets of a routed slice. This record is of a
+route that kept the wire of every other signal net exactly as it was and had the route stage's detailed router route
+only the changed nets. Its first sign-off run (S12, at the end) failed the routing and GDS checks, so the flow went
+back to routing every net again, and the scripts remain only in the history (commit ad3ef63). Before this, both destroyed every signal wire and routed the whole slice again, so every metal mask changed
 and the clock tree, which the ECO must freeze, got new wires.
 
 How the route works
@@ -281,3 +282,23 @@ top's repair stage has not been run with the held route, no ``signoff run`` was 
 timing was read in an STA session of our own on each final database with its SPEF (both corners, the SPEF read for
 each), not by sign-off. The own scripts (scan shift, four-state reset, targets, flat timing) were not run on the
 new ECO.
+
+Sign-off of the held route (run S12)
+------------------------------------
+
+S12 is the slice at its new outline (S11's route stage) with the held route in its repair stage, the first run of
+the held route in the committed flow at eight threads and the first under ``signoff``. The repair stage changed 19
+cells and routed 53 nets again around 25,257 held ones, and the route ended with no violation. Sign-off then failed
+the routing and LVS checks::
+
+    fail rules/Min_Area/M2: 7712 in .../routing/violations.txt: _00000_ at 21.465 56.781 um, ... and 7709 more
+    fail rules/Corner_Spacing/M3: 1365 in .../routing/violations.txt: _00020_ and net2941 at 28.719 49.044 um, ...
+    fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 9.114 17.667 um, ...
+
+with 440, 305 and 132 Min_Area violations on M3 to M5 and 1,846 corner-spacing violations in all. The router's own
+count is zero because it checks only the nets that it routes. The final DEF of S12 holds 159 patch rectangles
+where release 1.1's slice held 40,690, so the held nets lost the min-area patches of their first route somewhere
+between the detach and the attach of their wires. Where exactly was not found. ECO 8 was built the same way and was
+not signed off. The held route is therefore withdrawn from the repair stage and the
+ECO, and the flow routes every net again, as release 1.1 did. The clock-wire check stays, and on an
+ECO that routes every net again it fails, as in release 1.1 (178 of 710 clock nets identical).
