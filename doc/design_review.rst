@@ -66,8 +66,8 @@ and final netlists. Other covering runs are named in the table.
      - A 100 x 100 um slice gave 30 to 43% utilisation
      - medium
      - Slice outline derived from the measured cell area at 52% (specification, Floorplan), at most 9,300 um2
-     - Targets script on the routed slice, 53.9% against 52% +/- 2 points (run S7); ``die_area_um2`` 9,017 um2
-       against the goal of 9,300 um2 (``signoff run --only placement,goals`` on S7's database)
+     - Targets script on the routed slice, 51.8% against 52% +/- 2 points (run S13); ``die_area_um2`` 9,263.5 um2
+       against the goal of 9,300 um2 (whole sign-off run of S13)
    * - DR-8
      - In a 1 x 1 batch a triangle in bin (0,0) also passed the edge tests of bin (1,0), outside the batch
      - high
@@ -138,8 +138,8 @@ and final netlists. Other covering runs are named in the table.
      - Loops that end at an SRAM address pin have 745 ps, not 790, and the SRAM inputs need 50 ps of hold
      - low
      - Budget restated; hold buffers allowed for in the utilisation
-     - Sign-off timing of the routed slice (run S7): worst hold +1.5 ps over SS and FF, SRAM pins included, and the
-       only setup miss (-1.5 ps) is at an input port, not on a loop
+     - Sign-off timing of the routed slice (run S13): worst hold +5.0 ps over SS and FF, SRAM pins included, and
+       worst setup +17.1 ps at SS
    * - DR-21
      - A mirrored busy bit could read 0 while a queued write had not reached the core
      - low

@@ -34,19 +34,19 @@ jimma_tiler_eco,wire_length_um,237212
 tiler_slice,bench_appends_per_cycle,4
 tiler_slice,bench_cycles,8910
 tiler_slice,bench_readout_per_cycle,0.997
-tiler_slice,cell_area_um2,3691.8
-tiler_slice,core_area_um2,8966
-tiler_slice,die_area_um2,9017.1
-tiler_slice,excepted_endpoints,556
-tiler_slice,exceptions,8
-tiler_slice,hold_slack_ns,0.003793
+tiler_slice,cell_area_um2,3684.28
+tiler_slice,core_area_um2,9212.23
+tiler_slice,die_area_um2,9263.55
+tiler_slice,excepted_endpoints,548
+tiler_slice,exceptions,7
+tiler_slice,hold_slack_ns,0.004956
 tiler_slice,max_delays_ns,1
-tiler_slice,period_ns,1.0667
-tiler_slice,power_mw,37.929
-tiler_slice,setup_slack_ns,0.007975
+tiler_slice,period_ns,1.06667
+tiler_slice,power_mw,37.9812
+tiler_slice,setup_slack_ns,0.017074
 tiler_slice,synth_cells,20701
-tiler_slice,timed_endpoints,17844
-tiler_slice,wire_length_um,174590
+tiler_slice,timed_endpoints,21879
+tiler_slice,wire_length_um,171838
 tiler_slice_eco,bench_appends_per_cycle,4
 tiler_slice_eco,bench_cycles,8910
 tiler_slice_eco,bench_readout_per_cycle,0.997

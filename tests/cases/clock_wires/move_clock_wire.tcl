@@ -38,17 +38,29 @@ proc wire_steps {wire} {
   return $steps
 }
 
-# first clock leaf, by name, whose wire can be written again
-set net ""
+# first clock net by name, leaves before the rest, whose wire can be
+# written again
+set leaves {}
+set others {}
 foreach candidate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
-  if {[$candidate getSigType] eq "CLOCK" && [string match clknet_leaf_* [$candidate getName]]
-      && [$candidate getWire] ne "NULL" && [llength [set steps [wire_steps [$candidate getWire]]]]} {
+  if {[$candidate getSigType] ne "CLOCK" || [$candidate getWire] eq "NULL"} {
+    continue
+  }
+  if {[string match clknet_leaf_* [$candidate getName]]} {
+    lappend leaves $candidate
+  } else {
+    lappend others $candidate
+  }
+}
+set net ""
+foreach candidate [concat $leaves $others] {
+  if {[llength [set steps [wire_steps [$candidate getWire]]]]} {
     set net $candidate
     break
   }
 }
 if {$net eq ""} {
-  error "no clock leaf wire without patch rectangles"
+  error "no clock net wire without patch rectangles"
 }
 
 odb::dbWire_destroy [$net getWire]
