@@ -540,6 +540,12 @@ The whole sign-off run of S11 passed every check but the record, which still hol
 
 Port skew grew by 16 ps within the 53.3 ps bound. The slice's insertion delay fell from 257.8 to 251.3 ps at SS.
 
+S13 is S11's route stage with the repair stage reading the parasitics for each corner, as sign-off does. Its whole
+sign-off run gave ``SIGNOFF PASS tiler_slice`` (29 checks) with setup +17.1 ps and hold +5.0 ps, and renewed the
+slice's rows of runs/signoff.csv. Scan shift (17 chains) and the four-state reset simulation pass on it. The ECO on
+S13 (ECO 9, every net routed again) gave ``SIGNOFF PASS tiler_slice_eco`` (29 checks) with setup +11.4 ps and hold
++5.1 ps, 265 cells added, 128 removed, none moved and 10,845 nets routed again, and the ECO slice routes at 52.1%.
+
 Scan enable timed in shift
 --------------------------
 
@@ -614,6 +620,10 @@ and the ring input registers start at their pins before global placement. The tr
      - 10.1, 15.8 ps
      - 14.1, 12.4 ps
      - -4.5, +4.5 ps
+   * - T19b
+     - 11.8, 13.5 ps
+     - 11.0, 13.9 ps
+     - -0.1, +4.6 ps
 
 The narrowest margin to the 30 ps bound is now 14.2 ps (``core_clk`` at FF), against 3.2 ps. Port skew at sign-off
 fell from 40.2 to 21.5 ps. The tree is longer, because the input branch is the latest group and the others are padded
@@ -632,3 +642,19 @@ every net again, took 14.5 ps and 16% back. The held route of the repair stage w
 but it lost the held nets' patch rectangles (ECO route on held wires), so the top's repair stage now keeps 20 ps of
 setup and 15% of slew instead. The third failure came from the project's own sign-off configuration, which still
 gave ``scan_out`` the east edge's 535 ps in ``func``. It now gives the west edge's 480 ps, as the constraints do.
+
+T19b repeats T19's repair stage and second route on T19's routed database, with the top repairing to 20 ps of setup
+and 15% of slew and the repair stage reading the parasitics for each corner, on S13's views. It was run by hand,
+because the flow would have routed the top again from synthesis. Its sign-off failed again::
+
+    fail slew/func/SS: 4 pins over; worst wire4755/A 0.4925 ns (at most 0.32), wire6250/Y 0.4653 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst wire6250/Y 23.89 fF (at most 23.04)
+    fail setup/func/SS: -8.7e-05 ns (at least 0), u_buffer.fetch_word[114]$_DFFE_PP_/QN to u_prepare.tree_sum[43]$_DFFE_PP_/D
+
+``wire6250`` is an HB1xp67 delay cell that drives 126 um of the east column's scan return along the corridor, and in
+T19 the failing slew sat behind another, ``wire6264``, which drove 72 um from ``u_buffer.fetch_word[115]``, on the net
+of the setup path that missed. Repair_design had put both in as buffers, and the repair stage's last step, hold
+repair with the delay cells allowed, left them as delay cells with no slew repair after it. The wider margins
+therefore could not help. The repair stage now repairs slew and load once more after hold repair, with the delay
+cells barred, and then hold with buffers alone. That change has not been run. Scan shift (17 chains), the four-state
+reset simulation and the targets script pass on T19b, and flat timing passes everything but the 0.1 ps setup miss.

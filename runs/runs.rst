@@ -336,6 +336,45 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 32,445
      - 4,580
      - Closure runs (top pin plan and input branch)
+   * - S12
+     - ``tiler_slice``
+     - GDS, S11's route with the held route in the repair stage; whole sign-off run fails routing (7,712 Min_Area
+       violations on M2) and the GDS wires check
+     -
+     -
+     -
+     -
+     -
+     - ECO route on held wires
+   * - S13
+     - ``tiler_slice``
+     - GDS, S11's route with the repair stage reading the parasitics for each corner; whole sign-off run, SIGNOFF PASS,
+       record renewed
+     - +17.1
+     - 0
+     - +5.0
+     - 25,028
+     - 3,684
+     - Closure runs (slice outline at 52%)
+   * - T19b
+     - ``jimma_tiler``
+     - GDS on S13 from T19's route stage, repair stage at 20 ps and 15%, run by hand; whole sign-off run fails four
+       slews, one load and setup by 0.1 ps; flat windows pass
+     - -0.1
+     - -0.1
+     - +4.6
+     -
+     -
+     - Closure runs (top pin plan and input branch)
+   * - ECO 9
+     - ``tiler_slice`` second revision
+     - GDS on S13, every net routed again; whole sign-off run, SIGNOFF PASS
+     - +11.4
+     - 0
+     - +5.1
+     - 25,165
+     -
+     - Closure runs (slice outline at 52%)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -343,5 +382,5 @@ T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering
 The placed pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
-flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S11,
-``tiler_slice_eco_route.png`` from ECO try 4 and ``jimma_tiler_route.png`` from run T18 (1,600 pixels wide).
+flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S13,
+``tiler_slice_eco_route.png`` from ECO try 4 and ``jimma_tiler_route.png`` from run T19b (1,600 pixels wide).

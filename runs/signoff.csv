@@ -50,16 +50,16 @@ tiler_slice,wire_length_um,171838
 tiler_slice_eco,bench_appends_per_cycle,4
 tiler_slice_eco,bench_cycles,8910
 tiler_slice_eco,bench_readout_per_cycle,0.997
-tiler_slice_eco,cell_area_um2,3707.69
-tiler_slice_eco,core_area_um2,8966
-tiler_slice_eco,die_area_um2,9017.09
-tiler_slice_eco,excepted_endpoints,556
-tiler_slice_eco,exceptions,8
-tiler_slice_eco,hold_slack_ns,0.003803
+tiler_slice_eco,cell_area_um2,3700.65
+tiler_slice_eco,core_area_um2,9212.23
+tiler_slice_eco,die_area_um2,9263.55
+tiler_slice_eco,excepted_endpoints,548
+tiler_slice_eco,exceptions,7
+tiler_slice_eco,hold_slack_ns,0.005133
 tiler_slice_eco,max_delays_ns,1
 tiler_slice_eco,period_ns,1.06667
-tiler_slice_eco,power_mw,37.9812
-tiler_slice_eco,setup_slack_ns,0.004107
+tiler_slice_eco,power_mw,38.0311
+tiler_slice_eco,setup_slack_ns,0.011383
 tiler_slice_eco,synth_cells,20685
-tiler_slice_eco,timed_endpoints,17900
-tiler_slice_eco,wire_length_um,177440
+tiler_slice_eco,timed_endpoints,21949
+tiler_slice_eco,wire_length_um,174611

@@ -59,6 +59,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold -max_buffer_percent 40
 
+# Hold repair can leave a delay cell driving a long wire. Slew and load are
+# repaired once more with the delay cells barred, then hold with buffers.
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+repair_timing_helper -hold -max_buffer_percent 40
+
 # Legalise with every unchanged cell locked, so only new and resized cells move.
 set changed {}
 set locked {}

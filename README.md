@@ -11,7 +11,11 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement 
 Release 1.1 is one `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder at
 commit b33170e (below). Both levels of both revisions give `SIGNOFF PASS` in its release runs of `signoff`, and the
 project's own scripts (scan shift, four-state reset, setup slots, targets and flat timing over both levels) pass at
-both revisions, so the design is signed off. signoff/pending is empty.
+both revisions, so that release is signed off. Every figure in the targets table comes from it.
+
+Main has changed since release 1.1 in its floorplan, pin, clock-tree, repair and constraint scripts, its own checks
+and their bad inputs (Since release 1.1, below). Release 1.2 has not been run yet, so main itself is not signed off,
+and signoff/pending lists what its latest runs leave open.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
@@ -41,6 +45,7 @@ hold uncertainty.
 | Channels between slices | <= 12 um | 5.6 um | unchanged | targets script |
 | Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44%, 1.17% | sign-off |
 | Routing, DRC, LVS | clean | clean at both levels | clean at both levels | sign-off |
+| Antenna | no violation | not applicable: the kit has no antenna rules | not applicable | sign-off (N/A) |
 | Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | pass at both levels | own scripts |
 | ECO cells moved | <= 250 | - | 1 (262 added, 128 removed, 6 resized) | sign-off of `tiler_slice_eco` |
 
@@ -70,27 +75,7 @@ Release 1.0 (commit 168d3ab, top run T15) passed the four sign-off runs but not 
 `scan_in[10]` into `u_slice0` and the 30 ps clock arrival windows. Runs T17 (repeaters on slow top nets into the
 slices) and T18 (clock buffers resized against the window) closed both (runs/closure.rst).
 
-## Routes that keep wires (after release 1.1)
-
-Release 1.1 routed every signal net again after the ECO and after the post-route repair, so the ECO changed every
-metal mask and gave the frozen clock tree new wires. Both steps now keep the wire of every net that they do not
-touch and route only the changed nets around them (runs/eco_route.rst). These trial runs used four threads on the
-release 1.1 base:
-
-| Step | Nets routed again | Wires kept | Clock nets with the base's wire | Setup, hold (own STA) | Router violations |
-|---|---|---|---|---|---|
-| Slice repair stage on S10, release 1.1 | 25,371 | none | - | +8.0 ps, +3.8 ps | 0 |
-| Slice repair stage on S10, held route (S10b) | 35 | 25,351 | - | +11.5 ps, +5.0 ps | 0 |
-| ECO on S10, release 1.1 (try 4) | 11,764 | - | 178 of 710 | +13.6 ps, +2.9 ps | 0 |
-| ECO on S10, held route (ECO 8) | 465 | 25,083 | 705 identical, 5 leaves keep their metal and add branches | +10.1 ps, +3.0 ps | 0 |
-
-The clock-wire check passes on ECO 8 (`clock_wires: PASS`). Paths that the ECO does not touch still move by a few ps,
-because the extracted parasitics of kept wires change with their neighbours and the port budgets' reference
-register moves, so the aim of keeping them within about 1 ps of the base is not met (runs/eco_route.rst).
-
-The repair stage is part of the base revision's flow at both levels, so this change rebuilds the base slice and top
-from their repair stages on. Release 1.1 above stays the signed-off state until a new `make signoff` passes with the
-held route; the top's repair stage and the sign-off runs have not been run with it yet.
+@@SINCE@@
 
 ## Layout of the repository
 
