@@ -70,7 +70,7 @@ Supplies and static IR drop
 ---------------------------
 
 The block may drop 3% of the supply statically on each rail. The drops of the two levels add, so the top's grid has
-2.0% of that and each slice's grid 1.0%. Added up, the worst rails below come to 1.61%.
+2.0% of that and each slice's grid 1.0%. Added up, the worst rails below come to 1.55%.
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +82,14 @@ The block may drop 3% of the supply statically on each rail. The drops of the tw
      - Run
    * - ``jimma_tiler``, own grid
      - 2.0%
-     - 1.17% (8.2 mV)
-     - 183.4 mW, slices included
-     - sign-off of T18
+     - 1.13% (7.9 mV)
+     - 183.3 mW, slices included
+     - sign-off of T19b
    * - ``tiler_slice``
      - 1.0%
-     - 0.44% (3.1 mV)
-     - 37.9 mW
-     - release sign-off (S10)
+     - 0.42% (2.9 mV)
+     - 38.0 mW
+     - sign-off of S13
 
 All of these are estimates, because the SRAM power is taken as 1.5 mW for each ``fakeram7_256x32``, 2.5 mW for each
 ``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128``. The drop is static, at TT and 0.7 V, with the activity of
@@ -114,20 +114,20 @@ of 1.0 ns, so the two clocks need no relation at chip level either.
    * - ``core_clk``
      - 1066.67 ps (937.5 MHz)
      - 10 ns
-     - 534.5, 417.9, 350.2 ps
-     - 257.8, 189.5, 151.7 ps
+     - 559.6, 428.8, 353.5 ps
+     - 251.1, 184.6, 147.6 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 489.3, 375.8, 310.8 ps
-     - 105.6, 76.8, 61.2 ps
+     - 529.0, 407.4, 336.8 ps
+     - 107.2, 78.3, 62.6 ps
 
 Insertion is the mean clock arrival at the level's own registers, from its clock pin, as sign-off
-measured it (slice S10, top T18). The top's figure does not count the slices' flops, which the top's tree feeds with
-their own insertion taken into account. The top's port registers lie within 40.2 ps of that mean (bound 53.3 ps).
-Flat timing over both levels in run T18 finds the top's port registers and the slices' mean flop arrivals within
-25.4 ps of their common mean on ``core_clk`` at SS and 26.8 ps at FF, and within 21.1 and 23.6 ps on ``ring_clk``,
-against a window of 30 ps.
+measured it (slice S13, top T19b). The top's figure does not count the slices' flops, which the top's tree feeds
+with their own insertion taken into account. The top's port registers lie within 27.4 ps of that mean (bound
+53.3 ps). Flat timing over both levels in run T19b finds the top's port registers and the slices' mean flop arrivals
+within 11.8 ps of their common mean on ``core_clk`` at SS and 13.5 ps at FF, and within 11.0 and 13.9 ps on
+``ring_clk``, against a window of 30 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -165,10 +165,11 @@ port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on 
      - 1.0 ns max delay, no hold check
      - same
 
-Every budget is met at the top, with +7.6 ps of setup slack at SS and +3.4 ps of hold slack over the whole top
-(run T18), and flat timing over both levels reads +7.6 ps of setup and +3.4 ps of hold. Flat timing once read the
-func-mode path from ``scan_in[10]`` into ``u_slice0`` 37.1 ps short (run T15), because that input reached the slice
-with a 530 ps edge that the slice's views do not model. The top now repeats such nets (runs T17 and T18).
+In release 1.1 every budget was met at the top, with +7.6 ps of setup slack at SS and +3.4 ps of hold slack
+(run T18). The latest top, T19b, meets hold with +4.6 ps and misses setup by 0.1 ps on one path inside the top, and
+flat timing over both levels reads the same. Flat timing once read the func-mode path from ``scan_in[10]`` into
+``u_slice0`` 37.1 ps short (run T15), because that input reached the slice with a 530 ps edge that the slice's views
+do not model. The top repeats such nets (runs T17 to T19b).
 Note that the block's own views have the same limit: each input's setup and hold are single values written with a
 BUFx4 driving the pin, so the inputs should be driven with edges of that order.
 

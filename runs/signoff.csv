@@ -2,19 +2,19 @@ name,figure,value
 jimma_tiler,bench_appends_per_cycle,4
 jimma_tiler,bench_cycles,8910
 jimma_tiler,bench_readout_per_cycle,0.997
-jimma_tiler,cell_area_um2,4587.79
-jimma_tiler,core_area_um2,54294.5
-jimma_tiler,die_area_um2,54583.3
-jimma_tiler,excepted_endpoints,488
-jimma_tiler,exceptions,8
-jimma_tiler,hold_slack_ns,0.004529
+jimma_tiler,cell_area_um2,4578.95
+jimma_tiler,core_area_um2,55628.9
+jimma_tiler,die_area_um2,55918.6
+jimma_tiler,excepted_endpoints,472
+jimma_tiler,exceptions,7
+jimma_tiler,hold_slack_ns,0.004562
 jimma_tiler,max_delays_ns,1
 jimma_tiler,period_ns,1.06667
-jimma_tiler,power_mw,183.344
-jimma_tiler,setup_slack_ns,0.004624
+jimma_tiler,power_mw,183.316
+jimma_tiler,setup_slack_ns,-8.7e-05
 jimma_tiler,synth_cells,29771
-jimma_tiler,timed_endpoints,23291
-jimma_tiler,wire_length_um,237212
+jimma_tiler,timed_endpoints,27852
+jimma_tiler,wire_length_um,238542
 jimma_tiler_eco,bench_appends_per_cycle,4
 jimma_tiler_eco,bench_cycles,8910
 jimma_tiler_eco,bench_readout_per_cycle,0.997

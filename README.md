@@ -6,7 +6,7 @@ behind each bin's depth bound, and streams each bin's list front to back to one 
 ASAP7 at 937.5 MHz as one top, `jimma_tiler`, and four copies of one hardened slice, `tiler_slice`, with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement scripts.
 
-![Routed top: west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
+![Routed top (run T19b): west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
 
 Release 1.1 is one `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder at
 commit b33170e (below). Both levels of both revisions give `SIGNOFF PASS` in its release runs of `signoff`, and the
@@ -75,7 +75,46 @@ Release 1.0 (commit 168d3ab, top run T15) passed the four sign-off runs but not 
 `scan_in[10]` into `u_slice0` and the 30 ps clock arrival windows. Runs T17 (repeaters on slow top nets into the
 slices) and T18 (clock buffers resized against the window) closed both (runs/closure.rst).
 
-@@SINCE@@
+## Since release 1.1
+
+These scripts changed after release 1.1, and none of the changes touches the RTL:
+
+| Change | Scripts | Record |
+|---|---|---|
+| Slice outline from the frozen RTL's routed cell area at 52%, 95.04 x 97.47 um, and the top around it | `flow/*/floorplan.mk` | runs/closure.rst, Slice outline at 52% (run S11) |
+| Top's scan inputs, resets and ring inputs level with `u_slice0`'s pins; ring input registers start at their pins | `flow/jimma_tiler/pins.tcl`, `place_before.tcl` | Top pin plan and input branch (run T19) |
+| An input branch in each clock tree, from mid-strip back to the input strip; the repair step aims at a 25 ps window | `flow/jimma_tiler/cts.tcl`, `cts.mk`, `repair.tcl` | same |
+| `scan_enable` timed in `shift` with the tester's budget; synchroniser bounds on data pins only; `scan_out` at the west edge's 480 ps | `constraints/*.sdc`, `signoff/jimma_tiler.toml`, `tests/flat_timing` | Scan enable timed in shift |
+| Repair stage reads the parasitics for each corner and repairs slew again after hold repair; the top repairs to 20 ps of setup and 15% of slew | `flow/scripts/repair_routed.tcl`, `flow/jimma_tiler/repair.tcl` | Top pin plan and input branch (run T19) |
+| Bad inputs for every own check, in `tests/cases/`, with `make check-cases` and sign-off faults; the setup-slots script judges its figures | `tests/`, `signoff/*.toml` | runs/own_checks.rst |
+| Clock-wire comparison of the ECO slice against the base | `tests/clock_wires`, `eco/eco.mk` | runs/eco_route.rst |
+
+The latest runs of main against release 1.1. S13 is the slice at its new outline, and T19b repeats T19's repair stage
+on T19's route stage with S13's views, by hand, so release 1.2 will route the top again from synthesis. T19b failed
+four slews, one load and setup by 0.1 ps. The worst slews sit behind a delay cell that the repair stage's hold repair
+left on a 126 um wire. The repair stage now repairs slew after hold; that change has not been run (runs/closure.rst).
+
+| Figure | Release 1.1 | Main, latest runs |
+|---|---|---|
+| Slice outline | 94.608 x 95.31 um, 9,017 um2 | 95.04 x 97.47 um, 9,263 um2 |
+| Slice utilisation, routed | 53.7%, ECO 54.0% | 51.8% (S13), ECO 52.1% (ECO 9) |
+| Top outline | 534.8 x 102.1 um (5.24:1) | 536.5 x 104.2 um (5.15:1), 55,919 um2 |
+| Nets into `u_slice0`'s scan, reset and ring inputs | 4,758 um of wire, 39 repeaters and 39 other buffers (T18) | 3,467 um, 49 repeaters and 30 other buffers (T19b) |
+| Flat window `core_clk` at SS, FF (margin to 30 ps) | 25.4, 26.8 ps (4.6, 3.2 ps) | 11.8, 13.5 ps (18.2, 16.5 ps) (T19b) |
+| Flat window `ring_clk` at SS, FF (margin) | 21.1, 23.6 ps (8.9, 6.4 ps) | 11.0, 13.9 ps (19.0, 16.1 ps) (T19b) |
+| Slice setup, hold | +8.0, +3.8 ps | +17.1, +5.0 ps, SIGNOFF PASS (S13) |
+| Top setup, hold | +7.6, +3.4 ps | -0.1, +4.6 ps, four slews and one load over (T19b) |
+| Top port skew | 40.2 ps | 27.4 ps (T19b) |
+| ECO slice setup, hold | +4.1, +3.8 ps | +11.4, +5.1 ps, SIGNOFF PASS (ECO 9) |
+| ECO nets routed again, clock nets with the base's wire | 11,764; 178 of 710 | 10,845; 220 of 723 (ECO 9) |
+| ECO at the top (`jimma_tiler_eco`) | SIGNOFF PASS | not run on main |
+
+A route that keeps the untouched wires in the ECO and the repair stage was tried twice (runs/eco_route.rst). Routing
+only the touched nets over ordinary kept wires stopped on pins of untouched nets (DRT-1231). Holding every untouched
+net as a special net kept every clock wire and routed 465 nets (ECO 8 on S10), but the held nets lost their min-area
+patches, and the first sign-off run of it (S12) counted 7,712 Min_Area violations on M2 and 1,846 corner-spacing
+violations. The flow therefore still routes every net again after the ECO and the repair stage, the ECO's clock
+nets get new wires, and the clock-wire check fails on it.
 
 ## Layout of the repository
 
