@@ -4,9 +4,10 @@ Jimma-Tiler integration notes
 Jimma-Tiler is delivered as one hardened block, ``jimma_tiler``, which holds four placed copies of the hardened slice
 ``tiler_slice``. It is a 5:1 strip that sits between two shader clusters, with the setup unit on its west side and the
 four raster pipes on its east side. Ports, words and registers are defined in the interface document (Jimma-Tiler
-interface). Every figure below names the run that made it. The outline, pins and clocks are those of slice run S12
-and top run T20, which follow release 1.1 (S10 and T18) with the slice at its derived outline, the top's west pins
-level with ``u_slice0`` and an input branch in each clock tree. The run records (Closure runs) give the history.
+interface). Every figure below names the run that made it. The outline, pins and clocks are those of slice run S13
+and top run T19b, which follow release 1.1 (S10 and T18) with the slice at its derived outline, the top's west pins
+level with ``u_slice0`` and an input branch in each clock tree. T19b is not signed off yet (README). The run records
+(Closure runs) give the history.
 
 Outline and pins
 ----------------
@@ -32,7 +33,7 @@ Outline and pins
 
 No signal pin is on the north or south edge of the block, so the shader clusters can abut it there. The chip grid
 connects to the top's M7 straps from M8. Each signal pin is a 0.2 x 0.024 um rectangle on M4 at the die edge. The
-top's pins, as the databases of runs T19 and T20 give them:
+top's pins, as the databases of runs T19 and T19b give them:
 
 .. list-table::
    :header-rows: 1
