@@ -343,7 +343,8 @@ flat-timing-bc-shift:
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-slice signoff-top signoff-own
-signoff: signoff-slice signoff-top signoff-own signoff-eco own-checks-eco handoff handoff-eco
+signoff: signoff-slice signoff-top signoff-own signoff-eco own-checks-eco clock-wires clock-wires-case \
+  handoff handoff-eco
 
 signoff-slice: $(SLICE_FINAL) $(SLICE_VIEWS_6_final)
 	signoff run signoff/tiler_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice

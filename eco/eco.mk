@@ -114,7 +114,7 @@ clock-wires-case: $(SLICE_FINAL)
 
 # The project's own scripts on the ECO revision: the same rules, pointed at
 # the ECO's results
-own-checks-eco: eco clock-wires clock-wires-case
+own-checks-eco: eco
 	$(ECO_MAKE) -k BUILD=$(ECO) CHECKS=$(ECO)/checks \
 	  SLICE_RESULTS=$(ECO_SLICE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
 	  SLICE_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \

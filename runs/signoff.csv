@@ -18,19 +18,19 @@ jimma_tiler,wire_length_um,238542
 jimma_tiler_eco,bench_appends_per_cycle,4
 jimma_tiler_eco,bench_cycles,8910
 jimma_tiler_eco,bench_readout_per_cycle,0.997
-jimma_tiler_eco,cell_area_um2,4587.79
-jimma_tiler_eco,core_area_um2,54294.5
-jimma_tiler_eco,die_area_um2,54583.3
-jimma_tiler_eco,excepted_endpoints,488
-jimma_tiler_eco,exceptions,8
-jimma_tiler_eco,hold_slack_ns,0.004529
+jimma_tiler_eco,cell_area_um2,4578.95
+jimma_tiler_eco,core_area_um2,55628.9
+jimma_tiler_eco,die_area_um2,55918.6
+jimma_tiler_eco,excepted_endpoints,472
+jimma_tiler_eco,exceptions,7
+jimma_tiler_eco,hold_slack_ns,0.004562
 jimma_tiler_eco,max_delays_ns,1
 jimma_tiler_eco,period_ns,1.06667
-jimma_tiler_eco,power_mw,183.617
-jimma_tiler_eco,setup_slack_ns,0.004624
+jimma_tiler_eco,power_mw,183.567
+jimma_tiler_eco,setup_slack_ns,-8.7e-05
 jimma_tiler_eco,synth_cells,29771
-jimma_tiler_eco,timed_endpoints,23291
-jimma_tiler_eco,wire_length_um,237212
+jimma_tiler_eco,timed_endpoints,27852
+jimma_tiler_eco,wire_length_um,238542
 tiler_slice,bench_appends_per_cycle,4
 tiler_slice,bench_cycles,8910
 tiler_slice,bench_readout_per_cycle,0.997

@@ -148,7 +148,7 @@ the ASAP7 kit (`$PDK_ROOT/asap7`).
 | `make final` | Both levels through clock tree, routing and GDS (`make cts`, `make route` stop earlier) |
 | `make -k -j3 signoff` | Both levels of both revisions to GDS, the four whole `signoff run`s, the project's own scripts and the hand-off views, independent parts side by side; `SIGNOFF_FLAGS=--release` makes the four runs release runs |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, workload at three setup slots, targets (utilisation, SLVT share, channels, outline, pin sides, routing layers) and flat timing over both levels, on the final results |
-| `make clock-wires` | The ECO slice's clock wires against the base's; `make clock-wires-case` checks that a moved clock wire fails it (both run in `make own-checks-eco`) |
+| `make clock-wires` | The ECO slice's clock wires against the base's; `make clock-wires-case` checks that a moved clock wire fails it (`make signoff` runs both) |
 | `make flow-check` | Floorplan and scan checks on both placed databases |
 | `make check-cases` | Each own check on its bad input from `tests/cases/`, passing only when the check fails with its expected line. Four cases plant their fault in a copy of the routed build (runs/own_checks.rst) |
 
