@@ -2,6 +2,8 @@
 
 ECO := build/eco
 ECO_SLICE_RESULTS := $(ECO)/tiler_slice/results/asap7/tiler_slice/base
+ECO_SLICE_REPORTS := $(ECO)/tiler_slice/reports/asap7/tiler_slice/base
+ECO_SLICE_LOGS := $(ECO)/tiler_slice/logs/asap7/tiler_slice/base
 ECO_TOP_RESULTS := $(ECO)/jimma_tiler/results/asap7/jimma_tiler/base
 ECO_SYNTH_RESULTS := $(ECO)/synth/results/asap7/tiler_slice/base
 ECO_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
@@ -14,8 +16,10 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
+HELD_ROUTE := flow/scripts/held_nets.tcl flow/scripts/held_free.tcl flow/scripts/held_release.tcl
+
 ECO_SYNTH_HASH := $(call stage_hash,eco/tiler_slice.mk $(wildcard eco/*.patch eco/source.mk),$(SLICE_SYNTH_HASH))
-ECO_SLICE_HASH := $(call stage_hash,$(wildcard eco/*.tcl),$(ECO_SYNTH_HASH)$(SLICE_FINAL_HASH))
+ECO_SLICE_HASH := $(call stage_hash,$(wildcard eco/*.tcl) $(HELD_ROUTE),$(ECO_SYNTH_HASH)$(SLICE_FINAL_HASH))
 ECO_VIEWS_HASH := $(call stage_hash,flow/scripts/write_views.tcl,$(ECO_SLICE_HASH))
 ECO_TOP_HASH := $(call stage_hash,,$(ECO_VIEWS_HASH)$(TOP_FINAL_HASH))
 
@@ -39,10 +43,33 @@ $(ECO_SYNTH):
 	$(call eco_orfs,synth,eco/tiler_slice.mk) synth
 	mkdir -p $(@D) && touch $@
 
+# Route stage on a database whose held nets are special (flow/scripts/held_nets.tcl).
+# The detailed router runs for at most five iterations. Where violations
+# remain, the held nets that they name are routed again (held_free.tcl), at
+# most twice. Violations left after that go to one whole route in the route
+# stage's own settings, and the held nets then get their wires back. A
+# route that ends clean within five iterations is the one that the stage's
+# own settings give. $(1) is the flow call, $(2) its reports and $(3) its
+# logs.
+define held_route
+for pass in 0 1 2; do \
+  if [ $$pass != 0 ]; then \
+    grep -q "violation type" $(2)/5_route_drc.rpt || break; \
+    $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_free.tcl RUN_LOG_NAME_STEM=5_2_free_$$pass || exit 1; \
+  fi; \
+  $(1) DETAILED_ROUTE_END_ITERATION=5 do-5_2_route || exit 1; \
+  cp $(3)/5_2_route.log $(3)/5_2_route_$$pass.log; \
+done
+if grep -q "violation type" $(2)/5_route_drc.rpt; then $(1) do-5_2_route; fi
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/held_release.tcl RUN_LOG_NAME_STEM=5_2_release
+endef
+
 # eco/eco.tcl copies the changed cones into the base's final slice database
-# and writes its global route as 5_1_grt.odb. The route stage's detailed
-# router and fill follow, as in the base, then eco/eco_check.tcl reports
-# the figures, and the stock final report and GDS steps end it.
+# and writes its global route as 5_1_grt.odb, in which only the touched nets
+# lack wires and every other signal net is held. The route stage routes the
+# touched nets around the held wires, fill follows as in the base,
+# eco/eco_check.tcl reports the figures, and the stock final report and GDS
+# steps end it.
 $(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
 	rm -f $(ECO)/stamps/slice-* $(ECO)/stamps/views-* $(ECO)/stamps/top-*
 	rm -rf $(ECO)/tiler_slice
@@ -50,7 +77,8 @@ $(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
 	cp $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_SLICE_RESULTS)/
 	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) ECO_NETLIST=$(CURDIR)/$(ECO_SYNTH_RESULTS)/1_synth.odb \
 	  $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call held_route,$(call eco_orfs,tiler_slice,eco/tiler_slice.mk),$(ECO_SLICE_REPORTS),$(ECO_SLICE_LOGS))
+	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-5_3_fillcell do-5_route do-5_route.sdc
 	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) \
 	  $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) run RUN_SCRIPT=$(CURDIR)/eco/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
 	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-finish

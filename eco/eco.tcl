@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $here/eco_procs.tcl
 source $here/../flow/scripts/cts_procs.tcl
+source $here/../flow/scripts/held_nets.tcl
 
 set base $::env(ECO_BASE)
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
@@ -392,22 +393,7 @@ close $stream
 # legalise, then repair the new logic only
 eco_legalise $new_cells
 
-# Every net is routed again at the end, which moves untouched paths by up to
-# 10 ps, so setup is repaired to 15 ps over the whole design by sizing only.
-# It comes after the old cones are removed, because run before that, the
-# later repair_design crashed (signal 11 in dbModITerm::getParent).
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -skip_pin_swap -verbose
-set early_repair {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_masters $name] && [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
-    lappend early_repair $inst
-  }
-}
-puts $report "setup repair over the whole design: [llength $early_repair] cells resized"
-eco_legalise $early_repair
 estimate_parasitics -placement
 
 # Repair may change only the nets that the ECO touched and the cells on
@@ -453,23 +439,90 @@ foreach inst [$block getInsts] {
 }
 puts $report "repair: [llength $repair_cells] cells added or resized"
 eco_legalise [concat $new_cells $repair_cells]
-log_cmd global_route -end_incremental
 
-# Every signal net is routed again by the route stage's router, over the
-# guides, which are new only for the touched nets. The router cannot take
-# kept wires back (DRT-1231 on their pins, runs/eco_route.rst).
-set touched [eco_touched_nets $snapshot]
+# Clock leaves that new flops joined keep their wires. For the route stage
+# the new flops' clock pins and the leaf's old sink nearest to them go on a
+# branch net, which the router connects at that sink's pin. After the route
+# the branch's wire is appended to the leaf's wire. The leaf's wire is
+# detached while the global route ends, since that destroys the wires of
+# nets whose pins changed.
+set branches {}
+set leaf_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set new_sinks {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend new_sinks $iterm
+    }
+  }
+  if {![llength $new_sinks]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $new_sinks {
+    lassign [eco_point [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set anchor ""
+  foreach sink [eco_leaf_sinks $net] {
+    if {[lsearch -exact $new_sinks $sink] < 0 &&
+        ($anchor eq "" || [eco_distance $centre [$sink getInst]] < [eco_distance $centre [$anchor getInst]])} {
+      set anchor $sink
+    }
+  }
+  set branch [odb::dbNet_create $block eco_branch_[llength $branches]]
+  $branch setSigType CLOCK
+  foreach iterm [concat $new_sinks [list $anchor]] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  set wire [$net getWire]
+  $wire detach
+  lappend leaf_wires [list $net $wire]
+  lappend branches [list [$net getName] [$branch getName] [[$anchor getInst] getName]/[[$anchor getMTerm] getName]]
+  puts $report "clock branch: [$branch getName] for [llength $new_sinks] new flops on [$net getName], from [[$anchor getInst] getName]"
+}
+set stream [open $::env(RESULTS_DIR)/eco_branches.txt w]
+puts -nonewline $stream [join $branches \n]
+close $stream
+
+log_cmd global_route -end_incremental
+foreach entry $leaf_wires {
+  lassign $entry net wire
+  $wire attach $net
+}
+
+# touched nets without wires
+set leaves [dict create]
+foreach branch $branches {
+  dict set leaves [lindex $branch 0] 1
+}
+set touched {}
+foreach net [eco_touched_nets $snapshot] {
+  if {![dict exists $leaves [$net getName]]} {
+    lappend touched $net
+  }
+}
 set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
 foreach net $touched {
   puts $stream [$net getName]
-}
-close $stream
-puts $report "nets with a new global route: [llength $touched]"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+close $stream
+puts $report "nets with a new global route: [llength $touched]"
+
+# Every other signal net is held for the route stage. Left as ordinary
+# wires, they are ripped up near the router's violations, and the router
+# then stops on their pins (DRT-1231).
+puts $report "nets held with their wires: [hold_nets]"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

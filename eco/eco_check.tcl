@@ -54,20 +54,23 @@ dict for {name unused} $base_instances {
     incr removed
   }
 }
-set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt]
-set touched [llength [split [string trim [read $stream]] \n]]
-close $stream
-set routed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    incr routed
+proc line_count {path} {
+  if {![file exists $path]} {
+    return 0
   }
+  set stream [open $path]
+  set count [llength [lsearch -all -not [split [read $stream] \n] {}]]
+  close $stream
+  return $count
 }
+set touched [line_count $::env(RESULTS_DIR)/eco_touched_nets.txt]
+set named [line_count $::env(RESULTS_DIR)/freed_nets.txt]
+set held [line_count $::env(RESULTS_DIR)/held_nets.txt]
 puts $report "cells_added: $added"
 puts $report "cells_removed: $removed"
 puts $report "cells_resized: $resized"
 puts $report "cells_moved: $moved"
-puts $report "nets_rerouted: $touched with a new global route, all $routed signal nets detail-routed again"
+puts $report "nets_rerouted: [expr {$touched + $named}] ($touched touched, $named named by the router), $held keep their wires"
 
 # timing on extracted parasitics
 set ::clock_tree_built 1
