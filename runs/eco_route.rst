@@ -3,9 +3,11 @@ ECO route on held wires
 
 The functional ECO and the post-route repair stage change a few hundred nets of a routed slice. This record is of a
 route that kept the wire of every other signal net exactly as it was and had the route stage's detailed router route
-only the changed nets. Its first sign-off run (S12, at the end) failed the routing and GDS checks, so the flow went
-back to routing every net again, and the scripts remain only in the history (commit ad3ef63). Before this, both destroyed every signal wire and routed the whole slice again, so every metal mask changed
-and the clock tree, which the ECO must freeze, got new wires.
+only the changed nets. Its first sign-off run (S12) failed the routing and GDS checks, and the flow went back to
+routing every net again. Before this, both destroyed every signal wire and routed the whole slice again, so every
+metal mask changed and the clock tree, which the ECO must freeze, got new wires. The third attempt (at the end) found
+where the held nets had lost their patches and brought the held route back into the ECO alone. The repair stage
+still routes every net again.
 
 How the route works
 -------------------
@@ -14,8 +16,8 @@ The ECO script (``eco/eco.tcl``) and the repair stage (``flow/scripts/repair_rou
 touched nets lose their wires and keep their new global route. Every other signal net is held
 (``flow/scripts/held_nets.tcl``): it becomes a special net whose special wires are its own segments, vias and patch
 rectangles, its wire is detached and kept in the database, and its guides go to a file. The router treats special
-wires as fixed metal, so it routes around them and never rips them up, and it makes no access points for the pins
-of special nets. The route stage then runs in its own settings but for at most five iterations. Where violations
+wires as fixed metal and never rips them up, and it makes no access points for the pins of special nets. Its
+checker does not count violations against them, though (Third attempt, below). The route stage then runs in its own settings but for at most five iterations. Where violations
 remain, the held signal nets that they name lose their wires and join the routed nets (``held_free.tcl``), and the
 route stage runs again, at most twice, and once more at its full length if violations are still left. Clock nets
 always stay held. Finally ``held_release.tcl`` gives every held net its own wire and guides back.
@@ -302,3 +304,125 @@ between the detach and the attach of their wires. Where exactly was not found. E
 not signed off. The held route is therefore withdrawn from the repair stage and the
 ECO, and the flow routes every net again, as release 1.1 did. The clock-wire check stays, and on an
 ECO that routes every net again it fails, as in release 1.1 (178 of 710 clock nets identical).
+
+Third attempt: the held route with its patches (ECO 10)
+-------------------------------------------------------
+
+We looked for the lost patches with small runs on copies of S13's databases, counting the ``RECT`` entries in the
+``NETS`` section of a DEF written from each result in a session of its own. Holding the other 25,309 nets and routing
+one net (``_18021_``) through the route stage's ``detail_route.tcl`` took 43 s. The counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Patch rectangles
+   * - S13's ``6_final.odb`` as read
+     - 39,005
+   * - ``_18021_``'s wire detached and attached, written, read in a new session
+     - 39,005 (40 on ``_18021_``)
+   * - ``_18021_`` routed again around the held nets, after ``held_release.tcl``
+     - 39,000 (``net2931`` 37 as before, ``_18021_`` 35 from the router)
+   * - the same after ``5_3_fillcell``, ``6_1_fill`` and the final report (``6_final.def`` and ``6_final.odb``)
+     - 39,000
+   * - S13's ``6_final.odb`` after ``extract_parasitics``
+     - 0
+   * - S13's ``5_3_routed.odb``, the repair stage's input, before and after ``extract_parasitics``
+     - 39,112, then 0
+   * - S12's own ``held_nets.def``, which ``hold_nets`` wrote in its repair stage and which was still in the objects
+       folder
+     - 0
+
+So the detach, the route stage, the release, fill and the final stage keep every patch. They are lost in the
+extraction that ``repair_routed.tcl`` runs at its start, before it holds the nets. Its RC segment step
+(``[INFO RCX-0436] RC segment generation tiler_slice``) writes every wire of the block again without its ``RECT``
+words, and the held route then copied those bare wires. The wire path iterator that the scripts and the clock-wire
+check read never sees patches, so nothing showed it. The ECO reads the base's SPEF and never extracts, which is why
+ECO 7 and 8 had looked whole.
+
+The fix keeps the held route out of any session that has extracted, and makes a loss stop the flow. ``hold_nets``
+counts each held wire's ``RECT`` words with odb's ``dbWireDecoder``, writes the count beside the wire's id in
+``held_nets.txt`` and stops when no held wire has any. ``held_release.tcl`` counts them again after the attach and
+stops on the first wire with fewer. With ``extract_parasitics`` run before ``hold_nets`` on S13 the hold now stops::
+
+    none of the 25310 held wires has a patch rectangle, so they were written again, as extraction does, before the hold
+
+The repair stage keeps its extraction and routes every net again. The held route is back in ``eco/eco.mk`` and
+``eco/eco.tcl`` as at commit ad3ef63, without the setup sizing over the whole slice that ECO 9 needed.
+
+ECO 10 is that ECO on S13, run at four threads from ``eco/eco.mk``'s recipe with our own copies of S13's results and
+ECO 9's synthesis::
+
+    hold_nets: 25036 nets held with 38348 patch rectangles
+    held_free: 36 held nets routed again: _16451_, _13513_, ... net3474, u_entries.g_bank\[2\].u_sram.read_data\[5\], net575
+    held_free: 2 held nets routed again: _03204_, _07054_
+    [INFO DRT-0199]   Number of violations = 1222.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    held_release: 24998 held nets back to their own wires with 222667 guides and 38173 patch rectangles, 4 clock branches joined to their leaves
+    nets_rerouted: 453 (415 touched, 38 named by the router), 24998 keep their wires
+    clock_wires: PASS (723 clock nets: 719 identical, 4 with new sinks keep their base metal and add 109 shapes)
+
+The three short routes ended at 65, 7 and 5 violations, and the route at the stage's full length ended clean after
+eight iterations. The final DEF holds 39,513 patch rectangles. Sign-off found no Min_Area violation and no missing
+GDS wire, but it failed on shorts and spacing::
+
+    fail rules/Short/M2: 65 in .../routing/violations.txt: _00169_ and net3356 at 46.483 52.533 um, ...
+    fail rules/Corner_Spacing/M3: 85 in .../routing/violations.txt: _00020_ and net3651 at 28.611 48.431 um, ...
+    fail rules/Lef58EolKeepOut/M2: 9 in .../routing/violations.txt: clknet_leaf_137_core_clk_regs and inst:u_readout.final_bound_low[0]$_DFFE_PP_ at 47.909 53.334 um, ...
+    fail shorts: 13 shorts: _00511_ to _03175_ to _16799_ to _16806_, ...
+    fail rule/M3.S.6: 42 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (41.39, 55.34) in tiler_slice, ...
+    fail slew/func/SS: 14 pins over; worst _25685_/A2 0.3267 ns (at most 0.32), _25684_/B 0.3267 ns (at most 0.32)
+    SIGNOFF FAIL tiler_slice_eco (not signed off): 25 passed; failed: routing, drc, lvs, electrical
+
+with 22 corner-spacing violations on M2, and two end-of-line and two metal-spacing violations beside the new flops.
+
+The router's own checker (``drt::check_drc``) finds 376 violations on ECO 10's final database and 187 on S13's. The
+187 lie between base wires in both, and 185 of the other 189 name a held net. In a window around the new flops it
+counts 14 shorts on six held nets as ordinary wires, and none once those six nets are held as special nets again. So the
+router does not check its wires against special wires of signal nets, and the route stage neither avoids nor
+counts these faults. They come from two places:
+
+* The new ``SDFHx1`` flops have M2 bars in their pins (``SE`` spans 0.211 to 1.229 um of the cell), and legalisation
+  put several of them under held M2 wires. For example ``u_readout.final_bound_low[5]``'s ``SE`` pin lies under
+  ``_16799_``, and ``final_bound_low[0]``, ``[7]`` and ``[13]`` lie against clock wires, which cannot be routed
+  again.
+* New wires of touched nets touch or corner held wires (``_00813_`` and ``eco__00522_``, 85 on M3).
+
+The slew misses are on ``_07197_``, a touched net to which the ECO adds 20 loads. ECO 9 routed it within the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on S13
+     - Sign-off
+     - Nets routed again (sign-off)
+     - Clock nets with the base's wire
+     - Setup, hold
+     - Patch rectangles in ``6_final.def``
+     - Untouched setup endpoints within 1 ps of the base
+   * - ECO 9, every net routed again
+     - SIGNOFF PASS, 29 checks
+     - 10,845
+     - 220 of 723
+     - +11.4 ps, +5.1 ps
+     - 39,806
+     - 5,711 of 12,943
+   * - ECO 10, held route
+     - SIGNOFF FAIL: routing, drc, lvs, electrical
+     - 581
+     - 719 of 723, 4 extended (check passes)
+     - +7.6 ps, +3.8 ps
+     - 39,513
+     - 7,806 of 12,943
+
+Setup and hold are sign-off's. The endpoint counts come from our own STA session on each final database and its
+SPEF, against S13 read the same way (+17.1 ps, +5.0 ps). ECO 10's worst setup path (``u_coverage.edge_slot[0]`` to
+``plane_edge_carry[54]``, +17.2 ps in S13) lost 10.4 ps on ``net3474`` and the buffer that it drives (``place3474``).
+``net3474`` was one of the held nets that the router named and routed again, and its load grew from 47.1 to 48.1 fF. ECO 9 lost 5.7 ps on the same paths.
+
+So the patches are kept now, but the held route is still not clean. The router has to see the held wires, or they
+must be checked as ordinary wires after each route and the nets named there routed again, and new cells must be
+kept off held clock wires. ECO 10's sign-off run was made with ``-j 4`` on our own copy of S13's results. The
+views, the top's ECO, the own scripts (scan shift, four-state reset, targets, flat timing) and ``make
+clock-wires-case`` were not run on ECO 10.

@@ -375,6 +375,16 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 25,165
      -
      - Closure runs (slice outline at 52%)
+   * - ECO 10
+     - ``tiler_slice`` second revision
+     - GDS on S13 with the held route, 581 nets routed again, every patch kept; whole sign-off run fails routing, DRC
+       and LVS on shorts and corner spacing against held wires, and slew (0.3267 ns)
+     - +7.6
+     - 0
+     - +3.8
+     - 25,165
+     -
+     - ECO route on held wires (third attempt)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

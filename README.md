@@ -105,16 +105,18 @@ left on a 126 um wire. The repair stage now repairs slew after hold; that change
 | Slice setup, hold | +8.0, +3.8 ps | +17.1, +5.0 ps, SIGNOFF PASS (S13) |
 | Top setup, hold | +7.6, +3.4 ps | -0.1, +4.6 ps, four slews and one load over (T19b) |
 | Top port skew | 40.2 ps | 27.4 ps (T19b) |
-| ECO slice setup, hold | +4.1, +3.8 ps | +11.4, +5.1 ps, SIGNOFF PASS (ECO 9) |
-| ECO nets routed again, clock nets with the base's wire | 11,764; 178 of 710 | 10,845; 220 of 723 (ECO 9) |
+| ECO slice setup, hold | +4.1, +3.8 ps | +11.4, +5.1 ps, SIGNOFF PASS (ECO 9); +7.6, +3.8 ps, SIGNOFF FAIL (ECO 10, held route) |
+| ECO nets routed again, clock nets with the base's wire | 11,764; 178 of 710 | 10,845; 220 of 723 (ECO 9); 581; 719 of 723 (ECO 10) |
 | ECO at the top (`jimma_tiler_eco`) | SIGNOFF PASS | not run on main |
 
-A route that keeps the untouched wires in the ECO and the repair stage was tried twice (runs/eco_route.rst). Routing
-only the touched nets over ordinary kept wires stopped on pins of untouched nets (DRT-1231). Holding every untouched
-net as a special net kept every clock wire and routed 465 nets (ECO 8 on S10), but the held nets lost their min-area
-patches, and the first sign-off run of it (S12) counted 7,712 Min_Area violations on M2 and 1,846 corner-spacing
-violations. The flow therefore still routes every net again after the ECO and the repair stage, the ECO's clock
-nets get new wires, and the clock-wire check fails on it.
+A route that keeps the untouched wires in the ECO was tried three times (runs/eco_route.rst). Routing only the
+touched nets over ordinary kept wires stopped on pins of untouched nets (DRT-1231). Holding every untouched net as a
+special net kept every clock wire, but its first sign-off run (S12) lost the held nets' min-area patches, because the
+repair stage's extraction writes every wire again without them. The ECO now holds the nets again and checks that
+each wire keeps its patches. On S13 (ECO 10) it routed 581 nets again, kept 719 of 723 clock nets identical and
+every patch, and the clock-wire check passes. Its sign-off run still fails routing, DRC and LVS on shorts and
+spacing against held wires, which the detailed router does not check, and slew by 6.7 ps. The repair stage still
+routes every net again.
 
 ## Layout of the repository
 
