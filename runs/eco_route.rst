@@ -12,15 +12,16 @@ still routes every net again.
 How the route works
 -------------------
 
-The ECO script (``eco/eco.tcl``) and the repair stage (``flow/scripts/repair_routed.tcl``) end the same way. The
-touched nets lose their wires and keep their new global route. Every other signal net is held
+The ECO script (``eco/eco.tcl``) ends as follows, and the repair stage (``flow/scripts/repair_routed.tcl``) ended
+so until S12. The touched nets lose their wires and keep their new global route. Every other signal net is held
 (``flow/scripts/held_nets.tcl``): it becomes a special net whose special wires are its own segments, vias and patch
 rectangles, its wire is detached and kept in the database, and its guides go to a file. The router treats special
 wires as fixed metal and never rips them up, and it makes no access points for the pins of special nets. Its
-checker does not count violations against them, though (Third attempt, below). The route stage then runs in its own settings but for at most five iterations. Where violations
-remain, the held signal nets that they name lose their wires and join the routed nets (``held_free.tcl``), and the
-route stage runs again, at most twice, and once more at its full length if violations are still left. Clock nets
-always stay held. Finally ``held_release.tcl`` gives every held net its own wire and guides back.
+checker does not count violations against them, though (Third attempt, below). The route stage then runs in its own
+settings but for at most five iterations. Where violations remain, the held signal nets that they name lose their
+wires and join the routed nets (``held_free.tcl``), and the route stage runs again, at most twice, and once more at
+its full length if violations are still left. Clock nets always stay held. Finally ``held_release.tcl`` gives
+every held net its own wire and guides back.
 
 A clock leaf that the ECO's new flops join keeps its wire too. For the route stage the new flops' clock pins and the
 leaf's old sink nearest to them are moved to a branch net, which the router connects at that sink's pin. The
@@ -337,8 +338,8 @@ So the detach, the route stage, the release, fill and the final stage keep every
 extraction that ``repair_routed.tcl`` runs at its start, before it holds the nets. Its RC segment step
 (``[INFO RCX-0436] RC segment generation tiler_slice``) writes every wire of the block again without its ``RECT``
 words, and the held route then copied those bare wires. The wire path iterator that the scripts and the clock-wire
-check read never sees patches, so nothing showed it. The ECO reads the base's SPEF and never extracts, which is why
-ECO 7 and 8 had looked whole.
+check read never sees patches, so nothing showed it. The ECO reads the base's SPEF and never extracts, so its held
+route keeps them (ECO 10 below).
 
 The fix keeps the held route out of any session that has extracted, and makes a loss stop the flow. ``hold_nets``
 counts each held wire's ``RECT`` words with odb's ``dbWireDecoder``, writes the count beside the wire's id in
@@ -379,15 +380,16 @@ with 22 corner-spacing violations on M2, and two end-of-line and two metal-spaci
 
 The router's own checker (``drt::check_drc``) finds 376 violations on ECO 10's final database and 187 on S13's. The
 187 lie between base wires in both, and 185 of the other 189 name a held net. In a window around the new flops it
-counts 14 shorts on six held nets as ordinary wires, and none once those six nets are held as special nets again. So the
-router does not check its wires against special wires of signal nets, and the route stage neither avoids nor
-counts these faults. They come from two places:
+counts 14 shorts on six held nets as ordinary wires, and none once those six nets are held as special nets again.
+So the router does not check its wires and pins against special wires of signal nets, and the route stage neither
+avoids nor counts these faults. They come from two places:
 
-* The new ``SDFHx1`` flops have M2 bars in their pins (``SE`` spans 0.211 to 1.229 um of the cell), and legalisation
-  put several of them under held M2 wires. For example ``u_readout.final_bound_low[5]``'s ``SE`` pin lies under
-  ``_16799_``, and ``final_bound_low[0]``, ``[7]`` and ``[13]`` lie against clock wires, which cannot be routed
-  again.
-* New wires of touched nets touch or corner held wires (``_00813_`` and ``eco__00522_``, 85 on M3).
+* All 65 shorts lie inside the 14 new ``SDFHx1`` flops. Their pins have M2 bars (``SE`` spans 0.211 to 1.229 um of
+  the cell), and legalisation put the flops under held M2 wires. For example ``u_readout.final_bound_low[5]``'s
+  ``SE`` pin lies under ``_16799_``, and ``final_bound_low[0]``, ``[7]`` and ``[13]`` lie under or against clock
+  wires, which cannot be routed again.
+* The 85 corner-spacing violations on M3 are new wires of touched nets at corners of held wires (``net3651`` at
+  ``_00020_``).
 
 The slew misses are on ``_07197_``, a touched net to which the ECO adds 20 loads. ECO 9 routed it within the limit.
 
@@ -418,11 +420,19 @@ The slew misses are on ``_07197_``, a touched net to which the ECO adds 20 loads
 
 Setup and hold are sign-off's. The endpoint counts come from our own STA session on each final database and its
 SPEF, against S13 read the same way (+17.1 ps, +5.0 ps). ECO 10's worst setup path (``u_coverage.edge_slot[0]`` to
-``plane_edge_carry[54]``, +17.2 ps in S13) lost 10.4 ps on ``net3474`` and the buffer that it drives (``place3474``).
-``net3474`` was one of the held nets that the router named and routed again, and its load grew from 47.1 to 48.1 fF. ECO 9 lost 5.7 ps on the same paths.
+``plane_edge_carry[54]``, +17.2 ps in S13) lost 10.4 ps on ``net3474`` and the buffer that it drives
+(``place3474``). ``net3474`` was one of the held nets that the router named and routed again, and its load grew
+from 47.1 to 48.1 fF. ECO 9 lost 5.7 ps on the same paths.
 
-So the patches are kept now, but the held route is still not clean. The router has to see the held wires, or they
-must be checked as ordinary wires after each route and the nets named there routed again, and new cells must be
-kept off held clock wires. ECO 10's sign-off run was made with ``-j 4`` on our own copy of S13's results. The
-views, the top's ECO, the own scripts (scan shift, four-state reset, targets, flat timing) and ``make
-clock-wires-case`` were not run on ECO 10.
+The held wires can also be checked as ordinary wires after a route, and the held nets named there routed again. We
+tried this once on a copy of ECO 10. Its 189 new violations named 124 held signal nets and 11 clock nets. The signal
+nets were routed again from the last held database, with their guides, for five iterations (4 router violations
+left), and the released result was checked the same way. The new violations fell from 189 to 124, the shorts from 65
+to 5, but corner-spacing violations rose from 109 to 110 against other held wires, and 18 violations still named
+clock nets. Checking after each route and freeing what it names therefore does not converge while the router cannot
+see the held wires, and new cells must also be kept off held clock wires.
+
+So the patches are kept now, but the held route is still not clean. ECO 10's sign-off run was made with ``-j 4``
+on our own copy of S13's results. The views, the top's ECO, the own scripts (scan shift, four-state reset, targets,
+flat timing) and ``make clock-wires-case`` were not run on ECO 10, and the trial check above is not part of the
+flow.
