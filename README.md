@@ -109,12 +109,13 @@ left on a 126 um wire. The repair stage now repairs slew after hold; that change
 | ECO nets routed again, clock nets with the base's wire | 11,764; 178 of 710 | 10,845; 220 of 723 (ECO 9) |
 | ECO at the top (`jimma_tiler_eco`) | SIGNOFF PASS | not run on main |
 
-A route that keeps the untouched wires in the ECO and the repair stage was tried twice (runs/eco_route.rst). Routing
-only the touched nets over ordinary kept wires stopped on pins of untouched nets (DRT-1231). Holding every untouched
-net as a special net kept every clock wire and routed 465 nets (ECO 8 on S10), but the held nets lost their min-area
-patches, and the first sign-off run of it (S12) counted 7,712 Min_Area violations on M2 and 1,846 corner-spacing
-violations. The flow therefore still routes every net again after the ECO and the repair stage, the ECO's clock
-nets get new wires, and the clock-wire check fails on it.
+A route that keeps the untouched wires in the ECO was tried three times (runs/eco_route.rst). Routing only the
+touched nets over ordinary kept wires stopped on pins of untouched nets (DRT-1231). Holding every untouched net as a
+special net kept every clock wire, but its first sign-off run (S12) lost the held nets' min-area patches, because the
+repair stage's extraction writes every wire again without them. With the patches kept (ECO 10 on S13) it routed 581
+nets again and kept 719 of 723 clock nets identical, but its sign-off run failed routing, DRC and LVS on shorts and
+spacing against held wires, which the detailed router does not check. The flow therefore still routes every net
+again after the ECO and the repair stage, the ECO's clock nets get new wires, and the clock-wire check fails on it.
 
 ## Layout of the repository
 
