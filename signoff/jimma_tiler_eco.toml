@@ -38,8 +38,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Scan ports in functional mode take the budget of their edge, as the SDC
-# gives it: 480 ps on the west inputs, 535 ps on the east outputs, and 4.0 ns
-# for chain 16 on ring_clk
+# gives it: 480 ps on the west edge, where both scan_in and scan_out lie, and
+# 4.0 ns for chain 16 on ring_clk
 [[timing.port]]
 name = ["scan_in[16]", "scan_out[16]"]
 modes = ["func"]
@@ -54,7 +54,7 @@ input_ns = [0.0, 0.48]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.535]
+output_ns = [0.0, 0.48]
 
 [[macro]]
 name = "fakeram_256x128"
