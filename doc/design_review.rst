@@ -7,8 +7,9 @@ reading of the plan. The plan then changed (windows from each primitive's own co
 top, headers with first and last bits, ring framing), and DR-15 to DR-23 come from the review of the changed plan.
 
 A test named as ``NAME`` alone is a run of the top-level bench (``+test=NAME``, in design.json). Every such run passes
-in the whole sign-off runs of release 1.1 (slice S10, top T18) and in those of runs S13 and T19b, on the RTL and in the
-gate-level simulations of the synthesised and final netlists. Other covering runs are named in the table.
+in the whole sign-off runs of release 1.2 (slice S13, top T21), on the RTL and in the gate-level simulations of the
+synthesised and final netlists. Other covering runs are named in the table, and every one of them is part of
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ gate-level simulations of the synthesised and final netlists. Other covering run
      - high
      - A slot is written again three cycles after the primitive's last flit, the depth of the slot reads in one slice
      - ``small`` (one-window primitives back to back) with the slice's slot assertion; ``workload`` gives 4.0 appends
-       per cycle at five setup slots (sign-off of S13 and T19b) and at three and four
+       per cycle at five setup slots (sign-off of S13 and T21) and at three and four
        (``tests/setup_slots/setup_slots.sh``, Function checks)
    * - DR-3
      - A core reset mid-pass left stale list heads, so the readout looped and the block hung
@@ -39,7 +40,7 @@ gate-level simulations of the synthesised and final netlists. Other covering run
      - Every slice clears its 256 bin words after reset; SRAMs off while ``scan_enable`` is high; a chase stops after
        the pass's entry count
      - ``core_reset`` (reset mid-binning and mid-readout, next batch exact), ``handshake_reset`` (both resets from an
-       unknown state); the four-state reset simulation (``tests/four_state``) on the final netlists of S13 and T19b,
+       unknown state); the four-state reset simulation (``tests/four_state``) on the final netlists of S13 and T21,
        with no unknown control output in 400 core and 60 ring cycles after reset at either level
    * - DR-4
      - A ring write landing while the core loads the configuration gave a torn set
@@ -48,7 +49,7 @@ gate-level simulations of the synthesised and final netlists. Other covering run
        starts
      - ``ring``, ``handshake_reset``; the sign-off crossing check passes with the held words as ``qualified``
        crossings behind their synchronised requests: the configuration and counter words at the top and the status
-       mirror in the slice (sign-off of T19b and S13). The check is structural, so the word's stability rests on the
+       mirror in the slice (sign-off of T21 and S13). The check is structural, so the word's stability rests on the
        bench runs
    * - DR-5
      - A read response inserted on the ring collided with a passing write flit
@@ -59,9 +60,9 @@ gate-level simulations of the synthesised and final netlists. Other covering run
      - A west-fed clock spine put the east port registers 258 ps from the mean arrival
      - high
      - Clocks run unloaded to mid-strip and branch east and west
-     - Top sign-off clocks check passes at SS, TT and FF (port registers within 27.4 ps of the mean against
-       53.3 ps, run T19b); flat timing's 30 ps window over port registers and slice flops passes at SS and FF
-       (``core_clk`` 11.8 and 13.5 ps, ``ring_clk`` 11.0 and 13.9 ps, run T19b), with an input branch in each tree
+     - Top sign-off clocks check passes at SS, TT and FF (port registers within 28.7 ps of the mean against
+       53.3 ps, run T21); flat timing's 30 ps window over port registers and slice flops passes at SS and FF
+       (``core_clk`` 8.6 and 12.6 ps, ``ring_clk`` 14.4 and 8.7 ps, run T21), with an input branch in each tree
        since run T19
    * - DR-7
      - A 100 x 100 um slice gave 30 to 43% utilisation

@@ -4,10 +4,10 @@ Jimma-Tiler integration notes
 Jimma-Tiler is delivered as one hardened block, ``jimma_tiler``, which holds four placed copies of the hardened slice
 ``tiler_slice``. It is a 5:1 strip that sits between two shader clusters, with the setup unit on its west side and the
 four raster pipes on its east side. Ports, words and registers are defined in the interface document (Jimma-Tiler
-interface). Every figure below names the run that made it. The outline, pins and clocks are those of slice run S13
-and top run T19b, which follow release 1.1 (S10 and T18) with the slice at its derived outline, the top's west pins
-level with ``u_slice0`` and an input branch in each clock tree. T19b is not signed off yet (README). The run records
-(Closure runs) give the history.
+interface). Every figure below names the run that made it. The outline, pins and clocks are those of release 1.2,
+slice run S13 and top run T21, which follow release 1.1 (S10 and T18) with the slice at its derived outline, the top's
+west pins level with ``u_slice0`` and an input branch in each clock tree. Both levels of both revisions are signed off
+in release 1.2 (README). The run records (Closure runs) give the history.
 
 Outline and pins
 ----------------
@@ -33,7 +33,7 @@ Outline and pins
 
 No signal pin is on the north or south edge of the block, so the shader clusters can abut it there. The chip grid
 connects to the top's M7 straps from M8. Each signal pin is a 0.2 x 0.024 um rectangle on M4 at the die edge. The
-top's pins, as the databases of runs T19 and T19b give them:
+top's pins, as the database of run T21 gives them:
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,8 @@ The block may drop 3% of the supply statically on each rail. The drops of the tw
    * - ``jimma_tiler``, own grid
      - 2.0%
      - 1.13% (7.9 mV)
-     - 183.3 mW, slices included
-     - sign-off of T19b
+     - 183.2 mW, slices included
+     - sign-off of T21
    * - ``tiler_slice``
      - 1.0%
      - 0.42% (2.9 mV)
@@ -115,19 +115,19 @@ of 1.0 ns, so the two clocks need no relation at chip level either.
    * - ``core_clk``
      - 1066.67 ps (937.5 MHz)
      - 10 ns
-     - 559.6, 428.8, 353.5 ps
+     - 564.6, 433.0, 356.9 ps
      - 251.1, 184.6, 147.6 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 529.0, 407.4, 336.8 ps
+     - 505.9, 388.0, 319.3 ps
      - 107.2, 78.3, 62.6 ps
 
 Insertion is the mean clock arrival at the level's own registers, from its clock pin, as sign-off
-measured it (slice S13, top T19b). The top's figure does not count the slices' flops, which the top's tree feeds
-with their own insertion taken into account. The top's port registers lie within 27.4 ps of that mean (bound
-53.3 ps). Flat timing over both levels in run T19b finds the top's port registers and the slices' mean flop arrivals
-within 11.8 ps of their common mean on ``core_clk`` at SS and 13.5 ps at FF, and within 11.0 and 13.9 ps on
+measured it (slice S13, top T21). The top's figure does not count the slices' flops, which the top's tree feeds
+with their own insertion taken into account. The top's port registers lie within 28.7 ps of that mean (bound
+53.3 ps). Flat timing over both levels in release 1.2 finds the top's port registers and the slices' mean flop
+arrivals within 8.6 ps of their common mean on ``core_clk`` at SS and 12.6 ps at FF, and within 14.4 and 8.7 ps on
 ``ring_clk``, against a window of 30 ps.
 
 Port budgets
@@ -166,11 +166,10 @@ port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on 
      - 1.0 ns max delay, no hold check
      - same
 
-In release 1.1 every budget was met at the top, with +7.6 ps of setup slack at SS and +3.4 ps of hold slack
-(run T18). The latest top, T19b, meets hold with +4.6 ps and misses setup by 0.1 ps on one path inside the top, and
-flat timing over both levels reads the same. Flat timing once read the func-mode path from ``scan_in[10]`` into
-``u_slice0`` 37.1 ps short (run T15), because that input reached the slice with a 530 ps edge that the slice's views
-do not model. The top repeats such nets (runs T17 to T19b).
+In release 1.2 every budget is met at the top, with +16.6 ps of setup slack at SS and +5.6 ps of hold slack at FF
+(run T21), and flat timing over both levels reads the same setup slack. Flat timing once read the func-mode path
+from ``scan_in[10]`` into ``u_slice0`` 37.1 ps short (run T15), because that input reached the slice with a 530 ps
+edge that the slice's views do not model. The top repeats such nets (runs T17 to T21).
 Note that the block's own views have the same limit: each input's setup and hold are single values written with a
 BUFx4 driving the pin, so the inputs should be driven with edges of that order.
 
@@ -251,8 +250,8 @@ scan test clears the bin state again.
      - as shifted in
 
 Every stage is an ``SDFHx1`` whose only output is QN, so each stage inverts and a chain of odd length delivers its
-input inverted. The lengths come from the chain list of run T12, which T14 keeps, and the scan shift simulation on the
-routed top of T14 shifted every chain.
+input inverted. The lengths come from the chain list of the top in release 1.2 (T21), and the scan shift simulation on
+that routed top shifted every chain.
 
 Hand-off views
 --------------
@@ -295,14 +294,14 @@ environment and measure the mean clock arrival with a script of the sign-off too
 case analysis, every port budget against a named reference register and every exception by name, and needs neither.
 The reasons for the exceptions stay in the constraints of the repository. The reference register of each clock is the
 one nearest the mean arrival at SS, TT and FF together, while sign-off picks one for each corner. Port paths can
-therefore read a few ps differently here. With the base views, the slice reads +1.4 ps of setup slack at SS and
-+1.7 ps of hold slack at FF in ``func``, where its S7 sign-off read -1.5 ps and +1.5 ps, and the top reads exactly
-its T10 sign-off figures in both modes.
+therefore read a few ps differently here. With the base views of release 1.2, the slice reads +17.1 ps of setup
+slack at SS and +4.6 ps of hold slack at FF in ``func``, where its sign-off read +17.1 ps and +5.0 ps, and the top
+reads +16.6 ps and +4.9 ps, where its sign-off read +16.6 ps and +5.6 ps.
 
 Note that in ``shift`` OpenSTA passes no clock edge through the kit's clock gate (``ICGx1_ASAP7_75t_R``) while its SE
 pin is held at 1, so with the stock libraries every flop behind a gate goes untimed (1,750 scan inputs in the slice).
-The slice's ``shift`` figures read with these views (+195.9 ps of setup slack, +3.2 ps of hold slack) therefore leave
-those flops out, while its S7 sign-off, which times them, read +190.4 ps and +1.5 ps.
+The slice's ``shift`` figures read with these views in release 1.2 (+152.7 ps of setup slack, +5.6 ps of hold slack)
+therefore leave those flops out, while its sign-off, which times them, read +150.6 ps and +5.0 ps.
 
 After writing, make reads every view back in OpenROAD and stops on a fault. The netlist is linked on the kit's LEFs
 and, at the top, on the slice's hand-off LEF. The SPEF must annotate every driver that has a load. Each mode's SDC is
@@ -310,9 +309,9 @@ read at SS and FF and must pass check_setup, with the two asynchronous resets bo
 an input delay and, in ``shift``, with ``scan_enable`` released so that the gated flops are clocked. It also gives
 the worst slacks for comparison with sign-off. The LEF and each Liberty model must carry exactly the netlist's
 ports, and each model must have timing arcs. The GDS is not checked there, since it is the file that sign-off's DRC
-and LVS ran on. The logs are in ``build/handoff/work/<revision>/<level>/logs/``. With four threads on a shared
-machine, writing and reading back the base views of S7 and T10 took about 3 minutes for the slice and 3.5 minutes for
-the top.
+and LVS ran on. The logs are in ``build/handoff/work/<revision>/<level>/logs/``. In release 1.2, beside the other
+parts of ``make -k -j3 signoff``, the logs of the base views span about 4 minutes for the slice and 16 minutes for
+the top, 13 of them for the top's LEF.
 
 ECO revision
 ------------

@@ -448,8 +448,7 @@ working build, passed::
     SIGNOFF PASS jimma_tiler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     setup_slack_ns=0.007605 hold_slack_ns=0.003441 port_skew_ns=0.0402 placed_cells=32621 clock_slew_ps=35.7
 
-The top's port registers now lie within 40.2 ps of the mean of its registers (50.4 ps in T17), and the routed picture
-(runs/images/jimma_tiler_route.png) is T18's.
+The top's port registers now lie within 40.2 ps of the mean of its registers (50.4 ps in T17).
 
 Release 1.1
 -----------
@@ -656,5 +655,103 @@ T19 the failing slew sat behind another, ``wire6264``, which drove 72 um from ``
 of the setup path that missed. Repair_design had put both in as buffers, and the repair stage's last step, hold
 repair with the delay cells allowed, left them as delay cells with no slew repair after it. The wider margins
 therefore could not help. The repair stage now repairs slew and load once more after hold repair, with the delay
-cells barred, and then hold with buffers alone. That change has not been run. Scan shift (17 chains), the four-state
+cells barred, and then hold with buffers alone. That change was first run in release 1.2 (below). Scan shift (17 chains), the four-state
 reset simulation and the targets script pass on T19b, and flat timing passes everything but the 0.1 ps setup miss.
+
+
+Release 1.2
+-----------
+
+``make -k -j3 signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit e6a3002 with an empty build folder,
+next to a read-only copy of the lock, from 21:00 to 23:47. The slice's final database was written at 21:43, the ECO
+slice's at 22:05, and the top's and the ECO top's at 23:15. The slice and the ECO slice have the stage hashes of S13
+and ECO 9 and gave their figures exactly. The top, T21, is the first top built from synthesis with S13's views, the
+pins level with ``u_slice0``, the input branches and the repair stage that repairs slew after hold repair. Its repair
+stage read::
+
+    repair_routed: before setup -11.8 ps, hold -4.2 ps, 0 slew violations
+    repair: core_clk window 35.4 ps before
+    repair: core_clk port register window 9.0 ps (aim 25.0 ps) and port skew 5.9 ps expected after 2 changes
+    repair: ring_clk window 42.2 ps before
+    repair: ring_clk port register window 8.9 ps (aim 25.0 ps) and port skew 36.5 ps expected after 3 changes
+    repair: 35 slice inputs over 120.0 ps, 52 repeaters
+    repair_routed: 320 cells added or resized, 6 cells moved, 645 nets with a new global route
+
+Setup repair left +23.0 ps, and after the second detailed route the flow's final report read +16.6 ps and no slew
+violator. The sign-off runs gave::
+
+    SIGNOFF PASS tiler_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS tiler_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL jimma_tiler (not signed off): 29 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt
+    SIGNOFF FAIL jimma_tiler_eco (not signed off): 30 passed; failed: sdc; not applicable: antenna, rebuilt, faults
+
+Neither failure was in the design. The top's two checks failed only on their own pending rows, which T19b had left::
+
+    fail pending/*: nothing fails under the pending row jimma_tiler:electrical: remove the row
+    fail pending/*: nothing fails under the pending row jimma_tiler:slack: remove the row
+
+The ECO top's configuration still gave ``scan_out`` the east edge's 535 ps in ``func``, which the base configuration
+had dropped in favour of the west edge's 480 ps, as the constraints give it::
+
+    fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: [0, 0.48] ns against the mean clock arrival at SS (min at most 0, max at least 0.535)
+
+Commit 93db6ec removes the three pending rows that the release closes (the top's slews, load and setup, and flat
+timing) and gives the ECO top's ``scan_out`` 480 ps. Neither file is an input of any stage hash, so both top release
+runs were repeated in the same clone at 93db6ec on the release's databases, as release 1.0 did for its ECO top::
+
+    SIGNOFF PASS jimma_tiler: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS jimma_tiler_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both are release runs, with setup +16.6 ps at SS, hold +5.6 ps at FF and port skew 28.7 ps, and the top's run also
+planted its ``slow_slice_clock`` fault, which flat timing caught.
+
+The own scripts passed at both revisions: scan shift through all 17 chains, four-state reset, targets, and flat
+timing in ``func`` and ``shift`` at SS and FF. The workload at three setup slots gave 4.000 appends a cycle. The
+clock-wire comparison failed as listed (503 of 723 clock nets moved), and every own check failed on its bad input
+as it should. The hand-off views of both levels of both revisions were written and checked. Flat timing read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Flat setup WNS
+     - Flat hold WNS SS, FF
+     - ``core_clk`` window SS, FF
+     - ``ring_clk`` window SS, FF
+   * - Base
+     - +16.6 ps
+     - +18.9, +5.0 ps
+     - 8.6, 12.6 ps
+     - 14.4, 8.7 ps
+   * - ECO
+     - +11.4 ps
+     - +18.8, +5.1 ps
+     - 8.4, 12.7 ps
+     - 14.4, 8.8 ps
+
+The narrowest window margin is 15.6 ps (``ring_clk`` at SS), against 3.2 ps in release 1.1. The worst flat hold
+paths are inside the slices, on scan inputs of the setup slots, and equal the slice's own sign-off figures. Over the
+36 nets into ``u_slice0``'s scan, reset and ring inputs, measured on the final databases with a short OpenDB script
+that walks back from each pin through the buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wire
+     - Scan input nets
+     - Repeaters
+     - Other buffers
+   * - T18 (release 1.1)
+     - 4,758 um
+     - 186 to 257 um
+     - 39
+     - 39
+   * - T21 (release 1.2)
+     - 3,529 um
+     - 129 to 143 um
+     - 47
+     - 30
+
+The top's hold is +5.6 ps at FF (+3.4 ps in T18) and its port skew 28.7 ps (40.2 ps). A second clean run of
+93db6ec was started after the first ended; it is not part of this record.

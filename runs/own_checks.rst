@@ -119,10 +119,21 @@ cannot be limited with ``--only``, so the top's fault was run once with its ``re
 copy of the configuration. Scan shift and the flow check now have one make target for each level, so that a fault
 in the slice runs only the slice's check.
 
+Release 1.2
+-----------
+
+The clean ``make -k -j3 signoff`` of release 1.2 ran ``make check-cases`` on its own build (slice S13, top T21), and
+every case passed with the lines above, the routed ones at the new outline. ``make clock-wires-case`` moved one
+wire of ``clknet_macro_2`` on a copy of S13 and the comparison failed as expected::
+
+    clock_wires: clknet_macro_2: 6 of 6 base shapes moved or gone, first (M2 47340 95076 47430 95094)
+    clock_wires: FAIL (1 of 723 clock nets differ from the base)
+
+The release runs planted the faults: ``faults 3 of 3 items passed`` for the slice and ``1 of 1`` for the top,
+whose ``slow_slice_clock`` runs only in release runs.
+
 Not done
 --------
 
-* The clock-wire comparison (``tests/clock_wires``) is not in the project yet. ``make case-clock-wires`` fails
-  saying so, and it is not part of ``make check-cases``.
 * The four-state reset and the setup slots have no sign-off fault. Their cases need no routed build.
-* The ECO configurations carry no faults, and no whole sign-off or release run has been made with the new entries.
+* The ECO configurations carry no faults.

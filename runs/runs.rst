@@ -349,7 +349,7 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
    * - S13
      - ``tiler_slice``
      - GDS, S11's route with the repair stage reading the parasitics for each corner; whole sign-off run, SIGNOFF PASS,
-       record renewed
+       record renewed; rebuilt from a clean checkout in release 1.2 with the same figures
      - +17.1
      - 0
      - +5.0
@@ -368,7 +368,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - Closure runs (top pin plan and input branch)
    * - ECO 9
      - ``tiler_slice`` second revision
-     - GDS on S13, every net routed again; whole sign-off run, SIGNOFF PASS
+     - GDS on S13, every net routed again; whole sign-off run, SIGNOFF PASS; rebuilt from a clean checkout in
+       release 1.2 with the same figures
      - +11.4
      - 0
      - +5.1
@@ -385,6 +386,16 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 25,165
      -
      - ECO route on held wires (third attempt)
+   * - T21
+     - ``jimma_tiler``
+     - GDS on S13 from synthesis, built in release 1.2 from a clean checkout; whole sign-off run, SIGNOFF PASS, flat
+       timing passes
+     - +16.6
+     - 0
+     - +5.6
+     - 32,253
+     - 4,557
+     - Closure runs (release 1.2)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -392,5 +403,6 @@ T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering
 The placed pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
-flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` from run S13,
-``tiler_slice_eco_route.png`` from ECO try 4 and ``jimma_tiler_route.png`` from run T19b (1,600 pixels wide).
+flow's own final picture of the whole layout, scaled with ImageMagick, all three from release 1.2:
+``tiler_slice_route.png`` (S13), ``tiler_slice_eco_route.png`` (ECO 9) and ``jimma_tiler_route.png`` (T21, 1,600
+pixels wide).

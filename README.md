@@ -6,76 +6,85 @@ behind each bin's depth bound, and streams each bin's list front to back to one 
 ASAP7 at 937.5 MHz as one top, `jimma_tiler`, and four copies of one hardened slice, `tiler_slice`, with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and placement scripts.
 
-![Routed top (run T19b): west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
+![Routed top (release 1.2, run T21): west region with the buffer macros, four slices, east column](runs/images/jimma_tiler_route.png)
 
-Release 1.1 is one `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder at
-commit b33170e (below). Both levels of both revisions give `SIGNOFF PASS` in its release runs of `signoff`, and the
-project's own scripts (scan shift, four-state reset, setup slots, targets and flat timing over both levels) pass at
-both revisions, so that release is signed off. Every figure in the targets table comes from it.
-
-Main has changed since release 1.1 in its floorplan, pin, clock-tree, repair and constraint scripts, its own checks
-and their bad inputs (Since release 1.1, below). Release 1.2 has not been run yet, so main itself is not signed off,
-and signoff/pending lists what its latest runs leave open.
+Release 1.2 is one `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder at
+commit e6a3002. Its two top-level release runs were then repeated on its databases at commit 93db6ec, which removes
+stale pending rows and corrects one port budget in the ECO top's configuration (below). Both levels of both
+revisions give `SIGNOFF PASS` in release runs of `signoff` on these databases. The project's own scripts also pass at
+both revisions: scan shift, four-state reset, setup slots, targets and flat timing over both levels. Release 1.2 is
+therefore signed off at both levels of both revisions, with one item open in signoff/pending. The ECO routes every
+signal net again, so its clock nets do not keep the base's wires, and the clock-wire comparison fails after three
+attempts to keep them (ECO route, below). Every figure in the targets table comes from release 1.2.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
 
 ## Targets and results
 
-Base revision: slice run S10 and top run T18 on it. ECO revision: ECO try 4 on S10 with the unchanged top T18
-(runs/closure.rst, ECO route). Every figure is from release 1.1, which rebuilt these runs with the same stage
-hashes. Timing is at SS (setup) and at SS and FF (hold) with extracted parasitics, 5% OCV and 32 ps setup and 8 ps
-hold uncertainty.
+Base revision: slice run S13 and top run T21 on it. ECO revision: ECO 9 on S13 with the unchanged top T21. Timing is
+at SS (setup) and at SS and FF (hold) with extracted parasitics, 5% OCV and 32 ps setup and 8 ps hold uncertainty.
 
 | Target | Limit | Base | ECO | Run |
 |---|---|---|---|---|
 | Appends per cycle (workload) | >= 3.9 | 4.00, also 4.000 at three setup slots | 4.00 | bench `+test=workload`; setup-slots script |
 | Readout words per cycle (workload) | >= 0.95 | 0.997 | 0.997 | bench `+test=workload` |
-| Slice setup | >= 0 | +8.0 ps | +4.1 ps | sign-off |
-| Slice hold, SS and FF | >= 0 | +3.8 ps | +3.8 ps | sign-off |
-| Top setup | >= 0 | +7.6 ps | +7.6 ps | sign-off |
-| Top hold, SS and FF | >= 0 | +3.4 ps | +3.4 ps | sign-off |
-| Port register skew | 53.3 ps (5% of the period) | slice 22.8 ps, top 40.2 ps | slice 23.2 ps, top 40.2 ps | sign-off |
+| Slice setup | >= 0 | +17.1 ps | +11.4 ps | sign-off |
+| Slice hold, SS and FF | >= 0 | +5.0 ps | +5.1 ps | sign-off |
+| Top setup | >= 0 | +16.6 ps | +16.6 ps | sign-off |
+| Top hold, SS and FF | >= 0 | +5.6 ps | +5.6 ps | sign-off |
+| Port register skew | 53.3 ps (5% of the period) | slice 38.0 ps, top 28.7 ps | slice 39.2 ps, top 28.7 ps | sign-off |
 | Slew, capacitance | Liberty and 320 ps | pass at both levels | pass at both levels | sign-off |
-| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 25.4 ps (SS), 26.8 ps (FF); `ring_clk` 21.1 ps, 23.6 ps | 25.4, 26.8, 21.2, 23.6 ps | flat-timing script |
-| Flat setup, flat hold over both levels | >= 0 | +7.6 ps; +3.4 ps | +7.6 ps; +3.4 ps | flat-timing script |
+| Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 8.6 ps (SS), 12.6 ps (FF); `ring_clk` 14.4 ps, 8.7 ps | 8.4, 12.7, 14.4, 8.8 ps | flat-timing script |
+| Flat setup, flat hold over both levels | >= 0 | +16.6 ps; +5.0 ps | +11.4 ps; +5.1 ps | flat-timing script |
 | SLVT share | <= 28% of cells | 0% at both levels | 0% | targets script |
-| Slice utilisation (routed) | 52% +/- 2 points | 53.7% | 54.0% | targets script |
-| Outline | slice <= 9,300 um2, top <= 56,000 um2, 5:1 strip | 9,017 um2; 54,583 um2, 534.8 x 102.1 um (5.24:1) | unchanged | sign-off, targets script |
+| Slice utilisation (routed) | 52% +/- 2 points | 51.8% | 52.1% | targets script |
+| Outline | slice <= 9,300 um2, top <= 56,000 um2, 5:1 strip | 9,263.5 um2 (95.04 x 97.47 um); 55,918.6 um2, 536.5 x 104.2 um (5.15:1) | unchanged | sign-off, targets script |
 | Channels between slices | <= 12 um | 5.6 um | unchanged | targets script |
-| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.44%, 1.17% | 0.44%, 1.17% | sign-off |
+| Static IR drop (worst rail) | slice 1.0%, top 2.0% | 0.42%, 1.13% | 0.42%, 1.13% | sign-off |
 | Routing, DRC, LVS | clean | clean at both levels | clean at both levels | sign-off |
 | Antenna | no violation | not applicable: the kit has no antenna rules | not applicable | sign-off (N/A) |
 | Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | pass at both levels | own scripts |
-| ECO cells moved | <= 250 | - | 1 (262 added, 128 removed, 6 resized) | sign-off of `tiler_slice_eco` |
+| ECO cells moved | <= 250 | - | 0 (265 added, 128 removed, none resized) | sign-off of `tiler_slice_eco` |
+| ECO clock nets with the base's wires | all (frozen clock tree) | - | 220 of 723, open in signoff/pending | clock-wire script |
 
-The block holds 133,109 placed cells (32,621 at the top and 25,122 in each slice), against the requirements' figure of
+The block holds 132,365 placed cells (32,253 at the top and 25,028 in each slice), against the requirements' figure of
 about 107,000. The top keeps the edge functions of four bins and their next values in registers so that the walker
 meets the clock, which the first estimate left out (specification, Size).
 
-## Release 1.1
+## Release 1.2
 
-`make -k -j3 signoff SIGNOFF_FLAGS=--release` ran from 04:00 to 06:47 in a fresh clone of commit b33170e with
-an empty build folder, next to a read-only copy of the lock. It built both levels of both revisions to GDS, ran the
-four sign-off runs as release runs, the project's own scripts at both revisions and the hand-off views:
+`make -k -j3 signoff SIGNOFF_FLAGS=--release` ran from 21:00 to 23:47 in a fresh clone of commit e6a3002 with an
+empty build folder, next to a read-only copy of the lock. It built both levels of both revisions to GDS, ran the four
+sign-off runs as release runs, the project's own scripts at both revisions, their bad inputs and the hand-off views.
+The slice and the ECO slice rebuilt S13 and ECO 9 with the same stage hashes and figures. The top, T21, was built
+from synthesis. Its release run failed slack and electrical only on two pending rows that nothing failed under any
+more, and the ECO top's failed sdc on a `scan_out` budget of 535 ps, where the constraints give the west edge's
+480 ps. Commit 93db6ec fixes both files, which no stage hash reads, and both top release runs were repeated on the
+same databases:
 
 | Configuration | Verdict | Setup | Hold | Other figures |
 |---|---|---|---|---|
-| `tiler_slice` | SIGNOFF PASS, 29 checks | +8.0 ps | +3.8 ps | 25,122 cells, port skew 22.8 ps, IR 0.44% |
-| `jimma_tiler` | SIGNOFF PASS, 30 checks | +7.6 ps | +3.4 ps | 32,621 cells, port skew 40.2 ps, IR 1.17% |
-| `tiler_slice_eco` | SIGNOFF PASS, 30 checks | +4.1 ps | +3.8 ps | 262 cells added, 1 moved, 11,764 nets rerouted |
-| `jimma_tiler_eco` | SIGNOFF PASS, 31 checks | +7.6 ps | +3.4 ps | T18's database with the ECO slice, 183.6 mW |
+| `tiler_slice` | SIGNOFF PASS, 30 checks | +17.1 ps | +5.0 ps | 25,028 cells, port skew 38.0 ps, IR 0.42% |
+| `jimma_tiler` | SIGNOFF PASS, 31 checks | +16.6 ps | +5.6 ps | 32,253 cells, port skew 28.7 ps, IR 1.13% |
+| `tiler_slice_eco` | SIGNOFF PASS, 30 checks | +11.4 ps | +5.1 ps | 265 cells added, 0 moved, 10,845 nets rerouted |
+| `jimma_tiler_eco` | SIGNOFF PASS, 31 checks | +16.6 ps | +5.6 ps | T21's database with the ECO slice, 183.5 mW |
 
-Own scripts: scan shift through all 17 chains, four-state reset, targets and flat timing in both modes at SS and FF
-pass at both revisions, and the workload at three setup slots (4.000 appends a cycle) passes on the base RTL. The hand-off views of both levels of both
-revisions were written and checked (doc/integration.rst, Hand-off views). The run is recorded in runs/closure.rst
-(Release 1.1).
+The run is recorded in runs/closure.rst (Release 1.2). Against release 1.1:
 
-Release 1.0 (commit 168d3ab, top run T15) passed the four sign-off runs but not flat timing, which missed setup on
-`scan_in[10]` into `u_slice0` and the 30 ps clock arrival windows. Runs T17 (repeaters on slow top nets into the
-slices) and T18 (clock buffers resized against the window) closed both (runs/closure.rst).
-
-## Since release 1.1
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Slice outline | 94.608 x 95.31 um, 9,017 um2 | 95.04 x 97.47 um, 9,263.5 um2 |
+| Slice utilisation, routed | 53.7%, ECO 54.0% | 51.8%, ECO 52.1% |
+| Top outline | 534.8 x 102.1 um (5.24:1) | 536.5 x 104.2 um (5.15:1), 55,918.6 um2 |
+| Nets into `u_slice0`'s scan, reset and ring inputs | 4,758 um of wire, 39 repeaters and 39 other buffers | 3,529 um, 47 repeaters and 30 other buffers |
+| Flat window `core_clk` at SS, FF (margin to 30 ps) | 25.4, 26.8 ps (4.6, 3.2 ps) | 8.6, 12.6 ps (21.4, 17.4 ps) |
+| Flat window `ring_clk` at SS, FF (margin) | 21.1, 23.6 ps (8.9, 6.4 ps) | 14.4, 8.7 ps (15.6, 21.3 ps) |
+| Slice setup, hold | +8.0, +3.8 ps | +17.1, +5.0 ps |
+| Top setup, hold | +7.6, +3.4 ps | +16.6, +5.6 ps |
+| Top port skew | 40.2 ps | 28.7 ps |
+| ECO slice setup, hold | +4.1, +3.8 ps | +11.4, +5.1 ps |
+| ECO nets routed again, clock nets with the base's wire | 11,764; 178 of 710 | 10,845; 220 of 723 |
 
 These scripts changed after release 1.1, and none of the changes touches the RTL:
 
@@ -84,30 +93,12 @@ These scripts changed after release 1.1, and none of the changes touches the RTL
 | Slice outline from the frozen RTL's routed cell area at 52%, 95.04 x 97.47 um, and the top around it | `flow/*/floorplan.mk` | runs/closure.rst, Slice outline at 52% (run S11) |
 | Top's scan inputs, resets and ring inputs level with `u_slice0`'s pins; ring input registers start at their pins | `flow/jimma_tiler/pins.tcl`, `place_before.tcl` | Top pin plan and input branch (run T19) |
 | An input branch in each clock tree, from mid-strip back to the input strip; the repair step aims at a 25 ps window | `flow/jimma_tiler/cts.tcl`, `cts.mk`, `repair.tcl` | same |
-| `scan_enable` timed in `shift` with the tester's budget; synchroniser bounds on data pins only; `scan_out` at the west edge's 480 ps | `constraints/*.sdc`, `signoff/jimma_tiler.toml`, `tests/flat_timing` | Scan enable timed in shift |
-| Repair stage reads the parasitics for each corner and repairs slew again after hold repair; the top repairs to 20 ps of setup and 15% of slew | `flow/scripts/repair_routed.tcl`, `flow/jimma_tiler/repair.tcl` | Top pin plan and input branch (run T19) |
+| `scan_enable` timed in `shift` with the tester's budget; synchroniser bounds on data pins only; `scan_out` at the west edge's 480 ps | `constraints/*.sdc`, `signoff/*.toml`, `tests/flat_timing` | Scan enable timed in shift; Release 1.2 |
+| Repair stage reads the parasitics for each corner, keeps 20 ps of setup and 15% of slew at the top, and repairs slew and load again after hold repair with the delay cells barred | `flow/scripts/repair_routed.tcl`, `flow/jimma_tiler/repair.tcl` | Top pin plan and input branch (runs T19 and T19b); Release 1.2 |
 | Bad inputs for every own check, in `tests/cases/`, with `make check-cases` and sign-off faults; the setup-slots script judges its figures | `tests/`, `signoff/*.toml` | runs/own_checks.rst |
 | Clock-wire comparison of the ECO slice against the base | `tests/clock_wires`, `eco/eco.mk` | runs/eco_route.rst |
 
-The latest runs of main against release 1.1. S13 is the slice at its new outline, and T19b repeats T19's repair stage
-on T19's route stage with S13's views, by hand, so release 1.2 will route the top again from synthesis. T19b failed
-four slews, one load and setup by 0.1 ps. The worst slews sit behind a delay cell that the repair stage's hold repair
-left on a 126 um wire. The repair stage now repairs slew after hold; that change has not been run (runs/closure.rst).
-
-| Figure | Release 1.1 | Main, latest runs |
-|---|---|---|
-| Slice outline | 94.608 x 95.31 um, 9,017 um2 | 95.04 x 97.47 um, 9,263 um2 |
-| Slice utilisation, routed | 53.7%, ECO 54.0% | 51.8% (S13), ECO 52.1% (ECO 9) |
-| Top outline | 534.8 x 102.1 um (5.24:1) | 536.5 x 104.2 um (5.15:1), 55,919 um2 |
-| Nets into `u_slice0`'s scan, reset and ring inputs | 4,758 um of wire, 39 repeaters and 39 other buffers (T18) | 3,467 um, 49 repeaters and 30 other buffers (T19b) |
-| Flat window `core_clk` at SS, FF (margin to 30 ps) | 25.4, 26.8 ps (4.6, 3.2 ps) | 11.8, 13.5 ps (18.2, 16.5 ps) (T19b) |
-| Flat window `ring_clk` at SS, FF (margin) | 21.1, 23.6 ps (8.9, 6.4 ps) | 11.0, 13.9 ps (19.0, 16.1 ps) (T19b) |
-| Slice setup, hold | +8.0, +3.8 ps | +17.1, +5.0 ps, SIGNOFF PASS (S13) |
-| Top setup, hold | +7.6, +3.4 ps | -0.1, +4.6 ps, four slews and one load over (T19b) |
-| Top port skew | 40.2 ps | 27.4 ps (T19b) |
-| ECO slice setup, hold | +4.1, +3.8 ps | +11.4, +5.1 ps, SIGNOFF PASS (ECO 9) |
-| ECO nets routed again, clock nets with the base's wire | 11,764; 178 of 710 | 10,845; 220 of 723 (ECO 9) |
-| ECO at the top (`jimma_tiler_eco`) | SIGNOFF PASS | not run on main |
+### ECO route
 
 A route that keeps the untouched wires in the ECO was tried three times (runs/eco_route.rst). Routing only the
 touched nets over ordinary kept wires stopped on pins of untouched nets (DRT-1231). Holding every untouched net as a
@@ -115,7 +106,16 @@ special net kept every clock wire, but its first sign-off run (S12) lost the hel
 repair stage's extraction writes every wire again without them. With the patches kept (ECO 10 on S13) it routed 581
 nets again and kept 719 of 723 clock nets identical, but its sign-off run failed routing, DRC and LVS on shorts and
 spacing against held wires, which the detailed router does not check. The flow therefore still routes every net
-again after the ECO and the repair stage, the ECO's clock nets get new wires, and the clock-wire check fails on it.
+again after the ECO and the repair stage, the ECO's clock nets get new wires (503 of 723 in release 1.2), and the
+clock-wire check fails on it. The sign-off command's frozen check, which holds the ECO slice's ports, pins, outline
+and clock tree to the base's, passes.
+
+### Earlier releases
+
+Release 1.1 (commit b33170e, slice S10, top T18, ECO try 4) passed the four sign-off runs and the own scripts in one
+clean run, with the slice at 53.7% and flat windows 3.2 ps inside their bound (runs/closure.rst, Release 1.1).
+Release 1.0 (commit 168d3ab, top run T15) passed the four sign-off runs but not flat timing, which missed setup on
+`scan_in[10]` into `u_slice0` and the 30 ps clock arrival windows.
 
 ## Layout of the repository
 
