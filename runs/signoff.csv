@@ -2,35 +2,35 @@ name,figure,value
 jimma_tiler,bench_appends_per_cycle,4
 jimma_tiler,bench_cycles,8910
 jimma_tiler,bench_readout_per_cycle,0.997
-jimma_tiler,cell_area_um2,4578.95
+jimma_tiler,cell_area_um2,4557.36
 jimma_tiler,core_area_um2,55628.9
 jimma_tiler,die_area_um2,55918.6
 jimma_tiler,excepted_endpoints,472
 jimma_tiler,exceptions,7
-jimma_tiler,hold_slack_ns,0.004562
+jimma_tiler,hold_slack_ns,0.005617
 jimma_tiler,max_delays_ns,1
 jimma_tiler,period_ns,1.06667
-jimma_tiler,power_mw,183.316
-jimma_tiler,setup_slack_ns,-8.7e-05
+jimma_tiler,power_mw,183.233
+jimma_tiler,setup_slack_ns,0.016639
 jimma_tiler,synth_cells,29771
 jimma_tiler,timed_endpoints,27852
-jimma_tiler,wire_length_um,238542
+jimma_tiler,wire_length_um,234272
 jimma_tiler_eco,bench_appends_per_cycle,4
 jimma_tiler_eco,bench_cycles,8910
 jimma_tiler_eco,bench_readout_per_cycle,0.997
-jimma_tiler_eco,cell_area_um2,4578.95
+jimma_tiler_eco,cell_area_um2,4557.36
 jimma_tiler_eco,core_area_um2,55628.9
 jimma_tiler_eco,die_area_um2,55918.6
 jimma_tiler_eco,excepted_endpoints,472
 jimma_tiler_eco,exceptions,7
-jimma_tiler_eco,hold_slack_ns,0.004562
+jimma_tiler_eco,hold_slack_ns,0.005617
 jimma_tiler_eco,max_delays_ns,1
 jimma_tiler_eco,period_ns,1.06667
-jimma_tiler_eco,power_mw,183.567
-jimma_tiler_eco,setup_slack_ns,-8.7e-05
+jimma_tiler_eco,power_mw,183.485
+jimma_tiler_eco,setup_slack_ns,0.016639
 jimma_tiler_eco,synth_cells,29771
 jimma_tiler_eco,timed_endpoints,27852
-jimma_tiler_eco,wire_length_um,238542
+jimma_tiler_eco,wire_length_um,234272
 tiler_slice,bench_appends_per_cycle,4
 tiler_slice,bench_cycles,8910
 tiler_slice,bench_readout_per_cycle,0.997
