@@ -756,5 +756,4 @@ that walks back from each pin through the buffers:
 The top's hold is +5.6 ps at FF (+3.4 ps in T18) and its port skew 28.7 ps (40.2 ps). runs/signoff.csv held T19b's
 figures for both tops (setup -0.09 ps), which the record check's tolerance still let pass. Two ``--record`` runs of
 the figure checks on the release databases (bench, size, placement, routing, power, slack, constrained, exceptions)
-renewed both tops' rows from T21, and the slices' rows, written from S13 and ECO 9, already equal the release's. A second clean run of
-93db6ec was started after the first ended; it is not part of this record.
+renewed both tops' rows from T21, and the slices' rows, written from S13 and ECO 9, already equal the release's.
