@@ -2,7 +2,19 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-BUILD := build/flow
+
+# Speed grade: base (937.5 MHz) or 1067 (1066.7 MHz). A grade other than the
+# base has its own flow configurations (flow/LEVEL_GRADE), sign-off
+# configurations and build folders, and the constraints take its period and
+# budgets from constraints/budgets_GRADE.tcl.
+GRADE ?= base
+GRADE_SUFFIX := $(if $(filter base,$(GRADE)),,_$(GRADE))
+GRADE_BUDGETS := constraints/budgets_$(GRADE).tcl
+ifeq ($(wildcard $(GRADE_BUDGETS)),)
+  $(error no speed grade $(GRADE): $(GRADE_BUDGETS) is missing)
+endif
+
+BUILD := build/flow$(GRADE_SUFFIX)
 SLICE := $(BUILD)/tiler_slice
 TOP := $(BUILD)/jimma_tiler
 SLICE_RESULTS := $(SLICE)/results/asap7/tiler_slice/base
@@ -12,6 +24,12 @@ TOP_RESULTS := $(TOP)/results/asap7/jimma_tiler/base
 # no scan twin, and leaving it out makes every flop a DFFHQN.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
+# The 1066.7 MHz grade loads SLVT as well, which only its setup repair may
+# use (SETUP_REPAIR_CELLS).
+ifeq ($(GRADE),1067)
+  DONT_USE += *_ASAP7_75t_SL
+endif
+
 # The top reads the slice's views of one stage: the final ones in the full
 # flow, and the placed ones where the slice is only placed, as in CI.
 SLICE_VIEW_SOURCE ?= 6_final
@@ -19,7 +37,7 @@ SLICE_VIEW_SOURCE ?= 6_final
 # The flow's targets go one at a time: a stage names several of them in one
 # call, and they have no order between them, so make -j would run them at once.
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(GRADE_SUFFIX)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) \
   SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
@@ -47,25 +65,31 @@ TOP_RTL := rtl/tiler_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv 
   rtl/jimma_tiler.sv $(wildcard rtl/top_*.sv)
 COMMON_FLOORPLAN := flow/scripts/pins.tcl flow/scripts/scan_replace.tcl
 COMMON_PLACE := flow/scripts/global_place_done.tcl flow/scripts/connect_supplies.tcl \
-  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
+  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/setup_repair.tcl \
+  flow/scripts/report_place.tcl
 COMMON_CTS := $(wildcard flow/scripts/cts_*.tcl)
 COMMON_ROUTE := $(wildcard flow/scripts/route_*.tcl)
 COMMON_REPAIR := flow/scripts/repair_routed.tcl
 
+# A grade's own files of a level and stage, which its configuration reads
+# after the base's
+grade_files = $(if $(GRADE_SUFFIX),$(wildcard $(addprefix flow/$(1)$(GRADE_SUFFIX)/,$(2))))
+
 level_hashes = \
-  $(eval $(1)_FLOORPLAN_HASH := $(call stage_hash,flow/$(2)/floorplan.mk flow/$(2)/pins.tcl flow/$(2)/macros.tcl flow/$(2)/pdn.tcl $(COMMON_FLOORPLAN),$($(1)_SYNTH_HASH))) \
-  $(eval $(1)_PLACE_HASH := $(call stage_hash,flow/$(2)/place.mk $(wildcard flow/$(2)/place_*.tcl) $(COMMON_PLACE),$($(1)_FLOORPLAN_HASH))) \
-  $(eval $(1)_CTS_HASH := $(call stage_hash,$(wildcard flow/$(2)/cts.*) $(COMMON_CTS),$($(1)_PLACE_HASH))) \
-  $(eval $(1)_ROUTE_HASH := $(call stage_hash,$(wildcard flow/$(2)/route.*) $(COMMON_ROUTE),$($(1)_CTS_HASH))) \
-  $(eval $(1)_REPAIR_HASH := $(call stage_hash,$(wildcard flow/$(2)/repair.*) $(COMMON_REPAIR),$($(1)_ROUTE_HASH))) \
+  $(eval $(1)_FLOORPLAN_HASH := $(call stage_hash,flow/$(2)/floorplan.mk flow/$(2)/pins.tcl flow/$(2)/macros.tcl flow/$(2)/pdn.tcl $(COMMON_FLOORPLAN) $(call grade_files,$(2),floorplan.mk),$($(1)_SYNTH_HASH))) \
+  $(eval $(1)_PLACE_HASH := $(call stage_hash,flow/$(2)/place.mk $(wildcard flow/$(2)/place_*.tcl) $(COMMON_PLACE) $(call grade_files,$(2),place.mk place_*.tcl),$($(1)_FLOORPLAN_HASH))) \
+  $(eval $(1)_CTS_HASH := $(call stage_hash,$(wildcard flow/$(2)/cts.*) $(COMMON_CTS) $(call grade_files,$(2),cts.*),$($(1)_PLACE_HASH))) \
+  $(eval $(1)_ROUTE_HASH := $(call stage_hash,$(wildcard flow/$(2)/route.*) $(COMMON_ROUTE) $(call grade_files,$(2),route.*),$($(1)_CTS_HASH))) \
+  $(eval $(1)_REPAIR_HASH := $(call stage_hash,$(wildcard flow/$(2)/repair.*) $(COMMON_REPAIR) $(call grade_files,$(2),repair.*),$($(1)_ROUTE_HASH))) \
   $(eval $(1)_FINAL_HASH := $(call stage_hash,,$($(1)_REPAIR_HASH)))
 
-SLICE_SYNTH_HASH := $(call stage_hash,$(SLICE_RTL) constraints/tiler_slice.sdc flow/tiler_slice/config.mk flow/scripts/common.mk,)
+GRADE_COMMON := $(if $(GRADE_SUFFIX),$(wildcard flow/scripts/grade$(GRADE_SUFFIX).mk))
+SLICE_SYNTH_HASH := $(call stage_hash,$(SLICE_RTL) constraints/tiler_slice.sdc $(GRADE_BUDGETS) flow/tiler_slice/config.mk flow/scripts/common.mk $(GRADE_COMMON) $(call grade_files,tiler_slice,config.mk),)
 $(call level_hashes,SLICE,tiler_slice)
 SLICE_VIEWS_3_place_HASH := $(call stage_hash,flow/scripts/write_views.tcl,$(SLICE_PLACE_HASH))
 SLICE_VIEWS_6_final_HASH := $(call stage_hash,flow/scripts/write_views.tcl,$(SLICE_FINAL_HASH))
 
-TOP_SYNTH_HASH := $(call stage_hash,$(TOP_RTL) constraints/jimma_tiler.sdc flow/jimma_tiler/config.mk flow/scripts/common.mk,$(SLICE_VIEWS_$(SLICE_VIEW_SOURCE)_HASH))
+TOP_SYNTH_HASH := $(call stage_hash,$(TOP_RTL) constraints/jimma_tiler.sdc $(GRADE_BUDGETS) flow/jimma_tiler/config.mk flow/scripts/common.mk $(GRADE_COMMON) $(call grade_files,jimma_tiler,config.mk),$(SLICE_VIEWS_$(SLICE_VIEW_SOURCE)_HASH))
 $(call level_hashes,TOP,jimma_tiler)
 
 SLICE_SYNTH := $(SLICE)/stamps/synth-$(SLICE_SYNTH_HASH)
@@ -260,8 +284,8 @@ clean-flow:
 # database
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow check-cases-ci
+.PHONY: ci ci-function ci-flow ci-grade
+ci: ci-function ci-flow ci-grade check-cases-ci
 
 ci-function:
 	signoff run signoff/jimma_tiler.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_jimma_tiler
@@ -273,10 +297,18 @@ ci-flow:
 	signoff run signoff/tiler_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out build/signoff/ci_tiler_slice_early
 	signoff run signoff/jimma_tiler.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=3_place -j 4 --out build/signoff/ci_jimma_tiler_early
 
+# The 1066.7 MHz grade: the lock check of both levels, and the early checks
+# of its slice on the synthesised netlist
+ci-grade:
+	$(MAKE) GRADE=1067 slice-synth
+	signoff run signoff/jimma_tiler_1067.toml --only lock -j 4 --out build/signoff/ci_jimma_tiler_1067_lock
+	signoff run signoff/tiler_slice_1067.toml --early build/flow_1067/tiler_slice/results/asap7/tiler_slice/base/1_2_yosys.v \
+	  -j 4 --out build/signoff/ci_tiler_slice_1067_early
+
 # The project's own sign-off scripts, on the final results unless the
 # netlists, parasitics or database (TARGETS_DB, a name in the level's results
 # or a path) are named
-CHECKS := build/checks
+CHECKS := build/checks$(GRADE_SUFFIX)
 SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
@@ -315,7 +347,7 @@ targets-top:
 # SRAM views that the flow lists for the slice, and the top's SRAM view.
 flat_liberty = $(shell $(call orfs,tiler_slice) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p') \
   $(shell $(call orfs,jimma_tiler) print-MACRO_LIBS | sed -n 's/^MACRO_LIBS: //p')
-flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBERTY="$(call flat_liberty,$(1))" \
+flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBERTY="$(call flat_liberty,$(1))" GRADE_BUDGETS=$(GRADE_BUDGETS) \
   FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
   FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_SLICE_SPEF=$(SLICE_SPEF) \
   sta -no_init -exit tests/flat_timing/flat_timing.tcl
@@ -347,17 +379,27 @@ signoff: signoff-slice signoff-top signoff-own signoff-eco own-checks-eco clock-
   handoff handoff-eco
 
 signoff-slice: $(SLICE_FINAL) $(SLICE_VIEWS_6_final)
-	signoff run signoff/tiler_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice
+	signoff run signoff/tiler_slice$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice$(GRADE_SUFFIX)
 
 signoff-top: $(TOP_FINAL) signoff-slice
-	signoff run signoff/jimma_tiler.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler
+	signoff run signoff/jimma_tiler$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler$(GRADE_SUFFIX)
 
 signoff-own: $(SLICE_FINAL) $(SLICE_VIEWS_6_final) $(TOP_FINAL)
 	$(MAKE) -k own-checks check-cases
 
-# The second revision's sources and the hand-off views of both revisions
-include eco/source.mk
-include eco/eco.mk
+# The 1066.7 MHz grade from a clean checkout: both levels to GDS, their
+# sign-off runs, the project's own scripts and the hand-off views, in build
+# folders of its own. The base revision's RTL only, without the ECO.
+.PHONY: signoff-1067
+signoff-1067:
+	$(MAKE) GRADE=1067 signoff-slice signoff-top signoff-own handoff
+
+# The second revision's sources and the hand-off views of both revisions. The
+# ECO is built on the base grade only.
+ifeq ($(GRADE),base)
+  include eco/source.mk
+  include eco/eco.mk
+endif
 include flow/handoff.mk
 
 # bad inputs for the own checks

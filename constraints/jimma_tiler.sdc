@@ -16,9 +16,16 @@ if {$mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $mode"
 }
 
+# The speed grade's period and budgets come from its own file, which the flow
+# and sign-off name in GRADE_BUDGETS.
+if {![info exists ::env(GRADE_BUDGETS)] || ![file isfile $::env(GRADE_BUDGETS)]} {
+  error "GRADE_BUDGETS must name the speed grade's budget file"
+}
+source $::env(GRADE_BUDGETS)
+
 # clocks
 if {$mode eq "func"} {
-  set core_period 1066.67
+  set core_period $grade_period
 } else {
   set core_period 10000.0
 }
@@ -67,26 +74,45 @@ set ring_scan_out [get_ports {scan_out[16]}]
 
 if {$mode eq "func"} {
   # primitive input, the setup unit adjoins
-  set_input_delay {*}$core_outside -max 480 [get_ports {prim_valid prim_data* prim_last}]
+  set_input_delay {*}$core_outside -max $prim_budget [get_ports {prim_valid prim_data* prim_last}]
   set_input_delay {*}$core_outside -min 0 [get_ports {prim_valid prim_data* prim_last}]
-  set_output_delay {*}$core_outside -max 480 [get_ports prim_ready]
+  set_output_delay {*}$core_outside -max $prim_budget [get_ports prim_ready]
   set_output_delay {*}$core_outside -min 0 [get_ports prim_ready]
 
   # tile lists, the raster pipes are distant
-  set_input_delay {*}$core_outside -max 535 [get_ports tile_ready*]
+  set_input_delay {*}$core_outside -max $tile_budget [get_ports tile_ready*]
   set_input_delay {*}$core_outside -min 0 [get_ports tile_ready*]
-  set_output_delay {*}$core_outside -max 535 [get_ports {tile_valid* tile_data*}]
+  set_output_delay {*}$core_outside -max $tile_budget [get_ports {tile_valid* tile_data*}]
   set_output_delay {*}$core_outside -min 0 [get_ports {tile_valid* tile_data*}]
 
   # Scan ports carry nothing in functional mode, but the last flop of each
-  # chain still drives its output. They take the budget of their edge, which
-  # is the west edge for both.
-  set_input_delay {*}$core_outside -max 480 $core_scan_in
-  set_input_delay {*}$core_outside -min 0 $core_scan_in
-  set_output_delay {*}$core_outside -max 480 $core_scan_out
+  # chain still drives its output, which lies on the west edge with the
+  # inputs. The chains end on top registers in the west region.
+  set_output_delay {*}$core_outside -max $prim_budget $core_scan_out
   set_output_delay {*}$core_outside -min 0 $core_scan_out
-  set_input_delay {*}$core_outside -max 480 [get_ports scan_enable]
-  set_input_delay {*}$core_outside -min 0 [get_ports scan_enable]
+  if {$scan_func_budget eq "edge"} {
+    set_input_delay {*}$core_outside -max $prim_budget $core_scan_in
+    set_input_delay {*}$core_outside -min 0 $core_scan_in
+    set_input_delay {*}$core_outside -max $prim_budget [get_ports scan_enable]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_enable]
+  } elseif {$scan_func_budget eq "shift"} {
+    set_input_delay {*}$core_outside -max 4000 $core_scan_in
+    set_input_delay {*}$core_outside -min 0 $core_scan_in
+    set_input_delay {*}$core_outside -max 4000 [get_ports scan_enable]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_enable]
+
+    # The scan inputs run across the west region to u_slice0, and no register
+    # captures them while scan_enable is 0. Sign-off's equivalence check,
+    # with scan_enable held at 0, proves that: the netlists match the RTL,
+    # where scan_in reaches no register. Their setup check moves to the edge
+    # that shift timing would use, so that the long wire is held to the
+    # tester's budget only. Hold stays at the launch edge.
+    set shift_cycles [expr {int(ceil($ring_period / $core_period))}]
+    set_multicycle_path -setup $shift_cycles -from $core_scan_in
+    set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $core_scan_in
+  } else {
+    error "scan_func_budget must be edge or shift, not $scan_func_budget"
+  }
 } else {
   # the tester, at 100 MHz
   set tester_inputs [get_ports {prim_valid prim_data* prim_last tile_ready* scan_enable}]
@@ -114,7 +140,7 @@ set_output_delay {*}$ring_outside -min 0 [concat $ring_outputs $ring_scan_out]
 # Both resets assert asynchronously into their reset synchronisers, and
 # core_rst_n also gates prim_ready directly, so that no transfer is accepted
 # at the first edge after it falls. The bound covers both, from the pin.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 
 # Release is synchronised inside, so the reset pins have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
@@ -130,10 +156,10 @@ if {!$mode_named} {
 # Configuration and status words cross by a four-phase handshake. The word
 # waits in its hold register, and the destination loads it only after the
 # request has passed a two-flop synchroniser, at least one core_clk period
-# later. Bounding the word at 1.0 ns, below that period, keeps it ahead.
+# later. Bounding the word below that period (crossing_bound) keeps it ahead.
 set crossing_hold [get_cells *.hold*]
 set crossing_load [get_cells *.destination_data*]
-set_max_delay 1000 -ignore_clock_latency -from $crossing_hold -to $crossing_load
+set_max_delay $crossing_bound -ignore_clock_latency -from $crossing_hold -to $crossing_load
 
 # The loading register samples the word only while it is held still, so the
 # hold check between the clocks has no meaning.
@@ -145,7 +171,7 @@ set_false_path -hold -from $crossing_hold -to $crossing_load
 # counted. The stage's scan enable and scan input are timed as in any flop.
 set synchroniser_cells [get_cells {*.u_request_sync.first_stage* *.u_acknowledge_sync.first_stage*}]
 set synchroniser_inputs [get_pins -of_objects $synchroniser_cells -filter "lib_pin_name == D"]
-set_max_delay 1000 -ignore_clock_latency -to $synchroniser_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -to $synchroniser_inputs
 
 # A synchroniser input may change at any time relative to its clock, which is
 # what the second stage is there for, so it has no hold check.

@@ -16,9 +16,16 @@ if {$mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $mode"
 }
 
+# The speed grade's period and budgets come from its own file, which the flow
+# and sign-off name in GRADE_BUDGETS.
+if {![info exists ::env(GRADE_BUDGETS)] || ![file isfile $::env(GRADE_BUDGETS)]} {
+  error "GRADE_BUDGETS must name the speed grade's budget file"
+}
+source $::env(GRADE_BUDGETS)
+
 # clocks
 if {$mode eq "func"} {
-  set core_period 1066.67
+  set core_period $grade_period
 } else {
   set core_period 10000.0
 }
@@ -68,16 +75,18 @@ set_load 4 [all_outputs]
 # margin use, D = T - U - S, so that a block's own part is never longer than S.
 # Put together, 2 S + channel + skew <= T - U must hold.
 #
-#   core_clk, func: T = 1066.67, U = 32, S = 480, so D = 555 ps and
-#     T - U - 2 S = 74.67 ps remain for the 5.6 um channel (under 10 ps) and
-#     the skew between neighbouring slices. Each slice's mean lies within
-#     30 ps of the top's mean, so two slices can be 60 ps apart.
+#   core_clk, func: S is the grade's block_share. At 937.5 MHz, T = 1066.67,
+#     U = 32 and S = 480, so D = 555 ps and T - U - 2 S = 74.67 ps remain for
+#     the 5.6 um channel (under 10 ps) and the skew between neighbouring
+#     slices. Each slice's mean lies within 30 ps of the top's mean, so two
+#     slices can be 60 ps apart. At 1066.7 MHz, T = 937.5 and S = 417, so
+#     D = 488.5 ps and 71.5 ps remain for the same channel and 60 ps.
 #   core_clk, shift, and ring_clk: T = 10000, S = 4000, so D = 5968 ps
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 if {$mode eq "func"} {
-  set core_share 480.0
+  set core_share $block_share
 } else {
   set core_share 4000.0
 }
@@ -116,7 +125,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # on all its paths, the crossing ones included. The zero input delay only
 # gives its endpoints a clock.
 set_input_delay {*}$core_outside 0 [get_ports slice_id*]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports slice_id*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports slice_id*]
 
 # A tied input has no hold requirement.
 set_false_path -hold -from [get_ports slice_id*]
@@ -132,10 +141,11 @@ if {!$mode_named} {
 # The ring mirror passes each word by a four-phase handshake. The word waits
 # in its hold register, and the destination loads it only after the request
 # has passed a two-flop synchroniser, at least one core_clk period later.
-# Bounding the word at 1.0 ns, below that period, keeps it ahead of the request.
+# Bounding the word below that period (crossing_bound) keeps it ahead of the
+# request.
 set crossing_hold [get_cells *.hold*]
 set crossing_load [get_cells *.destination_data*]
-set_max_delay 1000 -ignore_clock_latency -from $crossing_hold -to $crossing_load
+set_max_delay $crossing_bound -ignore_clock_latency -from $crossing_hold -to $crossing_load
 
 # The loading register samples the word only while it is held still, so the
 # hold check between the clocks has no meaning.
@@ -147,7 +157,7 @@ set_false_path -hold -from $crossing_hold -to $crossing_load
 # counted. The stage's scan enable and scan input are timed as in any flop.
 set synchroniser_cells [get_cells {*.u_request_sync.first_stage* *.u_acknowledge_sync.first_stage*}]
 set synchroniser_inputs [get_pins -of_objects $synchroniser_cells -filter "lib_pin_name == D"]
-set_max_delay 1000 -ignore_clock_latency -to $synchroniser_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -to $synchroniser_inputs
 
 # A synchroniser input may change at any time relative to its clock, which is
 # what the second stage is there for, so it has no hold check.

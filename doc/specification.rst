@@ -385,3 +385,66 @@ The change is made as an ECO on the routed base slice, so the base revision can 
 macros, the slice's pins, the top and the clock tree stay frozen, and at most 250 existing cells of each slice move.
 The new flops are scan flops like the rest. They take their clock from existing leaves of the ``core_clk`` tree and
 join existing ``core_clk`` scan chains, so no clock buffer, clock gate or scan port is added.
+
+Speed grade 1066.7 MHz
+----------------------
+
+A phone that pairs the GPU with LPDDR5X-8533 runs the front-end clock, which is locked to the memory's command
+clock, at 1066.7 MHz (937.5 ps). The speed grade builds the base revision's RTL again for that clock, from synthesis
+to GDS at both levels, as ``tiler_slice_1067`` and ``jimma_tiler_1067``. The bench, the model, the pins, the macro
+placement, the power grid and the clock structure are the base grade's, and the ECO is not part of the grade. The
+throughput bounds per cycle stay (3.9 appends, 0.95 readout words), so the block does 13.8% more work per second.
+
+Each grade keeps its period and budgets in one file, ``constraints/budgets_base.tcl`` and
+``constraints/budgets_1067.tcl``. Both levels' constraints, the top's repair step and the flat-timing script read the
+file that the flow or sign-off names in ``GRADE_BUDGETS``, so no number below is written twice. The grade's flow
+settings sit in ``flow/tiler_slice_1067``, ``flow/jimma_tiler_1067`` and ``flow/scripts/grade_1067.mk``, which the
+base grade never reads, and ``make signoff-1067`` builds it in ``build/flow_1067``.
+
+Uncertainty, derates and corners are the base grade's. The budgets are derived as for the base grade:
+
+================================================  ===========  ===========
+Budget                                            937.5 MHz    1066.7 MHz
+================================================  ===========  ===========
+``core_clk`` period in ``func``                   1066.67 ps   937.5 ps
+``prim_*`` (45% of the period)                    480 ps       422 ps
+``tile_*`` (50% of the period)                    535 ps       470 ps
+Slice port share S                                480 ps       417 ps
+Slice port delay, the other side's part T - U - S 554.7 ps     488.5 ps
+Ring ports, and every port in ``shift``           4.0 ns       4.0 ns
+Crossing words, synchroniser inputs, resets       1.0 ns       0.9 ns
+Port register skew, sign-off's bar (5% of T)      53.3 ps      46.9 ps
+Port register skew, the top's repair aim          45 ps        41.9 ps
+Logic and wire in a one-cycle SRAM loop           745 ps       615.5 ps
+``fakeram7_256x32``, ``fakeregfile_128x64``,      1.5, 2.5,    1.71, 2.84,
+``fakeram_256x128`` power (estimates)             4 mW         4.55 mW
+================================================  ===========  ===========
+
+The slice share comes from a path between two neighbouring slices. Each block may hold its clock 30 ps off the common
+mean (W), so two neighbours can be 60 ps apart, and the channel costs under 10 ps. Then 2 S + channel + 2 W must stay
+within T - U = 905.5 ps, and S = 417 ps gives 904 ps. At the base grade the same sum was 1034.7 ps of 1066.7 ps.
+
+Every ``set_max_delay`` must stay below one core period. A crossing word is loaded at least one period after the
+synchronised request, so a word that took 0.95 ns could still be changing when it is loaded at 937.5 ps. The grade
+bounds every crossing word, synchroniser input, reset pin and ``slice_id`` at 0.9 ns, and the flat-timing script does
+the same for the slices' exceptions.
+
+The SRAM's clock-to-output does not scale with the clock, so the one-cycle loops that start at an SRAM (the readout's
+pointer chase, the bin-state read) lose the whole 129 ps: 937.5 - 240 - 50 - 32 = 615.5 ps are left for logic and wire.
+SLVT cells may make up to 28% of each level's cells, the standby-leakage limit. They are barred in synthesis and in
+every repair except setup repair, which may use them on the slow corner's failing paths only. A threshold swap keeps
+the footprint, so it costs no area. The targets script counts the share at each level, and leakage at TT and SS is
+recorded beside the base grade's.
+
+The core scan inputs in ``func`` take the shift budget, because ``scan_enable`` is held at 0 there and no register
+captures a scan input. A functional budget would hold the 187 um top wire from ``scan_in`` to ``u_slice0``, with its
+hold buffers, to 422 ps for a port that carries nothing. Their setup check moves by a multicycle path of 11 cycles,
+the first edge after the 10 ns that shift timing uses, and the hold check stays at the launch edge. The proof is
+sign-off's equivalence check, which runs with ``scan_enable`` held at 0 and shows that the netlists match the RTL,
+in which ``scan_in`` reaches no register. The chains end on top registers in the west region, so ``scan_out`` keeps
+the west edge's 422 ps. ``scan_enable`` takes the shift budget too, since it is constant in ``func``.
+
+The utilisation band (52% +/- 2 points on the routed slice) and the outline goals (9,300 um2 for the slice, 56,000 um2
+for the top, 5:1) are the base grade's. Threshold swaps add no area, so the base outline holds the grade unless
+upsizing and buffering add more than about 4% of the slice's cell area. The outline is then derived again from the
+grade's own routed cell area, inside the goals.

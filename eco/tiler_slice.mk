@@ -11,3 +11,4 @@ export VERILOG_FILES = \
   $(wildcard $(ECO_SOURCE)/rtl/slice_*.sv) \
   $(ECO_SOURCE)/rtl/tiler_slice.sv
 export SDC_FILE = $(ECO_SOURCE)/constraints/tiler_slice.sdc
+export GRADE_BUDGETS = $(ECO_SOURCE)/constraints/budgets_base.tcl

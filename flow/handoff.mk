@@ -1,7 +1,7 @@
 # Hand-off views for chip integration, one folder for each revision. The
 # Makefile includes this after its stamps, which the rules below depend on.
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 

@@ -14,10 +14,12 @@ gds = "build/flow/jimma_tiler/results/asap7/jimma_tiler/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/jimma_tiler.sdc"]
+vars = { GRADE_BUDGETS = "constraints/budgets_base.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/jimma_tiler.sdc"]
+vars = { GRADE_BUDGETS = "constraints/budgets_base.tcl" }
 
 # Drivers and loads at the ports: a mid-size buffer of the neighbouring block
 # drives each input, and each output sees a few fF of pin and wire

@@ -25,10 +25,12 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3"
 [[mode]]
 name = "func"
 sdc = ["build/eco/src/constraints/jimma_tiler.sdc"]
+vars = { GRADE_BUDGETS = "build/eco/src/constraints/budgets_base.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["build/eco/src/constraints/jimma_tiler.sdc"]
+vars = { GRADE_BUDGETS = "build/eco/src/constraints/budgets_base.tcl" }
 
 # Drivers and loads at the ports: a mid-size buffer of the neighbouring block
 # drives each input, and each output sees a few fF of pin and wire

@@ -10,10 +10,12 @@ gds = "build/flow/tiler_slice/results/asap7/tiler_slice/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tiler_slice.sdc"]
+vars = { GRADE_BUDGETS = "constraints/budgets_base.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tiler_slice.sdc"]
+vars = { GRADE_BUDGETS = "constraints/budgets_base.tcl" }
 
 # Port budgets between neighbouring blocks: each side gets 480 ps of the core
 # cycle, so the other side's part is 1066.67 - 32 - 480 = 554.67 ps; the ring

@@ -28,10 +28,12 @@ max = 250
 [[mode]]
 name = "func"
 sdc = ["build/eco/src/constraints/tiler_slice.sdc"]
+vars = { GRADE_BUDGETS = "build/eco/src/constraints/budgets_base.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["build/eco/src/constraints/tiler_slice.sdc"]
+vars = { GRADE_BUDGETS = "build/eco/src/constraints/budgets_base.tcl" }
 
 # Port budgets between neighbouring blocks, as in the base revision: each
 # side gets 480 ps of the core cycle, so the other side's part is

@@ -3,7 +3,7 @@
 # Each case runs one check on a bad input from tests/cases and passes only
 # when the check fails and prints its expected line.
 
-CASES := build/cases
+CASES := build/cases$(GRADE_SUFFIX)
 expect_failure = tests/cases/expect_failure.sh $@ $(CASES)/$(1).log
 
 .PHONY: check-cases check-cases-ci case-scan-shift case-four-state case-setup-slots case-scan-shift-routed \

@@ -167,15 +167,17 @@ foreach clock $::level_clocks {
 # The tree buffers above the port registers at either end of the window, and
 # a slice feed's pads, are resized one at a time, with the pad changes above
 # counted in. A change must narrow the worst corner's window by 0.5 ps, keep
-# port skew within 45 ps (sign-off allows 53 ps) and slow no register's clock
-# edge past the slowest one before. The window is aimed at 25 ps, which
+# port skew within the grade's aim (45 ps where sign-off allows 53.3 ps at
+# 937.5 MHz, 41.9 of 46.9 ps at 1066.7 MHz) and slow no register's clock edge
+# past the slowest one before. The window is aimed at 25 ps, which
 # leaves 5 ps of the 30 ps bound for the second detailed route.
 #
 # This runs before the pads go in, because a buffer put into a net or taken
 # out leaves the net partly unannotated and misreads its neighbours.
 set window_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set port_skew_limit 45.0
+source $::env(GRADE_BUDGETS)
+set port_skew_limit $port_skew_aim
 set window_aim 25.0
 
 proc top_registers {clock} {

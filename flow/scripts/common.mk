@@ -12,6 +12,10 @@ export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
+# The constraints take the period and port budgets of the speed grade from
+# this file. A grade's own configuration names its file instead.
+export GRADE_BUDGETS = $(ROOT)/constraints/budgets_base.tcl
+
 COMMON_RTL = \
   $(ROOT)/rtl/tiler_pkg.sv \
   $(ROOT)/rtl/clock_gate.sv \

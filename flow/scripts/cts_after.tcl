@@ -18,7 +18,8 @@ estimate_parasitics -placement
 # Setup, then hold at both corners. Every scan input needs some hold delay,
 # so hold repair may use the kit's delay cells (HBnxp67), which the platform
 # bars with all its xp cells, and more buffers than the default share.
-repair_timing_helper -setup
+source [file join [file dirname [info script]] setup_repair.tcl]
+with_setup_repair_cells {repair_timing_helper -setup}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold -max_buffer_percent 40
 

@@ -55,7 +55,8 @@ if {[env_var_exists_and_non_empty LEVEL_REPAIR_TCL]} {
 # The second detailed route routes every net again and moves slack and slew
 # a little, hence the margins.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+source [file join [file dirname [info script]] setup_repair.tcl]
+with_setup_repair_cells {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold -max_buffer_percent 40
 

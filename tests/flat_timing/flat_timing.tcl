@@ -47,8 +47,12 @@ set slice_netlist [setting FLAT_SLICE_NETLIST $results/tiler_slice/results/asap7
 set top_spef [setting FLAT_TOP_SPEF $results/jimma_tiler/results/asap7/jimma_tiler/base/6_final.spef]
 set slice_spef [setting FLAT_SLICE_SPEF $results/tiler_slice/results/asap7/tiler_slice/base/6_final.spef]
 set sdc [setting FLAT_SDC $root/constraints/jimma_tiler.sdc]
+set budgets [setting GRADE_BUDGETS {}]
+if {$budgets eq ""} {
+  stop "GRADE_BUDGETS names no budget file"
+}
 set missing {}
-foreach file [concat $liberty_files [list $top_netlist $slice_netlist $top_spef $slice_spef $sdc]] {
+foreach file [concat $liberty_files [list $top_netlist $slice_netlist $top_spef $slice_spef $sdc $budgets]] {
   if {![file isfile $file]} {
     lappend missing $file
   }
@@ -136,23 +140,26 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 set_propagated_clock [all_clocks]
 
 # The slices' own exceptions, as the slice constraints give them, once for
-# each copy. The SRAM views are typical only and take twice the derate.
+# each copy, with the grade's crossing bound. The SRAM views are typical only
+# and take twice the derate.
+source $budgets
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 foreach slice $slices {
   # Mirror words wait in their hold register until a synchronised request
-  # loads them, so 1.0 ns bounds the word and the hold check has no meaning.
+  # loads them, so the crossing bound holds the word and the hold check has
+  # no meaning.
   set crossing_hold [get_cells $slice/*.hold*]
   set crossing_load [get_cells $slice/*.destination_data*]
-  set_max_delay 1000 -ignore_clock_latency -from $crossing_hold -to $crossing_load
+  set_max_delay $crossing_bound -ignore_clock_latency -from $crossing_hold -to $crossing_load
   set_false_path -hold -from $crossing_hold -to $crossing_load
 
   # Request and acknowledge enter the other clock at a synchroniser's first
-  # stage's data pin, bounded to 1.0 ns, and may change at any time against
-  # its clock.
+  # stage's data pin, under the crossing bound, and may change at any time
+  # against its clock.
   set synchroniser_cells [get_cells "$slice/*.u_request_sync.first_stage* $slice/*.u_acknowledge_sync.first_stage*"]
   set synchroniser_inputs [get_pins -of_objects $synchroniser_cells -filter "lib_pin_name == D"]
-  set_max_delay 1000 -ignore_clock_latency -to $synchroniser_inputs
+  set_max_delay $crossing_bound -ignore_clock_latency -to $synchroniser_inputs
   set_false_path -hold -to $synchroniser_inputs
 }
 

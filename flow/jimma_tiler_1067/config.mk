@@ -1,0 +1,5 @@
+# jimma_tiler at 1066.7 MHz: the base configuration with the grade's settings
+
+GRADE_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(GRADE_LEVEL_DIR)/../jimma_tiler/config.mk
+include $(FLOW_SCRIPTS)/grade_1067.mk
