@@ -343,6 +343,15 @@ targets-slice:
 targets-top:
 	TARGETS_DB=$(TARGETS_DB) $(call orfs_run,jimma_tiler,tests/targets/targets.tcl,targets)
 
+# Standard-cell leakage of both levels at TT and SS, a figure for the record
+# beside the other grade's, one session for each corner
+.PHONY: leakage
+leakage:
+	LEAKAGE_CORNER=TC $(call orfs_run,tiler_slice,tests/targets/leakage.tcl,leakage_TC)
+	LEAKAGE_CORNER=WC $(call orfs_run,tiler_slice,tests/targets/leakage.tcl,leakage_WC)
+	LEAKAGE_CORNER=TC $(call orfs_run,jimma_tiler,tests/targets/leakage.tcl,leakage_TC)
+	LEAKAGE_CORNER=WC $(call orfs_run,jimma_tiler,tests/targets/leakage.tcl,leakage_WC)
+
 # One sta session for each corner and mode. Each corner takes the cells and
 # SRAM views that the flow lists for the slice, and the top's SRAM view.
 flat_liberty = $(shell $(call orfs,tiler_slice) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p') \
@@ -392,7 +401,7 @@ signoff-own: $(SLICE_FINAL) $(SLICE_VIEWS_6_final) $(TOP_FINAL)
 # folders of its own. The base revision's RTL only, without the ECO.
 .PHONY: signoff-1067
 signoff-1067:
-	$(MAKE) GRADE=1067 signoff-slice signoff-top signoff-own handoff
+	$(MAKE) GRADE=1067 signoff-slice signoff-top signoff-own handoff leakage
 
 # The second revision's sources and the hand-off views of both revisions. The
 # ECO is built on the base grade only.
