@@ -313,6 +313,17 @@ and LVS ran on. The logs are in ``build/handoff/work/<revision>/<level>/logs/``.
 parts of ``make -k -j3 signoff``, the logs of the base views span about 4 minutes for the slice and 16 minutes for
 the top, 13 of them for the top's LEF.
 
+Speed grade 1066.7 MHz
+----------------------
+
+The grade has the base revision's ports, pins, outline, supplies and scan chains, so everything above holds for it
+but the timing. ``make GRADE=1067 handoff`` writes its views, in the same files, into
+``build/handoff_1067/base/<level>/``, and reads them back as for the base. Its SDC files hold the grade's period and
+budgets (``constraints/budgets_1067.tcl``): 937.5 ps on ``core_clk`` in ``func``, 422 ps on ``prim_*``, 470 ps on
+``tile_*``, 488.5 ps of port delay on the slice's ``core_clk`` ports, 0.9 ns on every crossing and reset bound, and
+the shift budget with an 11-cycle setup check on the core scan inputs in ``func``. The views were written from GS2
+and GT1, whose top still misses the slew limit on one net (README, Speed grade 1066.7 MHz).
+
 ECO revision
 ------------
 

@@ -32,7 +32,9 @@ GS2: slice with registers off the branch nets
 ---------------------------------------------
 
 The step moved three registers. The repair stage read -6.9 ps before repair. Whole sign-off run: every check passes
-but ``record``, which needed the grade's first row in runs/signoff.csv.
+but ``record``, which needed the grade's first row in runs/signoff.csv. A ``--record`` run of the figure checks wrote
+it, and the whole run repeated on the same database gave ``SIGNOFF PASS tiler_slice_1067: 30 passed``. That is not a
+release run, which the grade has not had.
 
 ============================  ===========  ===========  ================
 Figure                        S13 (base)   GS1          GS2
@@ -53,3 +55,52 @@ Cell leakage, TT / SS         20.4 / 206.6 uW  -        21.1 / 210.9 uW
 
 Utilisation and the outline stay in the base grade's band, so the outline is not derived again. Leakage is the
 standard cells' alone, from ``make leakage`` (``tests/targets/leakage.tcl``), on S13 and GS2.
+
+GT1: first top
+--------------
+
+The top was built from synthesis on GS2's views with the base grade's top scripts and the grade's budgets. Placement
+ended at +0.3 ps and the tree stage at +3.0 ps on estimates after 123 resizes, 103 of them threshold swaps. The
+global-route repair found 648 failing endpoints (the prepare stage's candidate corners worst, as the estimate on T21
+had shown) and closed them to +10.2 ps. On the routed database the repair stage read -0.1 ps of setup and 2.5 ps of
+hold before repair. It narrowed the ``core_clk`` port register window from 13.4 to 10.2 ps and the ``ring_clk`` one
+from 13.0 to 9.6 ps, added 315 hold buffers and ended with 451 cells added or resized.
+
+The whole sign-off run passes every check except three:
+
+- ``record`` had no row for the grade's top yet, which a ``--record`` run of the figure checks then wrote.
+- ``levels`` read the slice's first whole run, which had failed on ``record`` alone. The slice's run was repeated
+  with its row in place.
+- ``electrical`` fails on one net at SS::
+
+      place5673/A    0.320000    0.326523   -0.006523 (VIOLATED)
+      _31790_/A      0.320000    0.326488   -0.006488 (VIOLATED)
+      wire8452/Y     0.320000    0.325810   -0.005810 (VIOLATED)
+
+  ``wire8452`` is a repeater that the first hold repair of the repair stage turned into an HB1xp67 delay cell. It
+  drives 39 um from (19.2, 69.7) um to its two loads at x = 58 um. The stage's last ``repair_design`` found the one
+  slew violation and changed nothing, because the delay cells are barred by then and it does not replace a cell by
+  one of another kind. The row stands in signoff/pending. The fix belongs in the repair stage, after its last hold
+  repair, and it has not been made or run yet.
+
+===============================  ==============  ==============
+Figure                           T21 (base)      GT1
+===============================  ==============  ==============
+Setup, SS                        +16.6 ps        +19.3 ps
+Hold, SS and FF                  +5.6 ps         +2.0 ps
+Port register skew               28.7 ps         40.0 ps
+Placed cells                     32,253          33,688
+Cell area                        4,557 um2       4,690 um2
+SLVT cells                       0               331 (1.0%)
+Power (workload, TT)             183.2 mW        207.4 mW
+IR drop                          1.13%           1.27%
+Cell leakage, TT / SS            18.4 / 185.6 uW 24.2 / 221.8 uW
+===============================  ==============  ==============
+
+Own scripts on GS2 and GT1 (``make GRADE=1067 -k own-checks check-cases``): scan shift passes at both levels (17
+chains, 563 and 1,562 cycles), the four-state reset at both levels, setup slots at three slots (4.000 appends and
+0.997 readout words per cycle), the targets script at both levels and flat timing in both modes at SS and FF. Flat
+timing read setup +9.4 ps at ``u_slice3``'s coverage sums, hold +19.3 ps at SS (a setup-slot flop in ``u_slice1``) and +2.0 ps at FF (the top's
+ring input register), and clock windows of 14.6 ps (``core_clk``) and 16.5 ps (``ring_clk``) at SS, 16.9 ps and 6.3 ps at
+FF. Every one of the seven bad-input cases failed as expected on the grade's databases. The hand-off views of both
+levels were written to ``build/handoff_1067`` and read back (``make GRADE=1067 handoff``).

@@ -396,6 +396,36 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 32,253
      - 4,557
      - Closure runs (release 1.2)
+   * - GS1
+     - ``tiler_slice_1067``
+     - GDS at 937.5 ps from synthesis; whole sign-off run fails clock slew at one flop (86.0 ps at TT) and the
+       missing record row
+     - +5.4
+     - 0
+     - +4.8
+     - 25,305
+     - 3,710
+     - Grade 1066.7 MHz: closure runs
+   * - GS2
+     - ``tiler_slice_1067``
+     - GDS at 937.5 ps, registers moved off clock branch nets; record row written, then whole sign-off run,
+       SIGNOFF PASS (not a release run)
+     - +9.4
+     - 0
+     - +4.3
+     - 25,315
+     - 3,712
+     - Grade 1066.7 MHz: closure runs
+   * - GT1
+     - ``jimma_tiler_1067``
+     - GDS at 937.5 ps on GS2 from synthesis; whole sign-off run fails slew on one net (326.5 ps), open in pending;
+       flat timing and own scripts pass
+     - +19.3
+     - 0
+     - +2.0
+     - 33,688
+     - 4,690
+     - Grade 1066.7 MHz: closure runs
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -405,4 +435,5 @@ The placed pictures in runs/images/ are saved from the placed databases by OpenR
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
 flow's own final picture of the whole layout, scaled with ImageMagick, all three from release 1.2:
 ``tiler_slice_route.png`` (S13), ``tiler_slice_eco_route.png`` (ECO 9) and ``jimma_tiler_route.png`` (T21, 1,600
-pixels wide).
+pixels wide). ``tiler_slice_1067_route.png`` (GS2) and ``jimma_tiler_1067_route.png`` (GT1) are the grade's, made the
+same way.

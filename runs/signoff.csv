@@ -15,6 +15,23 @@ jimma_tiler,setup_slack_ns,0.016639
 jimma_tiler,synth_cells,29771
 jimma_tiler,timed_endpoints,27852
 jimma_tiler,wire_length_um,234272
+jimma_tiler_1067,bench_appends_per_cycle,4
+jimma_tiler_1067,bench_cycles,8896
+jimma_tiler_1067,bench_readout_per_cycle,0.997
+jimma_tiler_1067,cell_area_um2,4690.02
+jimma_tiler_1067,core_area_um2,55628.9
+jimma_tiler_1067,die_area_um2,55918.6
+jimma_tiler_1067,excepted_endpoints,504
+jimma_tiler_1067,exceptions,9
+jimma_tiler_1067,hold_slack_ns,0.001974
+jimma_tiler_1067,max_delays_ns,0.9
+jimma_tiler_1067,multicycles,21
+jimma_tiler_1067,period_ns,0.9375
+jimma_tiler_1067,power_mw,35.6064
+jimma_tiler_1067,setup_slack_ns,0.019315
+jimma_tiler_1067,synth_cells,29771
+jimma_tiler_1067,timed_endpoints,27852
+jimma_tiler_1067,wire_length_um,242937
 jimma_tiler_eco,bench_appends_per_cycle,4
 jimma_tiler_eco,bench_cycles,8910
 jimma_tiler_eco,bench_readout_per_cycle,0.997

@@ -17,6 +17,9 @@ therefore signed off at both levels of both revisions, with one item open in sig
 signal net again, so its clock nets do not keep the base's wires, and the clock-wire comparison fails after three
 attempts to keep them (ECO route, below). Every figure in the targets table comes from release 1.2.
 
+A second speed grade builds the same RTL at 1066.7 MHz, as `tiler_slice_1067` and `jimma_tiler_1067`, with
+`make signoff-1067` in build folders of its own (Speed grade 1066.7 MHz, below). It is not signed off yet.
+
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
 
@@ -117,6 +120,51 @@ clean run, with the slice at 53.7% and flat windows 3.2 ps inside their bound (r
 Release 1.0 (commit 168d3ab, top run T15) passed the four sign-off runs but not flat timing, which missed setup on
 `scan_in[10]` into `u_slice0` and the 30 ps clock arrival windows.
 
+## Speed grade 1066.7 MHz
+
+The grade builds the base revision's RTL again for a 1066.7 MHz core clock (937.5 ps), with the same bench, model,
+pins, macro placement, power grid and clock structure (specification, Speed grade 1066.7 MHz). Its period and
+budgets are in `constraints/budgets_1067.tcl`, its flow settings in `flow/scripts/grade_1067.mk`,
+`flow/tiler_slice_1067` and `flow/jimma_tiler_1067`, and `make signoff-1067` builds it in `build/flow_1067`. SLVT is
+loaded but barred everywhere except in setup repair. The grade is not signed off. It has not had its release run
+(one clean `make signoff-1067`), and the top's whole sign-off run fails electrical on one net, which stands in
+signoff/pending.
+
+Slice run GS2 and top run GT1, both built at commit 861a919 (runs/grade_closure.rst). The base column is release 1.2.
+
+| Target | Limit at 1066.7 MHz | Grade | Base (937.5 MHz) | Run |
+|---|---|---|---|---|
+| Period | 937.5 ps | met at both levels | 1066.67 ps | sign-off |
+| Slice setup, hold (SS and FF) | >= 0 | +9.4 ps, +4.3 ps | +17.1, +5.0 ps | sign-off of GS2, SIGNOFF PASS (not a release run) |
+| Top setup, hold (SS and FF) | >= 0 | +19.3 ps, +2.0 ps | +16.6, +5.6 ps | sign-off of GT1 |
+| Top slew | 320 ps | 326.5 ps on three pins of one net, open | pass | sign-off of GT1 |
+| Port register skew | 46.9 ps, repair aim 41.9 ps | slice 32.9 ps, top 40.0 ps | 38.0, 28.7 ps | sign-off |
+| Flat setup, hold over both levels | >= 0 | +9.4 ps; +19.3 ps (SS), +2.0 ps (FF) | +16.6; +18.9, +5.0 ps | flat-timing script |
+| Flat clock windows, `core_clk` and `ring_clk`, SS and FF | 30 ps | 14.6, 16.9 ps; 16.5, 6.3 ps | 8.6, 12.6; 14.4, 8.7 ps | flat-timing script |
+| Every `set_max_delay` | <= 0.9 ns | 0.9 ns | 1.0 ns | sign-off sdc check |
+| SLVT share | <= 28% at each level | slice 0.2% (51 cells), top 1.0% (331) | 0% | targets script |
+| Slice utilisation (routed) | 52% +/- 2 points | 52.2% | 51.8% | targets script |
+| Outline | as the base grade | unchanged: 95.04 x 97.47 um, 536.5 x 104.2 um | same | targets script |
+| Static IR drop | slice 1.0%, top 2.0% | 0.48%, 1.27% | 0.42%, 1.13% | sign-off |
+| Power, workload at TT | none | slice 42.9 mW, top 207.4 mW | 38.0, 183.2 mW | sign-off |
+| Standard-cell leakage, TT and SS | none | slice 21.1, 210.9 uW; top 24.2, 221.8 uW | slice 20.4, 206.6 uW; top 18.4, 185.6 uW | `make leakage` |
+| Placed cells | none | slice 25,315, top 33,688 | 25,028, 32,253 | sign-off |
+| Scan shift, four-state reset, setup slots, bad inputs | pass | pass, 7 of 7 cases fail as expected | pass | own scripts |
+| DRC, LVS, routing | clean | clean at both levels | clean | sign-off |
+
+The base grade's routed databases, timed at 937.5 ps before the first run, missed by 112 ps at both levels
+(runs/grade_estimate.rst). Most of that was closed by sizing and LVT swaps in the floorplan and global-route repair,
+so setup repair took SLVT on 51 slice cells and 331 top cells only, far under the 28% limit. No hard path needed an
+RTL change.
+
+The shared constraints and repair scripts changed for the grade (the budget file, SLVT in setup repair), so the base
+grade's stage hashes at this commit are not release 1.2's. Their constraints time release 1.2's databases to the same
+figures (+17.07 ps for the slice, +16.64 ps for the top), but the base has not been rebuilt from a clean checkout at
+this commit.
+
+CI runs the grade's lock check at both levels and `signoff run --early` on its synthesised slice. It leaves out the
+grade's placement, the top's early run and everything that needs a routed grade.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -144,7 +192,10 @@ the ASAP7 kit (`$PDK_ROOT/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, `signoff run --early` at both levels, and the own checks' cases that need no built database (`make check-cases-ci`) |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, `signoff run --early` at both levels, the own checks' cases that need no built database (`make check-cases-ci`), and for the 1066.7 MHz grade the lock check of both levels and `signoff run --early` on its synthesised slice (`make ci-grade`) |
+| `make signoff-1067` | The 1066.7 MHz grade: both levels to GDS in `build/flow_1067`, their two whole `signoff run`s, the own scripts and their bad inputs, the hand-off views in `build/handoff_1067` and the leakage figures |
+| `make GRADE=1067 TARGET` | Any flow or own-check target above on the 1066.7 MHz grade, for example `make GRADE=1067 slice-route` or `make GRADE=1067 flat-timing` |
+| `make leakage` | Standard-cell leakage of both final levels at TT and SS, a figure for the record |
 | `make place` | Synthesis, floorplan and placement of the slice, then the top on the slice's final views (`SLICE_VIEW_SOURCE=3_place` for its placed ones) |
 | `make final` | Both levels through clock tree, routing and GDS (`make cts`, `make route` stop earlier) |
 | `make -k -j3 signoff` | Both levels of both revisions to GDS, the four whole `signoff run`s, the project's own scripts and the hand-off views, independent parts side by side; `SIGNOFF_FLAGS=--release` makes the four runs release runs |
