@@ -297,11 +297,11 @@ ci-flow:
 	signoff run signoff/tiler_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out build/signoff/ci_tiler_slice_early
 	signoff run signoff/jimma_tiler.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=3_place -j 4 --out build/signoff/ci_jimma_tiler_early
 
-# The 1066.7 MHz grade: the lock check of both levels, and the early checks
-# of its slice on the synthesised netlist
+# The 1066.7 MHz grade: the lock and design checks of the top, and the early
+# checks of its slice on the synthesised netlist, which include the lock
 ci-grade:
 	$(MAKE) GRADE=1067 slice-synth
-	signoff run signoff/jimma_tiler_1067.toml --only lock -j 4 --out build/signoff/ci_jimma_tiler_1067_lock
+	signoff run signoff/jimma_tiler_1067.toml --only lock,design -j 4 --out build/signoff/ci_jimma_tiler_1067_design
 	signoff run signoff/tiler_slice_1067.toml --early build/flow_1067/tiler_slice/results/asap7/tiler_slice/base/1_2_yosys.v \
 	  -j 4 --out build/signoff/ci_tiler_slice_1067_early
 

@@ -162,7 +162,8 @@ grade's stage hashes at this commit are not release 1.2's. Their constraints tim
 figures (+17.07 ps for the slice, +16.64 ps for the top), but the base has not been rebuilt from a clean checkout at
 this commit.
 
-CI runs the grade's lock check at both levels and `signoff run --early` on its synthesised slice. It leaves out the
+CI runs the grade top's lock and design checks and `signoff run --early` on the grade's synthesised slice, which
+includes its lock check. It leaves out the
 grade's placement, the top's early run and everything that needs a routed grade.
 
 ## Layout of the repository
@@ -192,7 +193,7 @@ the ASAP7 kit (`$PDK_ROOT/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, `signoff run --early` at both levels, the own checks' cases that need no built database (`make check-cases-ci`), and for the 1066.7 MHz grade the lock check of both levels and `signoff run --early` on its synthesised slice (`make ci-grade`) |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, `signoff run --early` at both levels, the own checks' cases that need no built database (`make check-cases-ci`), and for the 1066.7 MHz grade the lock and design checks of the top and `signoff run --early` on its synthesised slice (`make ci-grade`) |
 | `make signoff-1067` | The 1066.7 MHz grade: both levels to GDS in `build/flow_1067`, their two whole `signoff run`s, the own scripts and their bad inputs, the hand-off views in `build/handoff_1067` and the leakage figures |
 | `make GRADE=1067 TARGET` | Any flow or own-check target above on the 1066.7 MHz grade, for example `make GRADE=1067 slice-route` or `make GRADE=1067 flat-timing` |
 | `make leakage` | Standard-cell leakage of both final levels at TT and SS, a figure for the record |
