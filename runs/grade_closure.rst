@@ -83,6 +83,11 @@ The whole sign-off run passes every check except three:
   one of another kind. The row stands in signoff/pending. The fix belongs in the repair stage, after its last hold
   repair, and it has not been made or run yet.
 
+With the slice's run passing and the top's row written, the whole top run was repeated on the same database. It
+gave ``SIGNOFF FAIL``: ``levels`` passed, ``electrical`` stood open under its pending row, and ``record`` failed on
+one figure, ``power_mw: 207.38, recorded as 35.606``. The ``--record`` run had left out ``levels``, so its power held
+the top's own cells without the slices. The row was written again by a ``--record`` run that includes ``levels``.
+
 ===============================  ==============  ==============
 Figure                           T21 (base)      GT1
 ===============================  ==============  ==============

@@ -27,7 +27,7 @@ jimma_tiler_1067,hold_slack_ns,0.001974
 jimma_tiler_1067,max_delays_ns,0.9
 jimma_tiler_1067,multicycles,21
 jimma_tiler_1067,period_ns,0.9375
-jimma_tiler_1067,power_mw,35.6064
+jimma_tiler_1067,power_mw,207.382
 jimma_tiler_1067,setup_slack_ns,0.019315
 jimma_tiler_1067,synth_cells,29771
 jimma_tiler_1067,timed_endpoints,27852

@@ -136,7 +136,7 @@ Slice run GS2 and top run GT1, both built at commit 861a919 (runs/grade_closure.
 |---|---|---|---|---|
 | Period | 937.5 ps | met at both levels | 1066.67 ps | sign-off |
 | Slice setup, hold (SS and FF) | >= 0 | +9.4 ps, +4.3 ps | +17.1, +5.0 ps | sign-off of GS2, SIGNOFF PASS (not a release run) |
-| Top setup, hold (SS and FF) | >= 0 | +19.3 ps, +2.0 ps | +16.6, +5.6 ps | sign-off of GT1 |
+| Top setup, hold (SS and FF) | >= 0 | +19.3 ps, +2.0 ps | +16.6, +5.6 ps | sign-off of GT1: every check passes but electrical (open) and record (row written again after) |
 | Top slew | 320 ps | 326.5 ps on three pins of one net, open | pass | sign-off of GT1 |
 | Port register skew | 46.9 ps, repair aim 41.9 ps | slice 32.9 ps, top 40.0 ps | 38.0, 28.7 ps | sign-off |
 | Flat setup, hold over both levels | >= 0 | +9.4 ps; +19.3 ps (SS), +2.0 ps (FF) | +16.6; +18.9, +5.0 ps | flat-timing script |
