@@ -7,6 +7,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_route.sdc
 set block [ord::get_db_block]
 
+# The flow's own stages bar DONT_USE_CELLS in each session, and a grade that
+# sets REPAIR_BARS_DONT_USE has this stage bar them too. The base grade's
+# release repaired without the bar, and its stage results keep that.
+if {[env_var_exists_and_non_empty REPAIR_BARS_DONT_USE]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 # The port budgets count from the mean clock arrival, which the constraints
 # measure as they are read, so the parasitics come first.
 define_process_corner -ext_model_index 0 X
