@@ -346,7 +346,7 @@ targets-top:
 # Standard-cell leakage of both levels at TT and SS, a figure for the record
 # beside the other grade's, one session for each corner
 .PHONY: leakage
-leakage:
+leakage: $(SLICE_FINAL) $(TOP_FINAL)
 	LEAKAGE_CORNER=TC $(call orfs_run,tiler_slice,tests/targets/leakage.tcl,leakage_TC)
 	LEAKAGE_CORNER=WC $(call orfs_run,tiler_slice,tests/targets/leakage.tcl,leakage_WC)
 	LEAKAGE_CORNER=TC $(call orfs_run,jimma_tiler,tests/targets/leakage.tcl,leakage_TC)
