@@ -6,7 +6,7 @@ plan. Findings DR-1 to DR-9 come from that review and were fixed in the plan. DR
 reading of the plan. The plan then changed (windows from each primitive's own corner, the pass cut decided by the
 top, headers with first and last bits, ring framing), and DR-15 to DR-23 come from the review of the changed plan.
 SG-1 to SG-6 come from the review of the 1066.7 MHz speed grade's budgets (specification, Speed grade 1066.7 MHz).
-Their covering runs are the grade's own: slice GS2 and top GT1 (runs/grade_closure.rst).
+Their covering runs are the grade's release 2.0 runs, slice GS3 and top GT3 (runs/grade_closure.rst).
 
 A test named as ``NAME`` alone is a run of the top-level bench (``+test=NAME``, in design.json). Every such run passes
 in the whole sign-off runs of release 1.2 (slice S13, top T21), on the RTL and in the gate-level simulations of the
@@ -165,27 +165,28 @@ release 1.2.
        2 x 425 + 10 + 60 = 920 ps of the 905.5 ps left by the grade's period
      - high
      - Slice share S = 417 ps, 488.5 ps for the other side, 904 ps in all
-     - The grade's slice sign-off (GS2) with 488.5 ps of port delay on every ``core_clk`` port in its constraints and
-       configuration: setup +9.4 ps; flat timing over both levels of the grade (GT1): setup +9.4 ps, hold +2.0 ps
-       at FF, clock windows within 16.9 ps of 30 ps
+     - The grade's slice sign-off (GS3) with 488.5 ps of port delay on every ``core_clk`` port in its constraints and
+       configuration: setup +8.5 ps; flat timing over both levels of the grade (GT3): setup +8.5 ps, hold +2.6 ps
+       at FF, clock windows within 17.6 ps of 30 ps
    * - SG-2
      - Utilisation left as a reported figure let the grade sit at 57% in the base outline
      - medium
      - 52% +/- 2 points held on the routed slice, the outline derived again from the grade's own cell area if it leaves
        the band
-     - Targets script on the grade's routed slice (GS2): 52.2%, so the base outline stands
+     - Targets script on the grade's routed slice (GS3): 52.2%, so the base outline stands
    * - SG-3
      - A repair cap of 45 ps left 1.9 ps under the 46.9 ps port register skew bar, and the base's skew grew 4.3 ps
        after repair
      - medium
      - The top's repair aims at 41.9 ps (``port_skew_aim``), 5 ps under the bar
-     - Port register skew in the grade's sign-off runs: slice 32.9 ps (GS2), top 40.0 ps (GT1)
+     - Port register skew on ``core_clk`` in ``func`` in the grade's sign-off runs: slice 14.5 ps (GS3), top 7.1 ps
+       (GT3)
    * - SG-4
      - Sign-off's planned size stood at the base's first top estimate, which the top already exceeds
      - low
      - Planned sizes of 48,000 (slice) and 60,000 (top) in the grade's limits; the targets script compares with the
        corrected plan (24,000 and 30,000 synthesised cells)
-     - Size check of the grade's sign-off runs (GS2: 19,579 of 48,000 planned) and the targets script (GS2: 20,701
+     - Size check of the grade's sign-off runs (GS3: 19,579 of 48,000 planned) and the targets script (GS3: 20,701
        synthesised cells, -13.7%)
    * - SG-5
      - Core scan inputs held to the west edge's 422 ps lost about 71 ps to a 187 um top wire with its hold buffers,
@@ -193,11 +194,11 @@ release 1.2.
      - medium
      - Core scan inputs and ``scan_enable`` take the shift budget in ``func``, with the setup check moved 11 cycles;
        the chains end on top registers in the west region, so ``scan_out`` keeps 422 ps
-     - The grade's top sign-off in ``func`` (GT1): slack, sdc and exceptions pass, with sign-off's ``multicycles``
-       figure at 21 and ``scan_in`` at 4.0 ns; flat timing (GT1); the equivalence check with ``scan_enable`` at 0 (GS2, GT1) proves
+     - The grade's top sign-off in ``func`` (GT3): slack, sdc and exceptions pass, with sign-off's ``multicycles``
+       figure at 21 and ``scan_in`` at 4.0 ns; flat timing (GT3); the equivalence check with ``scan_enable`` at 0 (GS3, GT3) proves
        that no register captures a scan input in ``func``
    * - SG-6
      - Crossing and reset bounds of 1.0 ns exceed the 937.5 ps period, so a word could still be changing when loaded
      - high
      - Every ``set_max_delay`` at 0.9 ns from the grade's budget file, in the flat-timing script too
-     - The grade's sign-off sdc check at both levels against ``max_delay_ns = 0.9`` (GS2 and GT1: longest 0.9 ns)
+     - The grade's sign-off sdc check at both levels against ``max_delay_ns = 0.9`` (GS3 and GT3: longest 0.9 ns)

@@ -321,8 +321,8 @@ but the timing. ``make GRADE=1067 handoff`` writes its views, in the same files,
 ``build/handoff_1067/base/<level>/``, and reads them back as for the base. Its SDC files hold the grade's period and
 budgets (``constraints/budgets_1067.tcl``): 937.5 ps on ``core_clk`` in ``func``, 422 ps on ``prim_*``, 470 ps on
 ``tile_*``, 488.5 ps of port delay on the slice's ``core_clk`` ports, 0.9 ns on every crossing and reset bound, and
-the shift budget with an 11-cycle setup check on the core scan inputs in ``func``. The views were written from GS2
-and GT1, whose top still misses the slew limit on one net (README, Speed grade 1066.7 MHz).
+the shift budget with an 11-cycle setup check on the core scan inputs in ``func``. The views were written from
+release 2.0's databases, GS3 and GT3 (README, Speed grade 1066.7 MHz).
 
 ECO revision
 ------------

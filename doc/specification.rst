@@ -403,22 +403,22 @@ base grade never reads, and ``make signoff-1067`` builds it in ``build/flow_1067
 
 Uncertainty, derates and corners are the base grade's. The budgets are derived as for the base grade:
 
-================================================  ===========  ===========
-Budget                                            937.5 MHz    1066.7 MHz
-================================================  ===========  ===========
-``core_clk`` period in ``func``                   1066.67 ps   937.5 ps
-``prim_*`` (45% of the period)                    480 ps       422 ps
-``tile_*`` (50% of the period)                    535 ps       470 ps
-Slice port share S                                480 ps       417 ps
-Slice port delay, the other side's part T - U - S 554.7 ps     488.5 ps
-Ring ports, and every port in ``shift``           4.0 ns       4.0 ns
-Crossing words, synchroniser inputs, resets       1.0 ns       0.9 ns
-Port register skew, sign-off's bar (5% of T)      53.3 ps      46.9 ps
-Port register skew, the top's repair aim          45 ps        41.9 ps
-Logic and wire in a one-cycle SRAM loop           745 ps       615.5 ps
-``fakeram7_256x32``, ``fakeregfile_128x64``,      1.5, 2.5,    1.71, 2.84,
-``fakeram_256x128`` power (estimates)             4 mW         4.55 mW
-================================================  ===========  ===========
+===================================================  ===========  ===========
+Budget                                               937.5 MHz    1066.7 MHz
+===================================================  ===========  ===========
+``core_clk`` period in ``func``                      1066.67 ps   937.5 ps
+``prim_*`` (45% of the period)                       480 ps       422 ps
+``tile_*`` (50% of the period)                       535 ps       470 ps
+Slice port share S                                   480 ps       417 ps
+Slice port delay, the other side's part T - U - S    554.7 ps     488.5 ps
+Ring ports, and every port in ``shift``              4.0 ns       4.0 ns
+Crossing words, synchroniser inputs, resets          1.0 ns       0.9 ns
+Port register skew, sign-off's bar (5% of T)         53.3 ps      46.9 ps
+Port register skew, the top's repair aim             45 ps        41.9 ps
+Logic and wire in a one-cycle SRAM loop              745 ps       615.5 ps
+``fakeram7_256x32``, ``fakeregfile_128x64``,         1.5, 2.5,    1.71, 2.84,
+``fakeram_256x128`` power (estimates)                4 mW         4.55 mW
+===================================================  ===========  ===========
 
 The slice share comes from a path between two neighbouring slices. Each block may hold its clock 30 ps off the common
 mean (W), so two neighbours can be 60 ps apart, and the channel costs under 10 ps. Then 2 S + channel + 2 W must stay

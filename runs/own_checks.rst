@@ -135,13 +135,16 @@ whose ``slow_slice_clock`` runs only in release runs.
 1066.7 MHz grade
 ----------------
 
-``make GRADE=1067 -k own-checks check-cases`` ran the same scripts and cases on the grade's slice GS2 and top GT1,
-with the grade's budget file. Every script passed and every case failed as expected, with the same lines as above
-(the SLVT case read ``SLVT 30.1 % (7631 of 25315 cells), limit 28 %: FAIL``, and the flat-timing case 45.1 ps against
-the 30 ps window). The leakage script (``tests/targets/leakage.tcl``), which gives a figure and judges nothing, stops
-with ``leakage tiler_slice: FAIL (LEAKAGE_CORNER must be WC or TC)`` when given the fast corner. The grade's sign-off
-configurations carry the same faults with the grade's paths. GS2's whole run planted the slice's three (``faults 3
-of 3 items passed``). The top's flat-timing fault is planted in release runs only, and the grade has had none yet.
+Release 2.0 (``make -k -j3 signoff-1067 SIGNOFF_FLAGS=--release`` at commit 6404d7f) ran the same scripts and
+cases on the grade's slice GS3 and top GT3, with the grade's budget file. Every script passed and every case failed
+as expected, with the same lines as above (the SLVT case read ``SLVT 30.1 % (7632 of 25315 cells), limit 28 %:
+FAIL``, and the flat-timing case 44.2 ps against the 30 ps window). The leakage script
+(``tests/targets/leakage.tcl``), which gives a figure and judges nothing, stops with ``leakage tiler_slice: FAIL
+(LEAKAGE_CORNER must be WC or TC)`` when given the fast corner. In the release run it also stopped with ``database
+... missing``, because the make target ran it before the databases existed (runs/grade_closure.rst, Release 2.0).
+The grade's sign-off configurations carry the same faults with the grade's paths. Both release runs planted them:
+the slice's three (``faults 3 of 3 items passed``) and the top's flat-timing fault (``faults 1 of 1 items
+passed``).
 
 Not done
 --------

@@ -426,6 +426,34 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 33,688
      - 4,690
      - Grade 1066.7 MHz: closure runs
+   * - GT2
+     - ``jimma_tiler_1067``
+     - GT1's routed database repaired again with the flow's barred cells barred, then GDS; sign-off's electrical,
+       slack and clocks checks pass (worst slew 269 ps), the rest not run
+     - +20.8
+     - 0
+     - +1.8
+     - -
+     - -
+     - Grade 1066.7 MHz: closure runs
+   * - GS3
+     - ``tiler_slice_1067``
+     - Release 2.0 (commit 6404d7f): GDS from synthesis in a clean clone; release run SIGNOFF PASS
+     - +8.5
+     - 0
+     - +4.5
+     - 25,315
+     - 3,712
+     - Grade 1066.7 MHz: closure runs
+   * - GT3
+     - ``jimma_tiler_1067``
+     - Release 2.0 (commit 6404d7f): GDS from synthesis on GS3; release run SIGNOFF PASS; own scripts pass
+     - +16.4
+     - 0
+     - +2.6
+     - 33,693
+     - 4,681
+     - Grade 1066.7 MHz: closure runs
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -435,5 +463,5 @@ The placed pictures in runs/images/ are saved from the placed databases by OpenR
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
 flow's own final picture of the whole layout, scaled with ImageMagick, all three from release 1.2:
 ``tiler_slice_route.png`` (S13), ``tiler_slice_eco_route.png`` (ECO 9) and ``jimma_tiler_route.png`` (T21, 1,600
-pixels wide). ``tiler_slice_1067_route.png`` (GS2) and ``jimma_tiler_1067_route.png`` (GT1) are the grade's, made the
-same way.
+pixels wide). ``tiler_slice_1067_route.png`` (GS3) and ``jimma_tiler_1067_route.png`` (GT3) are the grade's, from release
+2.0, made the same way.

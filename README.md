@@ -18,7 +18,9 @@ signal net again, so its clock nets do not keep the base's wires, and the clock-
 attempts to keep them (ECO route, below). Every figure in the targets table comes from release 1.2.
 
 A second speed grade builds the same RTL at 1066.7 MHz, as `tiler_slice_1067` and `jimma_tiler_1067`, with
-`make signoff-1067` in build folders of its own (Speed grade 1066.7 MHz, below). It is not signed off yet.
+`make signoff-1067` in build folders of its own. Its release 2.0 (commit 6404d7f) is signed off at both levels
+(Speed grade 1066.7 MHz, below). The base grade was rebuilt from a clean clone at the same commit and gave release
+1.2's figures in four release runs.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
@@ -36,7 +38,7 @@ at SS (setup) and at SS and FF (hold) with extracted parasitics, 5% OCV and 32 p
 | Slice hold, SS and FF | >= 0 | +5.0 ps | +5.1 ps | sign-off |
 | Top setup | >= 0 | +16.6 ps | +16.6 ps | sign-off |
 | Top hold, SS and FF | >= 0 | +5.6 ps | +5.6 ps | sign-off |
-| Port register skew | 53.3 ps (5% of the period) | slice 38.0 ps, top 28.7 ps | slice 39.2 ps, top 28.7 ps | sign-off |
+| Port register skew, `core_clk` in `func` | 53.3 ps (5% of the period) | slice 15.2 ps, top 7.6 ps | slice 15.4 ps, top 7.6 ps | sign-off |
 | Slew, capacitance | Liberty and 320 ps | pass at both levels | pass at both levels | sign-off |
 | Clock arrival, top port registers and slice flops (flat) | within 30 ps of the mean | `core_clk` 8.6 ps (SS), 12.6 ps (FF); `ring_clk` 14.4 ps, 8.7 ps | 8.4, 12.7, 14.4, 8.8 ps | flat-timing script |
 | Flat setup, flat hold over both levels | >= 0 | +16.6 ps; +5.0 ps | +11.4 ps; +5.1 ps | flat-timing script |
@@ -50,6 +52,9 @@ at SS (setup) and at SS and FF (hold) with extracted parasitics, 5% OCV and 32 p
 | Scan shift, four-state reset | every chain shifts; no unknown control output | pass at both levels | pass at both levels | own scripts |
 | ECO cells moved | <= 250 | - | 0 (265 added, 128 removed, none resized) | sign-off of `tiler_slice_eco` |
 | ECO clock nets with the base's wires | all (frozen clock tree) | - | 220 of 723, open in signoff/pending | clock-wire script |
+
+Port register skew is the worst of the three corners. Sign-off's `port_skew_ns` figure (38.0 ps for the slice, 28.7 ps
+for the top) is the largest over both modes and both clocks, where `shift` and `ring_clk` have 500 ps bars.
 
 The block holds 132,365 placed cells (32,253 at the top and 25,028 in each slice), against the requirements' figure of
 about 107,000. The top keeps the edge functions of four bins and their next values in registers so that the walker
@@ -126,45 +131,58 @@ The grade builds the base revision's RTL again for a 1066.7 MHz core clock (937.
 pins, macro placement, power grid and clock structure (specification, Speed grade 1066.7 MHz). Its period and
 budgets are in `constraints/budgets_1067.tcl`, its flow settings in `flow/scripts/grade_1067.mk`,
 `flow/tiler_slice_1067` and `flow/jimma_tiler_1067`, and `make signoff-1067` builds it in `build/flow_1067`. SLVT is
-loaded but barred everywhere except in setup repair. The grade is not signed off. It has not had its release run
-(one clean `make signoff-1067`), and the top's whole sign-off run fails electrical on one net, which stands in
-signoff/pending.
+loaded but barred everywhere except in setup repair.
 
-Slice run GS2 and top run GT1, both built at commit 861a919 (runs/grade_closure.rst). The base column is release 1.2.
+Release 2.0 is one `make -k -j3 signoff-1067 SIGNOFF_FLAGS=--release` from a fresh clone of commit 6404d7f with an
+empty build folder, next to a read-only copy of the lock (07:30 to 11:03). It built the slice (run GS3) and the top
+(run GT3) from synthesis, and both release runs gave `SIGNOFF PASS` (30 and 31 checks). The own scripts and their
+seven bad inputs passed in the same run, and the hand-off views were written to `build/handoff_1067` and read back.
+The target's leakage step ran before the databases existed and failed, so the make ended with an error. Commit e29acf2
+orders it after them, and `make GRADE=1067 leakage` then gave the leakage figures on the same databases. The runs are
+recorded in runs/grade_closure.rst.
 
-| Target | Limit at 1066.7 MHz | Grade | Base (937.5 MHz) | Run |
+| Target | Limit at 1066.7 MHz | Grade, release 2.0 | Base, release 1.2 | Run |
 |---|---|---|---|---|
 | Period | 937.5 ps | met at both levels | 1066.67 ps | sign-off |
-| Slice setup, hold (SS and FF) | >= 0 | +9.4 ps, +4.3 ps | +17.1, +5.0 ps | sign-off of GS2, SIGNOFF PASS (not a release run) |
-| Top setup, hold (SS and FF) | >= 0 | +19.3 ps, +2.0 ps | +16.6, +5.6 ps | sign-off of GT1: every check passes but electrical (open) and record (row written again after) |
-| Top slew | 320 ps | 326.5 ps on three pins of one net, open | pass | sign-off of GT1 |
-| Port register skew | 46.9 ps, repair aim 41.9 ps | slice 32.9 ps, top 40.0 ps | 38.0, 28.7 ps | sign-off |
-| Flat setup, hold over both levels | >= 0 | +9.4 ps; +19.3 ps (SS), +2.0 ps (FF) | +16.6; +18.9, +5.0 ps | flat-timing script |
-| Flat clock windows, `core_clk` and `ring_clk`, SS and FF | 30 ps | 14.6, 16.9 ps; 16.5, 6.3 ps | 8.6, 12.6; 14.4, 8.7 ps | flat-timing script |
+| Slice setup, hold (SS and FF) | >= 0 | +8.5 ps, +4.5 ps | +17.1, +5.0 ps | sign-off of GS3 |
+| Top setup, hold (SS and FF) | >= 0 | +16.4 ps, +2.6 ps | +16.6, +5.6 ps | sign-off of GT3 |
+| Port register skew, `core_clk` in `func` | 46.9 ps, repair aim 41.9 ps | slice 14.5 ps, top 7.1 ps | 15.2, 7.6 ps | sign-off |
+| Slew, capacitance | Liberty and 320 ps | pass at both levels, worst 274.3 ps at the top | pass | sign-off |
+| Flat setup, hold over both levels | >= 0 | +8.5 ps; +19.4 ps (SS), +2.6 ps (FF) | +16.6; +18.9, +5.0 ps | flat-timing script |
+| Flat clock windows, `core_clk` and `ring_clk`, SS and FF | 30 ps | 15.4, 17.6 ps; 17.3, 5.4 ps | 8.6, 12.6; 14.4, 8.7 ps | flat-timing script |
 | Every `set_max_delay` | <= 0.9 ns | 0.9 ns | 1.0 ns | sign-off sdc check |
-| SLVT share | <= 28% at each level | slice 0.2% (51 cells), top 1.0% (331) | 0% | targets script |
+| SLVT share | <= 28% at each level | slice 0.2% (52 cells), top 0.9% (311) | 0% | targets script |
 | Slice utilisation (routed) | 52% +/- 2 points | 52.2% | 51.8% | targets script |
 | Outline | as the base grade | unchanged: 95.04 x 97.47 um, 536.5 x 104.2 um | same | targets script |
 | Static IR drop | slice 1.0%, top 2.0% | 0.48%, 1.27% | 0.42%, 1.13% | sign-off |
 | Power, workload at TT | none | slice 42.9 mW, top 207.4 mW | 38.0, 183.2 mW | sign-off |
-| Standard-cell leakage, TT and SS | none | slice 21.1, 210.9 uW; top 24.2, 221.8 uW | slice 20.4, 206.6 uW; top 18.4, 185.6 uW | `make leakage` |
-| Placed cells | none | slice 25,315, top 33,688 | 25,028, 32,253 | sign-off |
+| Standard-cell leakage, TT and SS | none | slice 21.1, 210.9 uW; top 24.0, 220.8 uW | slice 20.4, 206.6 uW; top 18.4, 185.6 uW | `make leakage` |
+| Placed cells | none | slice 25,315, top 33,693 | 25,028, 32,253 | sign-off |
 | Scan shift, four-state reset, setup slots, bad inputs | pass | pass, 7 of 7 cases fail as expected | pass | own scripts |
 | DRC, LVS, routing | clean | clean at both levels | clean | sign-off |
 
-The base grade's routed databases, timed at 937.5 ps before the first run, missed by 112 ps at both levels
-(runs/grade_estimate.rst). Most of that was closed by sizing and LVT swaps in the floorplan and global-route repair,
-so setup repair took SLVT on 51 slice cells and 331 top cells only, far under the 28% limit. No hard path needed an
-RTL change.
+The top's leakage counts its own standard cells, without the slices'. The base grade's routed databases, timed at
+937.5 ps before the first run, missed by 112 ps at both levels (runs/grade_estimate.rst). Most of that was closed by
+sizing and LVT swaps in the floorplan and global-route repair, so setup repair took SLVT on 52 slice cells and 311
+top cells only, far under the 28% limit. No hard path needed an RTL change.
 
-The shared constraints and repair scripts changed for the grade (the budget file, SLVT in setup repair), so the base
-grade's stage hashes at this commit are not release 1.2's. Their constraints time release 1.2's databases to the same
-figures (+17.07 ps for the slice, +16.64 ps for the top), but the base has not been rebuilt from a clean checkout at
-this commit.
+Two faults were found on the way. The first slice run failed clock slew at one flop that the tree builder had left
+on a branch net, and the grade's clock-tree step now moves such registers below the nearest buffer. The first top
+run failed slew on one net, because the repair stage did not bar the flow's barred cells (the flow's own stages
+bar them in each session). Its first slew repair used an HB1xp67 delay cell as a repeater on a 39 um wire. The
+grade's repair stage now bars them as soon as the database is read (`REPAIR_BARS_DONT_USE`). The base grade keeps
+its released repair stage, so that its stage results stay release 1.2's. That stage runs without the bar, and
+release 1.2's sign-off runs passed with it.
+
+The shared constraints and repair scripts changed for the grade, so the base grade's stage hashes are not release
+1.2's. The base was therefore rebuilt with `make -k -j3 signoff SIGNOFF_FLAGS=--release` in a second fresh clone of
+commit 6404d7f (07:30 to 11:11). All four release runs gave `SIGNOFF PASS` with release 1.2's figures (slice +17.07 /
++4.96 ps, ECO slice +11.38 / +5.13 ps, top and ECO top +16.64 / +5.62 ps), and the own scripts passed as before.
+The clock-wire script failed as in release 1.2 (503 of 723 clock nets), under its pending row.
 
 CI runs the grade top's lock and design checks and `signoff run --early` on the grade's synthesised slice, which
-includes its lock check. It leaves out the
-grade's placement, the top's early run and everything that needs a routed grade.
+includes its lock check. It leaves out the grade's placement, the top's early run and everything that needs a routed
+grade.
 
 ## Layout of the repository
 
