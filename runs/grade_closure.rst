@@ -155,7 +155,9 @@ now 274.3 ps (``_31832_/A``).
 The make target itself ended with an error, because its ``leakage`` step had no dependency on the final databases
 and ran at the start, before they existed (``leakage tiler_slice: FAIL (database ... missing)``). Commit e29acf2
 adds the dependency. ``make GRADE=1067 leakage`` was then run in the same clone on the release databases, and
-rebuilt nothing else.
+rebuilt nothing else. Both release runs passed ``record`` against GS2's and GT1's rows. The grade's rows in
+runs/signoff.csv were then written again from the release databases by ``--record`` runs of the figure checks, the
+top's with ``levels``, so that later runs compare with release 2.0.
 
 ===============================  ==============  ==============  ==============  ==============
 Figure                           GS2             GS3 (release)   GT1             GT3 (release)

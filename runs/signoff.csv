@@ -18,20 +18,20 @@ jimma_tiler,wire_length_um,234272
 jimma_tiler_1067,bench_appends_per_cycle,4
 jimma_tiler_1067,bench_cycles,8896
 jimma_tiler_1067,bench_readout_per_cycle,0.997
-jimma_tiler_1067,cell_area_um2,4690.02
+jimma_tiler_1067,cell_area_um2,4681.05
 jimma_tiler_1067,core_area_um2,55628.9
 jimma_tiler_1067,die_area_um2,55918.6
 jimma_tiler_1067,excepted_endpoints,504
 jimma_tiler_1067,exceptions,9
-jimma_tiler_1067,hold_slack_ns,0.001974
+jimma_tiler_1067,hold_slack_ns,0.002586
 jimma_tiler_1067,max_delays_ns,0.9
 jimma_tiler_1067,multicycles,21
 jimma_tiler_1067,period_ns,0.9375
-jimma_tiler_1067,power_mw,207.382
-jimma_tiler_1067,setup_slack_ns,0.019315
+jimma_tiler_1067,power_mw,207.38
+jimma_tiler_1067,setup_slack_ns,0.016423
 jimma_tiler_1067,synth_cells,29771
 jimma_tiler_1067,timed_endpoints,27852
-jimma_tiler_1067,wire_length_um,242937
+jimma_tiler_1067,wire_length_um,242303
 jimma_tiler_eco,bench_appends_per_cycle,4
 jimma_tiler_eco,bench_cycles,8910
 jimma_tiler_eco,bench_readout_per_cycle,0.997
@@ -67,19 +67,19 @@ tiler_slice,wire_length_um,171838
 tiler_slice_1067,bench_appends_per_cycle,4
 tiler_slice_1067,bench_cycles,8896
 tiler_slice_1067,bench_readout_per_cycle,0.997
-tiler_slice_1067,cell_area_um2,3712.23
+tiler_slice_1067,cell_area_um2,3712.29
 tiler_slice_1067,core_area_um2,9212.23
 tiler_slice_1067,die_area_um2,9263.55
 tiler_slice_1067,excepted_endpoints,548
 tiler_slice_1067,exceptions,7
-tiler_slice_1067,hold_slack_ns,0.00428
+tiler_slice_1067,hold_slack_ns,0.00451
 tiler_slice_1067,max_delays_ns,0.9
 tiler_slice_1067,period_ns,0.9375
-tiler_slice_1067,power_mw,42.9439
-tiler_slice_1067,setup_slack_ns,0.009393
+tiler_slice_1067,power_mw,42.9435
+tiler_slice_1067,setup_slack_ns,0.00848
 tiler_slice_1067,synth_cells,20701
 tiler_slice_1067,timed_endpoints,21879
-tiler_slice_1067,wire_length_um,173598
+tiler_slice_1067,wire_length_um,173608
 tiler_slice_eco,bench_appends_per_cycle,4
 tiler_slice_eco,bench_cycles,8910
 tiler_slice_eco,bench_readout_per_cycle,0.997
