@@ -71,13 +71,16 @@ COMMON_CTS := $(wildcard flow/scripts/cts_*.tcl)
 COMMON_ROUTE := $(wildcard flow/scripts/route_*.tcl)
 COMMON_REPAIR := flow/scripts/repair_routed.tcl
 
+# the grade's spare cells, which the base does not read
+GRADE_PLACE := $(if $(GRADE_SUFFIX),flow/scripts/spare_cells.tcl)
+
 # A grade's own files of a level and stage, which its configuration reads
 # after the base's
 grade_files = $(if $(GRADE_SUFFIX),$(wildcard $(addprefix flow/$(1)$(GRADE_SUFFIX)/,$(2))))
 
 level_hashes = \
   $(eval $(1)_FLOORPLAN_HASH := $(call stage_hash,flow/$(2)/floorplan.mk flow/$(2)/pins.tcl flow/$(2)/macros.tcl flow/$(2)/pdn.tcl $(COMMON_FLOORPLAN) $(call grade_files,$(2),floorplan.mk),$($(1)_SYNTH_HASH))) \
-  $(eval $(1)_PLACE_HASH := $(call stage_hash,flow/$(2)/place.mk $(wildcard flow/$(2)/place_*.tcl) $(COMMON_PLACE) $(call grade_files,$(2),place.mk place_*.tcl),$($(1)_FLOORPLAN_HASH))) \
+  $(eval $(1)_PLACE_HASH := $(call stage_hash,flow/$(2)/place.mk $(wildcard flow/$(2)/place_*.tcl) $(COMMON_PLACE) $(GRADE_PLACE) $(call grade_files,$(2),place.mk place_*.tcl),$($(1)_FLOORPLAN_HASH))) \
   $(eval $(1)_CTS_HASH := $(call stage_hash,$(wildcard flow/$(2)/cts.*) $(COMMON_CTS) $(call grade_files,$(2),cts.*),$($(1)_PLACE_HASH))) \
   $(eval $(1)_ROUTE_HASH := $(call stage_hash,$(wildcard flow/$(2)/route.*) $(COMMON_ROUTE) $(call grade_files,$(2),route.*),$($(1)_CTS_HASH))) \
   $(eval $(1)_REPAIR_HASH := $(call stage_hash,$(wildcard flow/$(2)/repair.*) $(COMMON_REPAIR) $(call grade_files,$(2),repair.*),$($(1)_ROUTE_HASH))) \
@@ -171,12 +174,15 @@ $(SLICE_ROUTE): $(SLICE_CTS)
 	cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_3_routed.odb
 	touch $@
 
+# A level's own repair step, the grade's where it has one
+level_repair = $(firstword $(wildcard $(CURDIR)/flow/$(1)$(GRADE_SUFFIX)/repair.tcl $(CURDIR)/flow/$(1)/repair.tcl))
+
 # Repair on the routed database, from the router's own result each time.
 # The repaired design goes back to the route stage's detailed router as its
 # global route.
 $(SLICE_REPAIR): $(SLICE_ROUTE)
 	$(call clear_stamps,$(SLICE),6)
-	LEVEL_REPAIR_TCL=$(wildcard $(CURDIR)/flow/tiler_slice/repair.tcl) $(call orfs_run,tiler_slice,flow/scripts/repair_routed.tcl,5_4_repair_routed)
+	LEVEL_REPAIR_TCL=$(call level_repair,tiler_slice) $(call orfs_run,tiler_slice,flow/scripts/repair_routed.tcl,5_4_repair_routed)
 	$(call orfs,tiler_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -238,7 +244,7 @@ $(TOP_ROUTE): $(TOP_CTS)
 # Repair on the routed database, as for the slice
 $(TOP_REPAIR): $(TOP_ROUTE)
 	$(call clear_stamps,$(TOP),6)
-	LEVEL_REPAIR_TCL=$(wildcard $(CURDIR)/flow/jimma_tiler/repair.tcl) $(call orfs_run,jimma_tiler,flow/scripts/repair_routed.tcl,5_4_repair_routed)
+	LEVEL_REPAIR_TCL=$(call level_repair,jimma_tiler) $(call orfs_run,jimma_tiler,flow/scripts/repair_routed.tcl,5_4_repair_routed)
 	$(call orfs,jimma_tiler) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -396,19 +402,18 @@ signoff-top: $(TOP_FINAL) signoff-slice
 signoff-own: $(SLICE_FINAL) $(SLICE_VIEWS_6_final) $(TOP_FINAL)
 	$(MAKE) -k own-checks check-cases
 
-# The 1066.7 MHz grade from a clean checkout: both levels to GDS, their
-# sign-off runs, the project's own scripts and the hand-off views, in build
-# folders of its own. The base revision's RTL only, without the ECO.
+# The 1066.7 MHz grade from a clean checkout: both levels to GDS with their
+# spare cells, the metal-only ECO on them, the four sign-off runs, the
+# project's own scripts and the hand-off views of both revisions, in build
+# folders of its own
 .PHONY: signoff-1067
 signoff-1067:
-	$(MAKE) GRADE=1067 signoff-slice signoff-top signoff-own handoff leakage
+	$(MAKE) GRADE=1067 signoff-slice signoff-top signoff-own signoff-eco own-checks-eco clock-wires \
+	  handoff handoff-eco leakage
 
-# The second revision's sources and the hand-off views of both revisions. The
-# ECO is built on the base grade only.
-ifeq ($(GRADE),base)
-  include eco/source.mk
-  include eco/eco.mk
-endif
+# The second revision's sources and the hand-off views of both revisions
+include eco/source.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # bad inputs for the own checks

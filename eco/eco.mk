@@ -1,6 +1,10 @@
-# Second revision: the functional ECO on the base revision's routed databases
+# Second revision: the functional ECO on each grade's routed databases. The
+# base grade copies the changed cones in as new cells; the 1066.7 MHz grade
+# makes the change on its spare cells, metal only (eco/grade_1067).
 
-ECO := build/eco
+ECO := build/eco$(GRADE_SUFFIX)
+ECO_CONFIG := $(if $(GRADE_SUFFIX),eco/grade$(GRADE_SUFFIX)/tiler_slice.mk,eco/tiler_slice.mk)
+ECO_SCRIPTS := $(if $(GRADE_SUFFIX),$(wildcard eco/grade$(GRADE_SUFFIX)/*.tcl eco/grade$(GRADE_SUFFIX)/slice.mk) eco/eco_procs.tcl,$(wildcard eco/*.tcl))
 ECO_SLICE_RESULTS := $(ECO)/tiler_slice/results/asap7/tiler_slice/base
 ECO_TOP_RESULTS := $(ECO)/jimma_tiler/results/asap7/jimma_tiler/base
 ECO_SYNTH_RESULTS := $(ECO)/synth/results/asap7/tiler_slice/base
@@ -10,12 +14,12 @@ ECO_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(2) \
   WORK_HOME=$(CURDIR)/$(ECO)/$(1) \
-  ECO_SOURCE=$(CURDIR)/$(ECO)/src \
+  ECO_SOURCE=$(ECO_SOURCE) \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
-ECO_SYNTH_HASH := $(call stage_hash,eco/tiler_slice.mk $(wildcard eco/*.patch eco/source.mk),$(SLICE_SYNTH_HASH))
-ECO_SLICE_HASH := $(call stage_hash,$(wildcard eco/*.tcl),$(ECO_SYNTH_HASH)$(SLICE_FINAL_HASH))
+ECO_SYNTH_HASH := $(call stage_hash,$(ECO_CONFIG) $(wildcard eco/*.patch eco/source.mk),$(SLICE_SYNTH_HASH))
+ECO_SLICE_HASH := $(call stage_hash,$(ECO_SCRIPTS),$(ECO_SYNTH_HASH)$(SLICE_FINAL_HASH))
 ECO_VIEWS_HASH := $(call stage_hash,flow/scripts/write_views.tcl,$(ECO_SLICE_HASH))
 ECO_TOP_HASH := $(call stage_hash,,$(ECO_VIEWS_HASH)$(TOP_FINAL_HASH))
 
@@ -31,13 +35,15 @@ eco-synth: $(ECO_SYNTH)
 eco-slice: $(ECO_SLICE_FINAL) $(ECO_SLICE_VIEWS)
 eco-top: $(ECO_TOP_FINAL)
 
-# patched RTL, synthesised with the base's settings
+# patched RTL, synthesised with the grade's settings
 $(ECO_SYNTH):
 	rm -f $(addprefix $(ECO)/stamps/,synth-* slice-* views-* top-*)
 	$(ECO_MAKE) eco-source
-	$(call eco_orfs,synth,eco/tiler_slice.mk) clean_synth
-	$(call eco_orfs,synth,eco/tiler_slice.mk) synth
+	$(call eco_orfs,synth,$(ECO_CONFIG)) clean_synth
+	$(call eco_orfs,synth,$(ECO_CONFIG)) synth
 	mkdir -p $(@D) && touch $@
+
+ifeq ($(GRADE),base)
 
 # eco/eco.tcl copies the changed cones into the base's final slice database
 # and writes its global route as 5_1_grt.odb. The route stage's detailed
@@ -56,12 +62,15 @@ $(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
 	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-finish
 	$(call eco_orfs,tiler_slice,eco/tiler_slice.mk) do-gds
 	touch $@
+else
+include eco/grade$(GRADE_SUFFIX)/slice.mk
+endif
 
 # timing views for the top, one session for each corner
 $(ECO_SLICE_VIEWS): $(ECO_SLICE_FINAL)
 	rm -f $(ECO)/stamps/views-* $(ECO)/stamps/top-*
 	for corner in WC BC TC; do \
-	  VIEW_SOURCE=6_final VIEW_CORNER=$$corner $(call eco_orfs,tiler_slice,eco/tiler_slice.mk) \
+	  VIEW_SOURCE=6_final VIEW_CORNER=$$corner $(call eco_orfs,tiler_slice,$(ECO_CONFIG)) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_6_final_$$corner || exit 1; \
 	done
 	touch $@
@@ -77,7 +86,7 @@ $(ECO_TOP_FINAL): $(ECO_SLICE_VIEWS) $(TOP_FINAL)
 	  $(ECO_TOP_RESULTS)/
 	awk 'FNR == NR { if ($$3 == "flop") stages[$$1]++; next } $$3 == "block" { $$4 = stages[$$1] } { print }' \
 	  $(ECO_SLICE_RESULTS)/scan_chains.txt $(TOP_RESULTS)/scan_chains.txt > $(ECO_TOP_RESULTS)/scan_chains.txt
-	$(call eco_orfs,jimma_tiler,flow/jimma_tiler/config.mk) \
+	$(call eco_orfs,jimma_tiler,flow/jimma_tiler$(GRADE_SUFFIX)/config.mk) \
 	  SLICE_RESULTS=$(CURDIR)/$(ECO_SLICE_RESULTS) SLICE_VIEW_SOURCE=6_final do-gds
 	touch $@
 
@@ -88,10 +97,12 @@ $(ECO_TOP_FINAL): $(ECO_SLICE_VIEWS) $(TOP_FINAL)
 signoff-eco: signoff-eco-slice signoff-eco-top
 
 signoff-eco-slice: eco-slice
-	signoff run signoff/tiler_slice_eco.toml $(SIGNOFF_FLAGS) -D base=$(SLICE_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/tiler_slice_eco
+	signoff run signoff/tiler_slice$(GRADE_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) -D base=$(SLICE_RESULTS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/tiler_slice$(GRADE_SUFFIX)_eco
 
 signoff-eco-top: eco-top signoff-eco-slice
-	signoff run signoff/jimma_tiler_eco.toml $(SIGNOFF_FLAGS) -D base=$(TOP_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/jimma_tiler_eco
+	signoff run signoff/jimma_tiler$(GRADE_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) -D base=$(TOP_RESULTS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/jimma_tiler$(GRADE_SUFFIX)_eco
 
 # Clock wires of the ECO slice against the base slice's
 CLOCK_WIRES := $(ECO)/checks/clock_wires

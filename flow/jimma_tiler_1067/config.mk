@@ -3,3 +3,4 @@
 GRADE_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(GRADE_LEVEL_DIR)/../jimma_tiler/config.mk
 include $(FLOW_SCRIPTS)/grade_1067.mk
+include $(GRADE_LEVEL_DIR)/place.mk

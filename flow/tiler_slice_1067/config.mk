@@ -3,4 +3,5 @@
 GRADE_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(GRADE_LEVEL_DIR)/../tiler_slice/config.mk
 include $(FLOW_SCRIPTS)/grade_1067.mk
+include $(GRADE_LEVEL_DIR)/place.mk
 include $(GRADE_LEVEL_DIR)/cts.mk

@@ -79,6 +79,24 @@ proc physical_only {master} {
                 [string match FILLER* [$master getName]]}]
 }
 
+# A spare is free while its inputs hang on its cluster's tie cell (for a
+# flop, its D input) and nothing reads a gate's output.
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      if {[$inst findITerm SI] eq "NULL" && [$net getITermCount] > 1 && ![string match TIE* [[$inst getMaster] getName]]} {
+        return 0
+      }
+    } elseif {$pin ni {CLK SE SI} && ![string match spare_*_tie [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # utilisation: standard cells over the core less the macros
 set cell_area 0.0
 set macro_area 0.0
@@ -118,6 +136,60 @@ if {[info exists utilisation_target($level)]} {
     "$cell_line, target $utilisation_target($level) +/- $utilisation_tolerance %"
 } else {
   puts "targets $level $cell_line, no target at this level"
+}
+
+# spare cells: count by function, area, the utilisation without them, and
+# the largest distance from a logic cell to the nearest free spare of each
+# function. Cells are taken on a 1 um raster, so the distances hold to 1 um.
+set spares [dict create]
+set spare_area 0.0
+set raster [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [physical_only $master] || [$master getType] eq "CORE_WELLTAP"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![string match spare_* [$inst getName]]} {
+    dict set raster [expr {int([um $x])}],[expr {int([um $y])}] 1
+    continue
+  }
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  regexp {^([A-Z]+[0-9]*)} [$master getName] -> function
+  dict lappend spares $function [list [um $x] [um $y] [spare_free $inst]]
+}
+
+if {[dict size $spares]} {
+  puts [format "targets %s utilisation without the spare cells %.1f %% (%.0f um2 of spares)" $level \
+    [expr {100.0 * ($cell_area - $spare_area) / $free_area}] $spare_area]
+  dict for {function places} $spares {
+    set free [lsearch -all -inline -index 2 $places 1]
+    set straight 0.0
+    set route 0.0
+    if {[llength $free]} {
+      foreach square [dict keys $raster] {
+        lassign [split $square ,] x y
+        set x [expr {$x + 0.5}]
+        set y [expr {$y + 0.5}]
+        set best_straight 1e9
+        set best_route 1e9
+        foreach place $free {
+          set dx [expr {abs([lindex $place 0] - $x)}]
+          set dy [expr {abs([lindex $place 1] - $y)}]
+          set best_straight [expr {min($best_straight, hypot($dx, $dy))}]
+          set best_route [expr {min($best_route, $dx + $dy)}]
+        }
+        set straight [expr {max($straight, $best_straight)}]
+        set route [expr {max($route, $best_route)}]
+      }
+      puts [format "targets %s spare %s: %d, %d free, farthest logic cell %.1f um straight, %.1f um of route" \
+        $level $function [llength $places] [llength $free] $straight $route]
+    } else {
+      puts [format "targets %s spare %s: %d, none free" $level $function [llength $places]]
+    }
+  }
+} else {
+  puts "targets $level: no spare cells"
 }
 
 # SLVT share of the logic cells

@@ -1,0 +1,50 @@
+# Metal-only ECO slice of the 1066.7 MHz grade, which eco/eco.mk includes
+
+ECO_SLICE_REPORTS := $(ECO)/tiler_slice/reports/asap7/tiler_slice/base
+ECO_SLICE_LOGS := $(ECO)/tiler_slice/logs/asap7/tiler_slice/base
+
+# How the ECO is routed: held (untouched nets keep their wires) or full
+# (every signal net is routed again over its guides)
+ECO_ROUTE ?= held
+
+# Route stage on a database whose held nets are special (held_nets.tcl). The
+# detailed router runs for at most five iterations. Where violations remain,
+# the held nets that they name are routed again (held_free.tcl), at most
+# twice. Violations left after that go to one whole route in the route
+# stage's own settings, and the held nets then get their wires back. $(1) is
+# the flow call.
+define held_route
+for pass in 0 1 2; do \
+  if [ $$pass != 0 ]; then \
+    grep -q "violation type" $(ECO_SLICE_REPORTS)/5_route_drc.rpt || break; \
+    $(1) run RUN_SCRIPT=$(CURDIR)/eco/grade_1067/held_free.tcl RUN_LOG_NAME_STEM=5_2_free_$$pass || exit 1; \
+  fi; \
+  $(1) DETAILED_ROUTE_END_ITERATION=5 do-5_2_route || exit 1; \
+  cp $(ECO_SLICE_LOGS)/5_2_route.log $(ECO_SLICE_LOGS)/5_2_route_$$pass.log; \
+done
+if grep -q "violation type" $(ECO_SLICE_REPORTS)/5_route_drc.rpt; then $(1) do-5_2_route; fi
+$(1) run RUN_SCRIPT=$(CURDIR)/eco/grade_1067/held_release.tcl RUN_LOG_NAME_STEM=5_2_release
+endef
+
+# eco/grade_1067/metal_only.tcl makes the change on the grade's final slice
+# database with its spare cells and writes the global route as 5_1_grt.odb.
+# The route stage's detailed router routes it with every cell and fill cell
+# in its place. The check compares the cells and wires with the grade's
+# slice, and the stock final report and GDS steps end it. The spare flops
+# were stitched with the grade, so the chains keep their file.
+$(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
+	rm -f $(ECO)/stamps/slice-* $(ECO)/stamps/views-* $(ECO)/stamps/top-*
+	rm -rf $(ECO)/tiler_slice
+	mkdir -p $(ECO_SLICE_RESULTS)
+	cp $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/scan_chains.txt \
+	  $(ECO_SLICE_RESULTS)/
+	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) ECO_ROUTE=$(ECO_ROUTE) \
+	  $(call eco_orfs,tiler_slice,$(ECO_CONFIG)) run RUN_SCRIPT=$(CURDIR)/eco/grade_1067/metal_only.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(if $(filter held,$(ECO_ROUTE)),$(call held_route,$(call eco_orfs,tiler_slice,$(ECO_CONFIG))),$(call eco_orfs,tiler_slice,$(ECO_CONFIG)) do-5_2_route)
+	$(call eco_orfs,tiler_slice,$(ECO_CONFIG)) do-5_3_fillcell do-5_route do-5_route.sdc
+	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) \
+	  $(call eco_orfs,tiler_slice,$(ECO_CONFIG)) run RUN_SCRIPT=$(CURDIR)/eco/grade_1067/metal_only_check.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_check
+	$(call eco_orfs,tiler_slice,$(ECO_CONFIG)) do-finish
+	$(call eco_orfs,tiler_slice,$(ECO_CONFIG)) do-gds
+	touch $@
