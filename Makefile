@@ -303,13 +303,16 @@ ci-flow:
 	signoff run signoff/tiler_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out build/signoff/ci_tiler_slice_early
 	signoff run signoff/jimma_tiler.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=3_place -j 4 --out build/signoff/ci_jimma_tiler_early
 
-# The 1066.7 MHz grade: the lock and design checks of the top, and the early
-# checks of its slice on the synthesised netlist, which include the lock
+# The 1066.7 MHz grade: the lock and design checks of the top, the early
+# checks of its slice on the synthesised netlist, which include the lock, and
+# the configurations of its ECO revision read without a run
 ci-grade:
 	$(MAKE) GRADE=1067 slice-synth
 	signoff run signoff/jimma_tiler_1067.toml --only lock,design -j 4 --out build/signoff/ci_jimma_tiler_1067_design
 	signoff run signoff/tiler_slice_1067.toml --early build/flow_1067/tiler_slice/results/asap7/tiler_slice/base/1_2_yosys.v \
 	  -j 4 --out build/signoff/ci_tiler_slice_1067_early
+	signoff validate signoff/tiler_slice_1067_eco.toml
+	signoff validate signoff/jimma_tiler_1067_eco.toml
 
 # The project's own sign-off scripts, on the final results unless the
 # netlists, parasitics or database (TARGETS_DB, a name in the level's results
@@ -408,7 +411,7 @@ signoff-own: $(SLICE_FINAL) $(SLICE_VIEWS_6_final) $(TOP_FINAL)
 # folders of its own
 .PHONY: signoff-1067
 signoff-1067:
-	$(MAKE) GRADE=1067 signoff-slice signoff-top signoff-own signoff-eco own-checks-eco clock-wires \
+	$(MAKE) GRADE=1067 signoff-slice signoff-top signoff-own signoff-eco own-checks-eco clock-wires check-cases-eco \
 	  handoff handoff-eco leakage
 
 # The second revision's sources and the hand-off views of both revisions

@@ -48,3 +48,34 @@ $(ECO_SLICE_FINAL): $(ECO_SYNTH) $(SLICE_FINAL)
 	$(call eco_orfs,tiler_slice,$(ECO_CONFIG)) do-finish
 	$(call eco_orfs,tiler_slice,$(ECO_CONFIG)) do-gds
 	touch $@
+
+# Bad inputs for the ECO's own checks. The ECO script on a copy of the
+# grade's slice whose spare AOI22 cells carry OAI22 masters must stop on its
+# check of each new net's function, and the cell check must fail on a copy of
+# the routed ECO slice with one spare moved a site.
+ECO_CASES = $(CASES)/eco
+eco_case_run = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(ECO_CASES)/$(1) ECO_SOURCE=$(ECO_SOURCE) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)" \
+  run RUN_SCRIPT=$(CURDIR)/eco/grade_1067/$(2) RUN_LOG_NAME_STEM=$(1)
+
+.PHONY: check-cases-eco case-metal-only case-metal-only-check
+check-cases-eco: case-metal-only case-metal-only-check
+
+case-metal-only: $(SLICE_FINAL) $(ECO_SYNTH)
+	rm -rf $(ECO_CASES)/metal_only
+	mkdir -p $(ECO_CASES)/metal_only/base $(ECO_CASES)/metal_only/results/asap7/tiler_slice/base
+	CASE_DB=$(SLICE_RESULTS)/6_final.odb CASE_OUT=$(ECO_CASES)/metal_only/base/6_final.odb \
+	  openroad -no_init -no_splash -exit tests/cases/eco/swap_spare_function.tcl > $(ECO_CASES)/metal_only/plant.log 2>&1
+	ECO_BASE=$(CURDIR)/$(ECO_CASES)/metal_only/base ECO_ROUTE=$(ECO_ROUTE) \
+	  $(call expect_failure,eco/metal_only) 'metal_only: final_bound_low\[0\] next state does not have the function' \
+	  $(call eco_case_run,metal_only,metal_only.tcl)
+
+case-metal-only-check: $(ECO_SLICE_FINAL)
+	rm -rf $(ECO_CASES)/metal_only_check
+	mkdir -p $(ECO_CASES)/metal_only_check/results/asap7/tiler_slice/base
+	cp $(ECO_SLICE_RESULTS)/eco_touched_nets.txt $(ECO_CASES)/metal_only_check/results/asap7/tiler_slice/base/
+	CASE_DB=$(ECO_SLICE_RESULTS)/5_route.odb CASE_OUT=$(ECO_CASES)/metal_only_check/results/asap7/tiler_slice/base/5_route.odb \
+	  openroad -no_init -no_splash -exit tests/cases/eco/move_spare.tcl > $(ECO_CASES)/metal_only_check/plant.log 2>&1
+	ECO_BASE=$(CURDIR)/$(SLICE_RESULTS) \
+	  $(call expect_failure,eco/metal_only_check) 'metal_only_check: cells changed \(0 added, 0 removed, 0 resized, 1 moved\)' \
+	  $(call eco_case_run,metal_only_check,metal_only_check.tcl)
