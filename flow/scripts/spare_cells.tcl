@@ -214,13 +214,27 @@ proc spare_build {index place clock_net enable_net} {
         }
       }
     }
-    # Flops stay free: the tree builder stops on a flop that is dont_touch.
-    if {$function ne "flop"} {
+  }
+  return [llength $cells]
+}
+
+# Supplies first, since global_connect passes over dont_touch cells. Then
+# every spare but the flops, and each tie net, is dont_touch, so that repair
+# leaves them alone. Flops stay free: the tree builder stops on a flop that
+# is dont_touch.
+proc spare_hold {} {
+  global_connect
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match spare_*_flop_* [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }
-  $tie_net setDoNotTouch 1
-  return [llength $cells]
+  foreach net [$block getNets] {
+    if {[string match spare_*_tie [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
 }
 
 # Cluster centres: a grid of the given pitch over the core, and in each dense
@@ -318,6 +332,7 @@ proc spare_place_clusters {pitch dense_regions skipped keepouts clock enable} {
     incr cells [spare_build $index $place $clock_net $enable_net]
     incr index
   }
+  spare_hold
   set area 0
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
