@@ -139,8 +139,9 @@ if {[info exists utilisation_target($level)]} {
 }
 
 # spare cells: count by function, area, the utilisation without them, and
-# the largest distance from a logic cell to the nearest free spare of each
-# function. Cells are taken on a 1 um raster, so the distances hold to 1 um.
+# the distance from each logic cell to the nearest free spare of each
+# function: the largest, the 99th percentile and the share within 12 um of
+# route. Cells are taken on a 1 um raster, so the distances hold to 1 um.
 set spares [dict create]
 set spare_area 0.0
 set raster [dict create]
@@ -166,6 +167,9 @@ if {[dict size $spares]} {
     set free [lsearch -all -inline -index 2 $places 1]
     set straight 0.0
     set route 0.0
+    set farthest ""
+    set within 0
+    set routes {}
     if {[llength $free]} {
       foreach square [dict keys $raster] {
         lassign [split $square ,] x y
@@ -180,10 +184,18 @@ if {[dict size $spares]} {
           set best_route [expr {min($best_route, $dx + $dy)}]
         }
         set straight [expr {max($straight, $best_straight)}]
-        set route [expr {max($route, $best_route)}]
+        if {$best_route > $route} {
+          set route $best_route
+          set farthest [format "(%.0f, %.0f)" $x $y]
+        }
+        incr within [expr {$best_route <= 12.0}]
+        lappend routes $best_route
       }
-      puts [format "targets %s spare %s: %d, %d free, farthest logic cell %.1f um straight, %.1f um of route" \
-        $level $function [llength $places] [llength $free] $straight $route]
+      set routes [lsort -real $routes]
+      set percentile [lindex $routes [expr {int(0.99 * ([llength $routes] - 1))}]]
+      puts [format "targets %s spare %s: %d, %d free, farthest logic cell %.1f um straight, %.1f um of route at %s um,\
+        %.1f %% of logic within 12 um of route, 99 %% within %.1f um" $level $function [llength $places] [llength $free] \
+        $straight $route $farthest [expr {100.0 * $within / [dict size $raster]}] $percentile]
     } else {
       puts [format "targets %s spare %s: %d, none free" $level $function [llength $places]]
     }
