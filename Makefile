@@ -352,6 +352,21 @@ targets-slice:
 targets-top:
 	TARGETS_DB=$(TARGETS_DB) $(call orfs_run,jimma_tiler,tests/targets/targets.tcl,targets)
 
+# Pictures of both final levels with a red ring on each spare cluster, for
+# the run records (runs/images)
+.PHONY: spare-pictures
+spare-pictures: $(SLICE_FINAL) $(TOP_FINAL)
+	for level in tiler_slice jimma_tiler; do \
+	  picture=$(CURDIR)/$(BUILD)/$${level}_spares.png; \
+	  QT_QPA_PLATFORM=offscreen SPARE_PICTURE=$$picture $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$${level}$(GRADE_SUFFIX)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$$level \
+	    SLICE_RESULTS=$(CURDIR)/$(SLICE_RESULTS) "DONT_USE_CELLS=$(DONT_USE)" \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_picture.tcl RUN_LOG_NAME_STEM=spare_picture || exit 1; \
+	  convert $$picture -fill none -stroke '#ff3030' -strokewidth 5 \
+	    -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + $$3 + 6, $$2}' $$picture.marks)" \
+	    -resize 1600x $(CURDIR)/$(BUILD)/$${level}_spares_marked.png || exit 1; \
+	done
+
 # Standard-cell leakage of both levels at TT and SS, a figure for the record
 # beside the other grade's, one session for each corner
 .PHONY: leakage

@@ -227,12 +227,71 @@ for {set bit 0} {$bit <= 20} {incr bit} {
 }
 set word_point [mean $word_registers]
 
+# skip_bound already holds the bound's top six bits. It is on the pointer
+# chase, so each of its flops drives a spare buffer beside it, which carries
+# the bit to the word register, and the chase's nets gain only that buffer's
+# pin. The buffers are taken first, while the walker's nearest are free.
+set skip_copies {}
+for {set bit 0} {$bit < 6} {incr bit} {
+  set skip [register "u_readout.skip_bound\[$bit\]"]
+  lappend skip_copies [gate buffer [list A [pin_net $skip QN]] [centre $skip] skip_bound_copy_$bit]
+}
+
+# A net that many spare gates read gets a spare BUFx4 near its loads, since
+# an xp33 gate driving 14 to 21 loads across 30 um gave 0.95 ns of slew in
+# run GE1.
+proc buffered {net point label} {
+  gate buffer [list A $net] $point $label
+}
+
+# The copy of a net nearest a point: the net itself or one behind its buffers
+# and inverters, with its polarity (1 for an inverted copy)
+proc nearest_copy {net point} {
+  set best [list $net 0]
+  set best_distance [distance [centre [[$net getFirstOutput] getInst]] $point]
+  set front [list [list $net 0]]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach entry $front {
+      lassign $entry copy inverted
+      foreach iterm [$copy getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set polarity [expr {$kind eq "INV" ? !$inverted : $inverted}]
+        lappend next [list $output $polarity]
+        set distance [distance [centre $inst] $point]
+        if {$distance < $best_distance} {
+          set best [list $output $polarity]
+          set best_distance $distance
+        }
+      }
+    }
+    set front $next
+  }
+  return $best
+}
+
 # header_accept = at_header & ahead_valid & word_ready, beside the readout,
-# in both polarities for the bound register's hold multiplexers
+# in both polarities for the bound register's hold multiplexers. word_ready
+# is lane 0's in_ready, which the walker already receives, so the copy of it
+# nearest the walker feeds the new gate and in_ready gains no long branch.
 set header_valid [gate nor [list A [pin_net $phase_bit(header) QN] B [pin_net $ahead_valid QN]] $readout_point header_valid]
-set ready [gate inverter [list A [pin_net $in_ready_register QN]] $readout_point word_ready]
-set header_not_accepted [gate nand [list A $header_valid B $ready] $readout_point header_not_accepted]
-set header_accepted [gate inverter [list A $header_not_accepted] $readout_point header_accepted]
+lassign [nearest_copy [pin_net $in_ready_register QN] $readout_point] ready_copy inverted_copy
+if {$inverted_copy} {
+  set ready $ready_copy
+} else {
+  set ready [gate inverter [list A $ready_copy] $readout_point word_ready]
+}
+set header_not_accepted [gate nand [list A $header_valid B $ready] $readout_point header_not_accepted_local]
+set header_accepted [buffered [gate inverter [list A $header_not_accepted] $readout_point header_accepted_local] \
+  $readout_point header_accepted]
+set header_not_accepted [buffered $header_not_accepted $readout_point header_not_accepted]
 set accept_signature [expr {[stored $phase_bit(header)] & [stored $ahead_valid] & $in_ready}]
 expect $header_accepted $accept_signature header_accepted
 
@@ -260,24 +319,24 @@ for {set bit 0} {$bit < 14} {incr bit} {
   lappend bound_flops $flop
 }
 
-# The record's value bits, inverted: the new flops and skip_bound, which
-# already holds the bound's top six bits. skip_bound is on the pointer chase,
-# so its outputs reach the word register through a spare buffer beside each
-# flop, and the chase's nets gain only that buffer's pin.
+# The record's value bits, inverted: the new flops and the buffered copies
+# of skip_bound.
 set inverted_values {}
 foreach flop $bound_flops {
   lappend inverted_values [pin_net $flop QN]
 }
-for {set bit 0} {$bit < 6} {incr bit} {
-  set skip [register "u_readout.skip_bound\[$bit\]"]
-  lappend inverted_values [gate buffer [list A [pin_net $skip QN]] [centre $skip] skip_bound_copy_$bit]
-}
+lappend inverted_values {*}$skip_copies
 
 # Loads of the record, beside the word register. The readout offers the
 # record whenever it is neither at a header nor at an entry. The skid
 # register loads the offered word while in_ready is high, and the output
 # register while it is free and the skid register is empty.
-set record [gate nand [list A [pin_net $phase_bit(header) QN] B [pin_net $phase_bit(entry) QN]] $word_point record_not_offered]
+# The phase flops sit in the walker and are on its pointer chase, so the
+# record's offer is decoded beside them and a spare buffer drives it across
+# to the word register.
+set record [gate nand [list A [pin_net $phase_bit(header) QN] B [pin_net $phase_bit(entry) QN]] \
+  [centre $phase_bit(header)] record_not_offered_local]
+set record [buffered $record [centre $phase_bit(header)] record_not_offered]
 set record_offered [gate inverter [list A $record] $word_point record_offered]
 set skid_load [gate nand [list A $record_offered B [gate inverter [list A [pin_net $in_ready_register QN]] $word_point skid_ready]] \
   $word_point skid_not_loading_record]
@@ -292,8 +351,8 @@ set output_free [expr {(~[stored $out_valid_register] | [eco_signature base $out
 set load_signature(out_data) [expr {$output_free & ~[stored $skid_valid_register] & $offered_signature & $::eco_mask}]
 expect $skid_load [expr {~$load_signature(skid_data)}] skid_not_loading_record
 expect $output_load [expr {~$load_signature(out_data)}] output_not_loading_record
-set not_loading(skid_data) $skid_load
-set not_loading(out_data) $output_load
+set not_loading(skid_data) [buffered $skid_load $word_point skid_not_loading_record_buffered]
+set not_loading(out_data) [buffered $output_load $word_point output_not_loading_record_buffered]
 
 # Each word register flop that takes bit 0 to 19 of the record gets
 # D | (load & value), and bit 20, the flag, D | load. Of the forms below,
@@ -355,7 +414,7 @@ proc build {form kind bit data inverted_value point label} {
       return [gate oai22 [list A1 $not_load A2 $inverted_value B1 $inverted_data B2 $inverted_data] $point $label]
     }
     aoi22 {
-      set load [shared load_$kind {invert $not_load $point ${kind}_loading_record}]
+      set load [shared load_$kind {buffered [invert $not_load $point ${kind}_loading_record_local] $point ${kind}_loading_record}]
       set value [shared value_$bit {invert $inverted_value $point record_value_$bit}]
       set inverted [gate aoi22 [list A1 $load A2 $value B1 $data B2 $data] $point ${label}_inverted]
       return [invert $inverted $point $label]
@@ -366,7 +425,7 @@ proc build {form kind bit data inverted_value point label} {
     }
     nor {
       if {$inverted_value eq ""} {
-        set term [shared load_$kind {invert $not_load $point ${kind}_loading_record}]
+        set term [shared load_$kind {buffered [invert $not_load $point ${kind}_loading_record_local] $point ${kind}_loading_record}]
       } else {
         set term [gate nor [list A $not_load B $inverted_value] $point ${label}_term]
       }

@@ -7,17 +7,21 @@ set report [open $::env(REPORTS_DIR)/eco.rpt a]
 set base [open_block $::env(ECO_BASE)/6_final.odb]
 set eco [open_block $::env(RESULTS_DIR)/5_route.odb]
 
-# cut layer of a via by its name, from the bottom metal layer of its
-# definition
+# cut layer of a via by its name, from the cut shape of its definition
 proc via_layer {name} {
-  set via [[ord::get_db_tech] findVia $name]
+  set via [[$::eco getTech] findVia $name]
   if {$via eq "NULL"} {
     set via [$::eco findVia $name]
   }
-  if {$via eq "NULL" || ![regexp {^M([0-9]+)$} [[$via getBottomLayer] getName] -> number]} {
-    return "via $name"
+  if {$via ne "NULL"} {
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+        return [$layer getName]
+      }
+    }
   }
-  return V$number
+  return "via $name"
 }
 
 # cells, fill and taps included
