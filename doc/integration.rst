@@ -324,6 +324,32 @@ budgets (``constraints/budgets_1067.tcl``): 937.5 ps on ``core_clk`` in ``func``
 the shift budget with an 11-cycle setup check on the core scan inputs in ``func``. The views were written from
 release 2.0's databases, GS3 and GT3 (README, Speed grade 1066.7 MHz).
 
+Spare cells
+-----------
+
+The 1066.7 MHz grade holds spare cells at both levels, so a fix after its tape-out can go in on the metal masks
+alone. The base grade has none. The clusters, their mix and their grid are in the specification (Spare cells and the
+metal-only ECO). Every spare is named ``spare_<cluster>_<function>_<n>`` and every tie net ``spare_<cluster>_tie``,
+so a script finds the free ones by query: a gate whose inputs all hang on its tie net, a flop whose D input does.
+
+A later fix takes the same way as the grade's ECO revision (``eco/grade_1067/metal_only.tcl``):
+
+1. Write the RTL change as a patch in ``eco/`` and derive the gate-level change by hand from the RTL difference:
+   which register inputs change, and the logic in front of each, in terms of existing register outputs (their QN
+   nets), ports and the old D nets.
+2. Take for each gate the nearest free spare of its function to the pins that it joins, move its inputs from the tie
+   net to the nets that it reads, and give its output a new net. Check each new net's function against the change
+   over random patterns before routing, as the script does.
+3. Leave every cell, fill included, where it is. A spare flop is already a sink of a ``core_clk`` leaf and a link of
+   a scan chain, so only its D input moves.
+4. Give a reused net whose new loads lie far from its driver a spare BUFx4 beside the driver, and keep new branches
+   off the one-cycle loops (the readout's pointer chase, the bin-state forwarding loop).
+5. Route, then run sign-off with ``[frozen]`` keeping ports, pins, pin order, outline, clock tree and base layers.
+
+A cluster gives about six gates that a change can use. The half-pitch regions by the readout walker and lane 0's word
+register hold the most. The grade's own ECO took 147 of the slice's spares (run XX), mostly beside the word register,
+so a later fix there finds fewer nearby and should expect up to 30 um of route to its spares.
+
 ECO revision
 ------------
 

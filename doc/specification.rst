@@ -448,3 +448,118 @@ The utilisation band (52% +/- 2 points on the routed slice) and the outline goal
 for the top, 5:1) are the base grade's. Threshold swaps add no area, so the base outline holds the grade unless
 upsizing and buffering add more than about 4% of the slice's cell area. The outline is then derived again from the
 grade's own routed cell area, inside the goals.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The 1066.7 MHz grade carries spare cells at both levels, so that a fix after its tape-out needs new metal masks only.
+The base grade has none. A fix there needs every mask again.
+
+Spares stand in clusters. Each cluster holds the functions that a small fix needs, at their smallest drives, with
+every input tied low by the cluster's own ``TIELOx1`` and every output open:
+
+==============================  =====================  ==========  =========================================
+Function                        Cell                   In cluster  Taken from the base ECO's change
+==============================  =====================  ==========  =========================================
+Scan flop                       ``SDFHx1_ASAP7_75t_L``  2           14 new flops
+NAND2, NOR2                     ``NAND2xp33``,          2 each      35 two-input gates (NAND2, NOR2, AND2)
+                                ``NOR2xp33``
+Inverter                        ``INVxp33``             2           19 inverters
+AOI22, OAI22                    ``AOI22xp33``,          1 each      140 AND-OR gates of up to five inputs
+                                ``OAI22xp33``                       (AO21, OA211, OAI21, OR3 and others)
+XOR2                            ``XOR2xp5``             1           none
+Buffer                          ``BUFx4``               1           48 buffers, 41 of them isolating reused
+                                                                    nets
+==============================  =====================  ==========  =========================================
+
+The right-hand column counts the cells that the base revision's ECO added (ECO 9, 265 cells) by function. That ECO
+copied the changed cones from a new synthesis, so its gates are those that ABC chose. On spares the same logic is
+rebuilt from the gates at hand: an AND-OR gate of four inputs is an AOI22 or an OAI22 with an inverter, a wider one a
+pair of them, and a two-input gate a NAND2 or a NOR2 with the polarity that the nets around it offer. The flops come
+in pairs because a change that needs flops usually needs several (the ECO's register is 14 bits). The buffer drives
+a reused net's new branch, so that the old paths see one more pin and not the branch's wire. The XOR2 serves a
+compare or a parity, which would otherwise cost four NAND2. A cluster is 5.56 um of row in two rows, 1.50 um2.
+
+The flops are the design's own scan flop. Their D inputs are tied low, their clocks join ``core_clk`` before the
+clock tree is built, so the tree builder makes them sinks of the nearest leaf of the register tree, and their scan
+enables join ``scan_enable``. The chain stitcher takes them with every other flop, by place. A fix that uses a spare
+flop therefore adds no clock sink and no chain link, and scan shift passes before and after it. The flops are left
+free of ``dont_touch``, which would stop the tree builder. Every other spare and each tie net is ``dont_touch``, so
+that repair leaves them alone. Spare instances are named ``spare_<cluster>_<function>_<n>``, their tie nets
+``spare_<cluster>_tie``.
+
+Clusters stand on a grid of 12 um, cluster centres at 6 um + 12 um x k from the core's corner in each direction, so
+any point of the rows lies within 8.5 um in a straight line and 12 um of route of a centre. Twelve microns of M2 and
+M3 are 0.39 kohm and 2.1 fF. At SS such a wire adds 42 ps behind a spare xp33 gate (32 ps to its own delay and
+10 ps to the next stage's, from its slower edge) and 4 ps behind the spare BUFx4, so a spare gate that must drive
+further than that takes the buffer. Where a grid point falls in a macro's 2 um halo or in the strip of port
+registers along the west and east edges, the cluster takes the nearest free place within 6 um. A point inside a
+macro or, at the top, inside the slices, their channels and the clock corridor below them gets no cluster.
+
+The raster team's pending request changes the end-of-bin record, which the readout walker builds and lane 0's skid
+register (the word register) takes. Both regions get clusters at half pitch (6 um). The walker's region is the box of
+the middle 80% of its cells after global placement, grown by 3 um. The word register's 64 flops stand in the east
+port rows, so its region reaches 20 um around them: the change needs about two gates for each of the 42 flops that
+take the record's bits, and a cluster offers about six that serve.
+
+The placement stage creates and fixes the clusters after global placement and before the chains are stitched, at
+both levels (``flow/scripts/spare_cells.tcl``, called from each level's ``place_spares.tcl``), so that detailed
+placement, the trees and repair work around them, and the utilisation includes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Area
+     - Utilisation with spares, without
+   * - ``tiler_slice_1067``
+     - XX
+     - XX
+     - XX um2
+     - XX%, XX%
+   * - ``jimma_tiler_1067``
+     - 80
+     - 1,040
+     - 120.1 um2
+     - (top, no band)
+
+Sign-off takes the spares with no listing. The structure check finds no unread input, undriven net or constant
+output in them, since their outputs are open and their tie cells drive only their inputs. The equivalence and RTL
+checks compare register by register with ``scan_enable`` at 0. The spare flops then hold 0 and drive nothing but the
+next flop's scan input, so they take part in no output or register's next state (run GS4, placed database: structure,
+equiv and rtl pass with 4,100 and 4,160 registers compared).
+
+A metal-only change cannot resize, and routing the slice again moved untouched coverage paths by 3.8 to 9.6 ps in the
+base's ECOs. The grade's slice therefore repairs setup 20 ps beyond the constraints after the clock tree and 25 ps
+on the routed database, where the grade without spares used 0 and 10 ps, so that it signs off with at least 15 ps.
+SLVT is swapped in first by setup repair, since a threshold swap costs no area.
+
+The grade's second revision, ``tiler_slice_1067_eco`` and ``jimma_tiler_1067_eco``, makes the ECO of the second
+revision (above) in the grade's metal only. ``eco/grade_1067/metal_only.tcl`` states the RTL difference as spare
+gates and the pins that they join, and takes for each gate the nearest free spare of its function to the pins that
+it serves. Nothing is added, removed, resized or moved at either level, and the top does not change at all.
+
+* ``skip_bound`` already holds the bound's top six bits. It is on the one-cycle pointer chase, so each of its flops
+  drives a spare BUFx4 beside it, which carries the bit to the word register, and the chase's nets gain only the
+  buffer's pin. These buffers are taken first, while the walker's nearest are free.
+* ``header_accept`` is rebuilt beside the walker from the header phase flop, ``ahead_valid`` and the copy of lane 0's
+  ``in_ready`` that already reaches the walker (a NOR2, a NAND2 and an inverter, with an inverter more where that copy
+  has the wrong polarity), in both polarities, each driven by a spare BUFx4. The phase register is one-hot in the
+  netlist, and the script finds the flops of the header and entry phases from the D inputs of the word register's
+  bits 31 and 30, which carry the inverse of each.
+* The bound's low 14 bits take 14 spare flops beside ``ahead_bound``. Each loads through an AOI22 that selects
+  between the inverted outputs of ``ahead_bound`` and of the flop itself, which gives the true value.
+* The record's offer (neither header nor entry phase) is decoded by a NAND2 beside the phase flops, which are on the
+  pointer chase too, and a spare BUFx4 drives it to the word register. There it is combined with the skid register's
+  load (``in_ready``) and with the output register's (free output, empty skid), and each of the two results drives
+  its 21 flops through a spare BUFx4.
+* Each of the 42 word register flops that take bits 20 to 0 gets D | (load & value), with the flag's value 1. The old
+  D net stays as it is and feeds the new gate. The script takes, for each flop, the form whose spares lie nearest in
+  sum: an inverter and an OAI22, an AOI22 and an inverter, or two NOR2 and an inverter. An inverter may also be a
+  NAND2 with both inputs on its net.
+
+The script checks every new net against the function that the change asks for, over 2,048 random patterns of the
+registers and ports, and stops on any difference. For the word register it compares only the patterns in which the
+phase register is one-hot, since the base netlist's record bits are zero only there.

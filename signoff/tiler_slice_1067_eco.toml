@@ -14,8 +14,9 @@ gds = "build/eco_1067/tiler_slice/results/asap7/tiler_slice/base/6_final.gds"
 
 # Every cell, fill included, stays as it is in the grade: the change uses
 # spare cells that the grade already holds, and the flops among them are on
-# the grade's clock leaves and scan chains. Every signal net is routed again,
-# so no layer keeps all its shapes.
+# the grade's clock leaves and scan chains. Every signal net is routed again
+# over its guides, which changes wires on M2 to M6 and the vias down to the
+# cells' M1 pins, so no layer keeps all its shapes and none is listed.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]

@@ -340,19 +340,53 @@ set record [buffered $record [centre $phase_bit(header)] record_not_offered]
 set record_offered [gate inverter [list A $record] $word_point record_offered]
 set skid_load [gate nand [list A $record_offered B [gate inverter [list A [pin_net $in_ready_register QN]] $word_point skid_ready]] \
   $word_point skid_not_loading_record]
-set output_busy [gate nor [list A [pin_net $out_valid_register QN] B $out_ready_net] $word_point output_busy]
-set output_takes_record [gate nor [list A $output_busy B $record] $word_point output_takes_record]
-set output_load [gate nand [list A $output_takes_record B [pin_net $skid_valid_register QN]] $word_point \
-  output_not_loading_record]
-
 set offered_signature [expr {~[stored $phase_bit(header)] & ~[stored $phase_bit(entry)] & $::eco_mask}]
 set load_signature(skid_data) [expr {$in_ready & $offered_signature}]
 set output_free [expr {(~[stored $out_valid_register] | [eco_signature base $out_ready_net]) & $::eco_mask}]
 set load_signature(out_data) [expr {$output_free & ~[stored $skid_valid_register] & $offered_signature & $::eco_mask}]
 expect $skid_load [expr {~$load_signature(skid_data)}] skid_not_loading_record
-expect $output_load [expr {~$load_signature(out_data)}] output_not_loading_record
 set not_loading(skid_data) [buffered $skid_load $word_point skid_not_loading_record_buffered]
-set not_loading(out_data) [buffered $output_load $word_point output_not_loading_record_buffered]
+
+# The output register's load waits for lane_out_ready, which arrives 488.5 ps
+# into the cycle, and before the change its flops had 62 to 107 ps of setup
+# slack (run GS4). So the late edge passes one new gate only: the base's own
+# net of the output register's hold (output not free), found by its function
+# among the nets that feed the flops' D inputs, meets the early rest of the
+# term (empty skid register, offered record, value) in a NOR2 beside each
+# flop, and an XOR2 adds the term to D with one gate on the old path. While
+# the flop loads the record, D is 0 in every state that the walker reaches,
+# so the XOR serves as the OR there.
+set output_holds ""
+set busy_signature [expr {~$output_free & $::eco_mask}]
+foreach bit {0 10 20} {
+  set front [list [pin_net [lane0 "out_data\[$bit\]"] D]]
+  for {set depth 0} {$depth < 3 && $output_holds eq ""} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {[eco_signature base $net] == $busy_signature} {
+        set output_holds $net
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+}
+if {$output_holds eq ""} {
+  fail "no net of the output register's hold found in front of lane 0's out_data flops"
+}
+puts $report "output register hold: [$output_holds getName]"
+set output_waits [buffered [gate nand [list A [pin_net $skid_valid_register QN] B $record_offered] $word_point \
+  output_waits_local] $word_point output_waits]
+expect $output_waits [expr {~(~[stored $skid_valid_register] & $offered_signature) & $::eco_mask}] output_waits
 
 # Each word register flop that takes bit 0 to 19 of the record gets
 # D | (load & value), and bit 20, the flag, D | load. Of the forms below,
@@ -472,6 +506,17 @@ proc cheapest {flag point} {
   return $best
 }
 
+# the output register's form: term = load & value, then D ^ term
+proc output_form {bit data inverted_value point label} {
+  set waits $::output_waits
+  if {$inverted_value ne ""} {
+    set early [gate nor [list A $waits B $inverted_value] $point ${label}_early]
+    set waits [invert $early $point ${label}_waits]
+  }
+  set term [gate nor [list A $::output_holds B $waits] $point ${label}_term]
+  gate xor [list A $data B $term] $point $label
+}
+
 set forms [dict create]
 for {set bit 0} {$bit <= 20} {incr bit} {
   foreach kind {skid_data out_data} {
@@ -481,9 +526,14 @@ for {set bit 0} {$bit <= 20} {incr bit} {
     set flag [expr {$bit == 20}]
     set inverted_value [expr {$flag ? "" : [lindex $inverted_values $bit]}]
     set point [centre $flop]
-    set form [cheapest $flag $point]
-    dict incr forms $form
-    set next [build $form $kind $bit $data $inverted_value $point ${kind}_${bit}_next]
+    if {$kind eq "out_data"} {
+      dict incr forms xor
+      set next [output_form $bit $data $inverted_value $point ${kind}_${bit}_next]
+    } else {
+      set form [cheapest $flag $point]
+      dict incr forms $form
+      set next [build $form $kind $bit $data $inverted_value $point ${kind}_${bit}_next]
+    }
     set pin [$flop findITerm D]
     $pin disconnect
     $pin connect $next

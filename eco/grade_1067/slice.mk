@@ -3,9 +3,12 @@
 ECO_SLICE_REPORTS := $(ECO)/tiler_slice/reports/asap7/tiler_slice/base
 ECO_SLICE_LOGS := $(ECO)/tiler_slice/logs/asap7/tiler_slice/base
 
-# How the ECO is routed: held (untouched nets keep their wires) or full
-# (every signal net is routed again over its guides)
-ECO_ROUTE ?= held
+# How the ECO is routed: full (every signal net is routed again over its
+# guides) or held (untouched nets keep their wires). The held route was
+# tried first and left 66 corner-spacing violations against held wires in
+# sign-off's routing check (run GE1), which its router does not see, so the
+# ECO routes every signal net again. Every cell stays in its place either way.
+ECO_ROUTE ?= full
 
 # Route stage on a database whose held nets are special (held_nets.tcl). The
 # detailed router runs for at most five iterations. Where violations remain,

@@ -1,0 +1,71 @@
+Grade 1066.7 MHz: spare cells and the metal-only ECO
+====================================================
+
+These runs build the 1066.7 MHz grade with spare cells at both levels and put the base revision's ECO into it on
+those spares, metal only (specification, Spare cells and the metal-only ECO). All flow runs use 8 threads unless a
+line says otherwise, and every figure below comes from the run that the heading names.
+
+GS4: first slice with spares
+----------------------------
+
+The first placement script (commit f9f1ece) put 55 clusters on the slice, 715 cells and 82.6 um2, after global
+placement::
+
+    spare_cells: port register strips 0.0-11.6 89.8-95.0 um
+    spare_cells: 55 clusters, 715 cells, 82.6 um2, 0 grid points without room, flop SDFHx1_ASAP7_75t_L
+
+Grid points inside a keep-out (the macros' 2 um halos, the port strips) were left out rather than moved, so the
+columns at x = 6 um and x = 90 um and the channel between the first two entry banks got no cluster. The slice
+repaired setup 20 ps beyond the constraints after the tree and 25 ps on the routed database. The routed repair read
++4.2 ps before and +25.2 ps after it, with 20 cells resized and 37 hold buffers, and the whole sign-off run read
++22.1 ps of setup at SS and +4.5 ps of hold at FF. The 15 ps reserve of the design review (MO-3) held with SLVT on 66
+cells (0.3%). The targets script read 53.6% utilisation with the spares and 52.5% without them.
+
+Structure, equivalence and RTL passed with the spares and no listing: the flops hold 0 with ``scan_enable`` at 0
+and feed only the next flop's scan input. Two checks failed on the spares' supplies::
+
+    FAIL  grid         6 of 7 items passed, 20 s
+            fail pins: 1210 supply pins are on no net of their kind (global_connect ties cells that were added
+            late): spare_9_nand_1/VDD, spare_9_nand_1/VSS, spare_12_tie_1/VDD, spare_12_tie_1/VSS, ...
+    ERROR ir           0 of 1 items passed, 744 s
+            error run: the current of spare_9_nand_1, spare_12_tie_1, spare_54_buffer_1 and 602 more cannot be
+            counted, since their supply pins are on no supply net
+
+The 605 cells were every spare but the 110 flops, which are the ones left free of ``dont_touch``. The placement step
+ran ``global_connect`` after setting ``dont_touch``, and ``global_connect`` passes over such cells. The script now
+connects the supplies first (commit f6a590c). The same commit's keep-outs move a grid point that falls in a halo or a
+port strip to the nearest free place within 6 um, so the x = 90 um column now stands just west of the word register.
+
+GE1: held route on GS4
+----------------------
+
+The first ECO script built the change on GS4's spares and routed it with the held route of the base's ECO 10: the
+256 touched nets lose their wires, and every other signal net is held as a special net. The route converged after
+the held nets named by its violations were routed again twice (16, 16, then 0 violations, 12 nets freed)::
+
+    held_free: 4 held nets routed again: net4902, lane_in_data[11], _07088_, _12565_
+    held_free: 8 held nets routed again: _17424_, _06704_, _01275_, _00705_, net4662, spare_15_flop_2_scan_output, ...
+    held_release: 25802 held nets back to their own wires with 232598 guides and 40169 patch rectangles
+
+The ECO's own check read no cell added, removed, resized or moved, 128 of the grade's nets routed again and 133 new,
+and 25,802 nets keeping their wires. Shapes changed on M2 to M6 and V1 to V5, and none on M1. In sign-off, frozen
+(ports, pins, pin order, outline, clock tree, base layers), equiv, rtl, LVS and the bench passed. Three checks failed:
+
+* routing, on 66 corner-spacing violations between new and held wires, which the detailed router does not check
+  against special nets (as in ECO 10)::
+
+      fail rules/Corner_Spacing/M2: 22 ... _00048_ and _04317_ at 31.314 70.371 um, ...
+      fail rules/Corner_Spacing/M3: 43 ... _00052_ and _13945_ at 46.251 51.203 um, ...
+      fail rules/Corner_Spacing/M5: 1 ... net5055 and spare_16_flop_1_scan_output at 45.108 59.653 um
+
+* electrical, on 81 pins whose slew reached 0.95 ns at SS, and two xp33 outputs over their 23 fF limit. The shared
+  nets of the change (``header_accept`` in both polarities to 14 AOI22 gates, the two load nets to 21 gates each) were
+  driven by xp33 gates across 20 to 30 um;
+* slack, at -925 ps at SS from ``lane_out_ready[0]`` to ``u_lanes.g_lane[0].u_skid.out_data[18]``, the same slow
+  edges on the output register's load net.
+
+The script now drives each such net through a spare BUFx4 near its loads, decodes the record's offer beside the phase
+flops and buffers it across, takes ``word_ready`` from the copy of ``in_ready`` nearest the walker, and takes the
+``skip_bound`` buffers first so that they stand nearest their flops (commit 3275829). The held route stays open to
+the same kind of violation whatever the change, so the ECO now routes every signal net again over its guides, as the
+base's ECO does (``ECO_ROUTE = full``).
