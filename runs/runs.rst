@@ -454,6 +454,36 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 33,693
      - 4,681
      - Grade 1066.7 MHz: closure runs
+   * - GS4
+     - ``tiler_slice_1067``
+     - GDS from synthesis with 55 spare clusters (commit f9f1ece), not a release; whole sign-off run fails grid and IR
+       on 605 spare cells without supply nets
+     - +22.1
+     - 0
+     - +4.5
+     - 26,213
+     - 3,814
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GE1
+     - ``tiler_slice_1067_eco``
+     - Metal-only ECO on GS4, held route; 0 cells added, removed, resized or moved, 261 nets routed again; sign-off
+       fails routing (66 corner-spacing violations against held wires), electrical and slack
+     - -924.7
+     - -
+     - +2.7
+     - 26,213
+     - 3,814
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GE2
+     - ``tiler_slice_1067_eco``
+     - Metal-only ECO on GS4 with buffered shared nets, every signal net routed again (11,161); routing, electrical,
+       frozen and equiv pass, slack fails from ``lane_out_ready[0]``
+     - -257.9
+     - -
+     - +3.2
+     - 26,213
+     - 3,814
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

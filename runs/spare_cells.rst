@@ -69,3 +69,28 @@ flops and buffers it across, takes ``word_ready`` from the copy of ``in_ready`` 
 ``skip_bound`` buffers first so that they stand nearest their flops (commit 3275829). The held route stays open to
 the same kind of violation whatever the change, so the ECO now routes every signal net again over its guides, as the
 base's ECO does (``ECO_ROUTE = full``).
+
+GE2: every signal net routed again
+----------------------------------
+
+With the buffered nets, GE2 routed every signal net of GS4 again over its guides. The check read no cell changed,
+11,889 of the grade's nets with new wires and 139 new nets, while 14,041 nets came out of the router word for word as
+they were. Sign-off's ``nets_rerouted`` counts 11,161. Routing, electrical, frozen, equiv, rtl and LVS passed, so the
+full route is the ECO's route. ``[frozen] layers = ["M1"]`` failed, because the new vias to the cells' M1 pins count
+on M1 (``fail layer/M1: 6918 changes: _00000_ (VIA12 new at 20.385 54.693), ...``), so the ECO slice lists no layer:
+no layer keeps all its shapes after a full route.
+
+Slack failed on the output register of the word register::
+
+    fail setup/func/SS: -0.25789 ns (at least 0), lane_out_ready[0] to u_lanes.g_lane[0].u_skid.out_data[13]$_DFFE_PP_/D;
+      26 of 8501 endpoints miss, by 3.926 ns in all
+    fail setup/shift/SS: -0.15929 ns (at least 0), slice_id[1] to u_lanes.g_lane[0].u_skid.out_data[20]$_DFFE_PP_/D
+
+``lane_out_ready[0]`` arrives at 0.752 ns (488.5 ps of port delay after the mean clock arrival), and the new load net
+took it through seven new gates and buffers (595 ps) before the flop. Timed on GS4 before the change, lane 0's
+``out_data[20:0]`` flops had 62 to 107 ps of setup slack and its ``skid_data[20:0]`` flops 133 to 287 ps, so the output
+register can take one new gate on each of its paths and the skid register two. The output register's flops now take
+the term through one NOR2 on the base's own hold net (its signature is that of "output not free", and the script
+finds it in front of the flops) and add it to D with an XOR2. While the flop loads the record, D is 0 in every state
+that the walker reaches, so the XOR serves as the OR there, and the script's check compares those flops only where
+the phase register is one-hot.

@@ -5,17 +5,23 @@
 # beyond the constraints so that the slice signs off with at least 15 ps.
 set setup_margin 25
 
-# Slew repair after the first hold repair stopped once on a net that hold
-# repair had changed, whose global route no longer reached its loads:
+# The second slew repair stopped in GS5 on a three-pin net whose pins share
+# one global-route cell, after the first had passed it:
 #   [ERROR RSZ-0074] Failed to build tree from global routes for pin
 #   '_33696_/Y' and net '_14844_' ...: found route to 1 pins, expected 2
-# Each hold repair is therefore followed by a global route of the nets that
-# it changed, in a new incremental session.
-rename repair_timing_helper stock_repair_timing_helper
-proc repair_timing_helper {args} {
-  stock_repair_timing_helper {*}$args
-  if {"-hold" in $args} {
-    global_route -end_incremental
-    global_route -start_incremental
+# Routing the changed nets globally again after hold repair did not help. A
+# slew repair that stops so is run again on placement estimates, and the
+# parasitics go back to the global routes for the repairs after it.
+rename repair_design stock_repair_design
+proc repair_design {args} {
+  if {![catch {stock_repair_design {*}$args} message]} {
+    return
   }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "repair_routed: slew repair stopped on RSZ-0074, run again on placement estimates"
+  estimate_parasitics -placement
+  stock_repair_design {*}$args
+  estimate_parasitics -global_routing
 }
