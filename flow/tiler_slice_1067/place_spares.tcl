@@ -5,8 +5,12 @@ source $here/../scripts/spare_cells.tcl
 set block [ord::get_db_block]
 
 # Clusters keep clear of each macro's 2 um halo and of the strips along the
-# west and east edges that hold the port registers.
-set keepouts [concat [spare_macro_boxes [spare_um 2.0]] [spare_port_strips [spare_um 1.5]]]
+# west and east edges that hold the port registers. A grid point in a strip
+# gets no cluster here: with the east strip's points moved just west of it,
+# beside the lanes' registers, the repair stage stopped twice (run GS5), and
+# the placement that skips them routed and repaired clean (GS4).
+set skipped [concat [spare_macro_boxes 0] [spare_port_strips [spare_um 1.5]]]
+set keepouts [spare_macro_boxes [spare_um 2.0]]
 
 # The raster team's pending request changes the end-of-bin record, which the
 # readout walker builds and lane 0's skid register (the word register) takes.
@@ -18,6 +22,6 @@ set dense [list \
   [spare_grow [spare_box_of {u_readout.*} 0.1] [spare_um 3.0]] \
   [spare_grow [spare_box_of {u_lanes.g_lane?\[0?\].u_skid.*_data*} 0.0] [spare_um 20.0]]]
 
-spare_place_clusters [spare_um 12.0] $dense [spare_macro_boxes 0] $keepouts core_clk scan_enable
+spare_place_clusters [spare_um 12.0] $dense $skipped $keepouts core_clk scan_enable
 
 source $here/../scripts/global_place_done.tcl
