@@ -6,7 +6,9 @@ plan. Findings DR-1 to DR-9 come from that review and were fixed in the plan. DR
 reading of the plan. The plan then changed (windows from each primitive's own corner, the pass cut decided by the
 top, headers with first and last bits, ring framing), and DR-15 to DR-23 come from the review of the changed plan.
 SG-1 to SG-6 come from the review of the 1066.7 MHz speed grade's budgets (specification, Speed grade 1066.7 MHz).
-Their covering runs are the grade's release 2.0 runs, slice GS3 and top GT3 (runs/grade_closure.rst).
+Their covering runs are the grade's release 2.0 runs, slice GS3 and top GT3 (runs/grade_closure.rst). MO-1 to MO-5
+come from the review of the grade's spare cells and metal-only ECO (specification, Spare cells and the metal-only
+ECO). Their covering runs so far are the trial runs GS4, GE1 and GE2 (runs/spare_cells.rst), not a release.
 
 A test named as ``NAME`` alone is a run of the top-level bench (``+test=NAME``, in design.json). Every such run passes
 in the whole sign-off runs of release 1.2 (slice S13, top T21), on the RTL and in the gate-level simulations of the
@@ -202,3 +204,43 @@ release 1.2.
      - high
      - Every ``set_max_delay`` at 0.9 ns from the grade's budget file, in the flat-timing script too
      - The grade's sign-off sdc check at both levels against ``max_delay_ns = 0.9`` (GS3 and GT3: longest 0.9 ns)
+   * - MO-1
+     - Routing only the touched nets repeats a route that stopped on DRT-1231 on this slice, and from its fourth
+       iteration the router rips up untouched nets near any violation
+     - high
+     - The held route of ECO 10 first; every signal net routed again over its guides when sign-off's routing fails,
+       with every cell held in place by ``base_layers``
+     - GE1 (held route on GS4): 261 nets routed again, 25,802 kept, but 66 corner-spacing violations against held
+       wires in sign-off's routing check; GE2 (full route): routing, frozen with ``base_layers`` and equiv pass, 0
+       cells added, removed, resized or moved
+   * - MO-2
+     - ``[frozen] layers`` listing the layers that the change needs fails every new route and leaves the layers that
+       must not change unchecked
+     - high
+     - ``layers`` names only layers that must stay unchanged: at the slice none after the full route, at the top every
+       layer
+     - GE2: ``layers = ["M1"]`` failed on 6,918 new vias to M1 pins, so the slice lists none; the ECO top's
+       configuration keeps M1 to M9 and V1 to V8
+   * - MO-3
+     - Release 2.0's slice signed off at +8.5 ps, and the base's ECOs lost up to 9.6 ps on untouched paths from the
+       new extraction, which a metal-only change cannot size back
+     - high
+     - The grade's slice repairs setup 20 ps beyond the constraints after the tree and 25 ps on the routed database,
+       threshold swaps first
+     - GS4's sign-off: +22.1 ps at SS with SLVT on 66 cells (0.3%); GE2 lost no setup on untouched paths (its misses
+       all end at the changed flops)
+   * - MO-4
+     - A 12 um grid leaves cells 8.5 um straight and 12 um of route from a cluster, not 6 um, and the record's bits
+       19:14 load ``skip_bound`` on the one-cycle pointer chase, where the base ECO lost 86 ps to a long branch
+     - medium
+     - Reach stated as 12 um of route with its delay at SS (42 ps behind an xp33 gate); half pitch by the readout
+       walker and the word register; each ``skip_bound`` flop drives a spare BUFx4 taken first and nearest, and only
+       its pin joins the chase's net
+     - Targets script on GS4: 81% of the slice's logic within 12 um of route of each function, the farthest cells in
+       the port strips; the ECO's report gives each buffer's distance
+   * - MO-5
+     - The ECO top's ``[frozen]`` check started from its own 6_final.odb, which is the final layout itself, so the
+       check could not run
+     - low
+     - Start from the grade top's DEF, keeping every layer
+     - ``signoff/jimma_tiler_1067_eco.toml``; not yet run on a built ECO top

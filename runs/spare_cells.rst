@@ -94,3 +94,27 @@ the term through one NOR2 on the base's own hold net (its signature is that of "
 finds it in front of the flops) and add it to D with an XOR2. While the flop loads the record, D is 0 in every state
 that the walker reaches, so the XOR serves as the OR there, and the script's check compares those flops only where
 the phase register is one-hot.
+
+GS5: clusters moved out of the port strips
+------------------------------------------
+
+With the supplies connected first, commit f6a590c also moved a grid point that fell in a port strip to the nearest
+free place within 6 um, instead of leaving it out. The slice then took 66 clusters (858 cells, 99.1 um2), eleven
+more than GS4, most of them in a column just west of the east strip beside the lanes' registers. The eight points of
+the west strip found no room::
+
+    spare_cells: no free place near (6.00, 6.27)
+    ...
+    spare_cells: 66 clusters, 858 cells, 99.1 um2, 8 grid points without room, flop SDFHx1_ASAP7_75t_L
+
+The repair stage stopped in its second slew repair on a three-pin net whose pins share one global-route cell::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_33696_/Y' and net '_14844_' at grid
+    (38475, 22515): found route to 1 pins, expected 2
+
+Routing the nets of each hold repair globally again before that slew repair did not avoid it. Running the stopped
+slew repair again on placement estimates got past it, and the stage's last incremental global route then failed on
+congestion (``[ERROR GRT-0116] Global routing finished with congestion``). Neither is explained by the change of
+rule alone, but GS4's placement, which leaves the strips' points out, routed and repaired clean, so the slice
+returned to that rule and keeps the supply fix. The top keeps moving its strip points, because its east column would
+otherwise get no cluster at all. Both repair-stage workarounds were withdrawn.

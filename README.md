@@ -20,7 +20,10 @@ attempts to keep them (ECO route, below). Every figure in the targets table come
 A second speed grade builds the same RTL at 1066.7 MHz, as `tiler_slice_1067` and `jimma_tiler_1067`, with
 `make signoff-1067` in build folders of its own. Its release 2.0 (commit 6404d7f) is signed off at both levels
 (Speed grade 1066.7 MHz, below). The base grade was rebuilt from a clean clone at the same commit and gave release
-1.2's figures in four release runs.
+1.2's figures in four release runs. The base grade has no spare cells, so a fix to it after tape-out needs every mask
+again. The grade now carries spare cells at both levels and takes the base's ECO as a metal-only change on them
+(`tiler_slice_1067_eco`, `jimma_tiler_1067_eco`). That is release 2.1, which has not been run yet: its trial runs
+are below, and nothing of it is signed off.
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
@@ -180,9 +183,43 @@ commit 6404d7f (07:30 to 11:11). All four release runs gave `SIGNOFF PASS` with 
 +4.96 ps, ECO slice +11.38 / +5.13 ps, top and ECO top +16.64 / +5.62 ps), and the own scripts passed as before.
 The clock-wire script failed as in release 1.2 (503 of 723 clock nets), under its pending row.
 
-CI runs the grade top's lock and design checks and `signoff run --early` on the grade's synthesised slice, which
-includes its lock check. It leaves out the grade's placement, the top's early run and everything that needs a routed
-grade.
+CI runs the grade top's lock and design checks, `signoff run --early` on the grade's synthesised slice, which
+includes its lock check, and `signoff validate` of the two ECO configurations. It leaves out the grade's placement
+with its spare cells, the top's early run, the metal-only ECO and everything that needs a routed grade.
+
+### Spare cells and the metal-only ECO (release 2.1, not yet run)
+
+Both levels of the grade place clusters of spare cells after global placement (`flow/scripts/spare_cells.tcl`, with
+each level's `place_spares.tcl`): two scan flops, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and
+a BUFx4 each, tied low by their own `TIELOx1`, on a 12 um grid with half pitch by the readout walker and lane 0's
+word register (specification, Spare cells and the metal-only ECO). The spare flops are on the `core_clk` register
+tree and in the scan chains from the start. The slice repairs setup 20 ps beyond the constraints after the tree and
+25 ps on the routed database, so that it signs off with at least 15 ps for an ECO that cannot resize.
+
+`eco/grade_1067/metal_only.tcl` makes the base's ECO (the bin's final bound in the end-of-bin record, with its flag)
+on those spares: 14 spare flops for the bound's low bits, the rest from spare gates chosen by query, each new net
+checked against the change's function before routing. No cell is added, removed, resized or moved. The ECO routes
+every signal net of the slice again over its guides, as the base's ECO does, after the held route failed sign-off's
+routing check (run GE1). `make signoff-1067` now builds and signs off all four levels of the grade, its own scripts
+on both revisions and the ECO's bad inputs.
+
+Trial runs so far (runs/spare_cells.rst), none of them a release run:
+
+| Figure | Target | Trial result | Run |
+|---|---|---|---|
+| Slice setup, hold with spares | >= +15 ps (MO-3), >= 0 | +22.1 ps, +4.5 ps | GS4 sign-off |
+| Slice utilisation with, without spares | 52% +/- 2 points | 53.6%, 52.5% | GS4 targets script |
+| Slice spares | | 55 clusters, 715 cells, 82.6 um2 | GS4 |
+| Top spares | | 80 clusters, 1,040 cells, 120.1 um2, west region and east column | top placement trial |
+| Slice logic within 12 um of route of each spare function | | about 81%; the farthest cells lie in the port strips | GS4 targets script |
+| ECO cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | GE1, GE2 |
+| ECO nets routed again | | 261 (held route), 11,161 (full route) | GE1, GE2 sign-off |
+| ECO equivalence with the patched RTL's synthesis | pass | pass | GE1, GE2 |
+
+GS4's spare gates had no supply connection, which grid and IR caught, and the ECO trials missed setup on the word
+register's output flops, whose path from `lane_out_ready[0]` had 62 to 107 ps of slack before the change. Both are
+fixed in the scripts and not yet confirmed by a run. The base grade does not read any of these files, and
+`make -n -B signoff` gives the same commands as before.
 
 ## Layout of the repository
 
@@ -211,8 +248,9 @@ the ASAP7 kit (`$PDK_ROOT/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, `signoff run --early` at both levels, the own checks' cases that need no built database (`make check-cases-ci`), and for the 1066.7 MHz grade the lock and design checks of the top and `signoff run --early` on its synthesised slice (`make ci-grade`) |
-| `make signoff-1067` | The 1066.7 MHz grade: both levels to GDS in `build/flow_1067`, their two whole `signoff run`s, the own scripts and their bad inputs, the hand-off views in `build/handoff_1067` and the leakage figures |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice placed with the flow check, `signoff run --early` at both levels, the own checks' cases that need no built database (`make check-cases-ci`), and for the 1066.7 MHz grade the lock and design checks of the top, `signoff run --early` on its synthesised slice and `signoff validate` of its two ECO configurations (`make ci-grade`) |
+| `make signoff-1067` | The 1066.7 MHz grade: both levels to GDS with their spare cells in `build/flow_1067`, the metal-only ECO revision in `build/eco_1067`, the four whole `signoff run`s, the own scripts on both revisions and their bad inputs, the hand-off views of both revisions in `build/handoff_1067` and the leakage figures |
+| `make GRADE=1067 spare-pictures` | Pictures of both final levels of the grade with their spare clusters ringed |
 | `make GRADE=1067 TARGET` | Any flow or own-check target above on the 1066.7 MHz grade, for example `make GRADE=1067 slice-route` or `make GRADE=1067 flat-timing` |
 | `make leakage` | Standard-cell leakage of both final levels at TT and SS, a figure for the record |
 | `make place` | Synthesis, floorplan and placement of the slice, then the top on the slice's final views (`SLICE_VIEW_SOURCE=3_place` for its placed ones) |
