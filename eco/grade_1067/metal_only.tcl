@@ -383,7 +383,16 @@ foreach bit {0 10 20} {
 if {$output_holds eq ""} {
   fail "no net of the output register's hold found in front of lane 0's out_data flops"
 }
-puts $report "output register hold: [$output_holds getName]"
+# The base's buffer on that net already drives the lane's 64 output flops,
+# so the new gates take a copy from the net in front of it, through a spare
+# buffer of their own (GE3 slowed the base's buffer to 120 ps).
+set hold_driver [[$output_holds getFirstOutput] getInst]
+if {[string match BUF* [[$hold_driver getMaster] getName]]} {
+  set output_holds [[$hold_driver findITerm A] getNet]
+}
+set output_holds [buffered $output_holds $word_point output_holds]
+expect $output_holds $busy_signature output_holds
+puts $report "output register hold: a copy of [[[$hold_driver findITerm Y] getNet] getName] from [$hold_driver getName]'s input"
 set output_waits [buffered [gate nand [list A [pin_net $skid_valid_register QN] B $record_offered] $word_point \
   output_waits_local] $word_point output_waits]
 expect $output_waits [expr {~(~[stored $skid_valid_register] & $offered_signature) & $::eco_mask}] output_waits
@@ -517,9 +526,12 @@ proc output_form {bit data inverted_value point label} {
   gate xor [list A $data B $term] $point $label
 }
 
+# The output flops come first, from bit 20, which had the least slack, so
+# that they take the nearest spares, and the skid register's flops, which had
+# 133 ps or more (run GS4), take the rest.
 set forms [dict create]
-for {set bit 0} {$bit <= 20} {incr bit} {
-  foreach kind {skid_data out_data} {
+foreach kind {out_data skid_data} {
+  for {set bit 20} {$bit >= 0} {incr bit -1} {
     set flop [lane0 "$kind\[$bit\]"]
     set data [pin_net $flop D]
     set old_signature [eco_signature base $data]
