@@ -118,3 +118,25 @@ congestion (``[ERROR GRT-0116] Global routing finished with congestion``). Neith
 rule alone, but GS4's placement, which leaves the strips' points out, routed and repaired clean, so the slice
 returned to that rule and keeps the supply fix. The top keeps moving its strip points, because its east column would
 otherwise get no cluster at all. Both repair-stage workarounds were withdrawn.
+
+GE3: the output flops on one NOR2 and an XOR2
+---------------------------------------------
+
+GE3 ran the output flops' new form on GS4 and routed every signal net again: no cell changed, 12,140 of the grade's
+nets routed again and 169 new. Structure, frozen, routing, LVS, equiv and rtl passed, the XOR2 forms included, so
+the equivalence check takes the phase register's one-hot states into account. Setup still failed on the output
+flops, now on their old D path::
+
+    fail setup/func/SS: -0.15622 ns (at least 0), lane_out_ready[0] to u_lanes.g_lane[0].u_skid.out_data[20]$_DFFE_PP_/D;
+      22 of 8501 endpoints miss, by 1.42 ns in all
+
+    53   59.9450    0.1974    0.1197    0.9498 ^ place4398/Y (BUFx5_ASAP7_75t_R)
+     1    9.6679    0.1530    0.1369    1.0867 ^ _25341_/Y (AO21x1_ASAP7_75t_R)
+     1    9.3769    0.2352    0.1381    1.2248 ^ spare_26_xor_1/Y (XOR2xp5_ASAP7_75t_L)
+
+The 21 new NOR2 inputs on the base's hold buffer (``place4398``, now 53 loads and 197 ps of slew) slowed every output
+flop's path, and the XOR2 spares lay 8 to 41 um from their flops, so the old D net and the new one each crossed that
+distance. Three changes follow. The ECO takes its copy of the hold net from the net in front of the base's buffer
+through a spare BUFx4 of its own, the output flops take the nearest spares first, from bit 20, which had the least
+slack, and the grade's routed repair treats lane 0's word register flops for bits 20 to 0 as if their clock came
+100 ps early (``flow/tiler_slice_1067/repair.tcl``), a reserve that sign-off does not see and the ECO spends.
