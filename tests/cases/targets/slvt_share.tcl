@@ -31,9 +31,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr logic
   if {$logic % 10 >= 3 || ![regexp {^(.*_ASAP7_75t_)[RL]$} $name -> stem]} continue
   set twin [$db findMaster ${stem}SL]
-  if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+  if {$twin eq "NULL"} continue
+
+  # Spare cells are dont_touch, which refuses a new master.
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[$inst swapMaster $twin]} {
     incr swapped
   }
+  $inst setDoNotTouch $held
 }
 puts "slvt_share: $swapped of $logic logic cells swapped to SLVT"
 write_db $output
