@@ -484,6 +484,35 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GE3
+     - ``tiler_slice_1067_eco``
+     - Metal-only ECO on GS4, output flops through one NOR2 and an XOR2, full route; equiv, frozen, routing pass;
+       setup fails on the output flops' old D path
+     - -156.2
+     - -
+     - +3.2
+     - 26,213
+     - 3,814
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GS5
+     - ``tiler_slice_1067``
+     - Strip points moved beside the strips (66 clusters); repair stage stops on RSZ-0074, then on GRT-0116
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GS6
+     - ``tiler_slice_1067``
+     - GS4's placement with the supplies connected (commit 47ecdfa); whole sign-off run: 28 pass, faults (case
+       script) and record fail
+     - +22.1
+     - 0
+     - +4.5
+     - 26,213
+     - 3,814
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

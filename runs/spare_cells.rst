@@ -140,3 +140,22 @@ distance. Three changes follow. The ECO takes its copy of the hold net from the 
 through a spare BUFx4 of its own, the output flops take the nearest spares first, from bit 20, which had the least
 slack, and the grade's routed repair treats lane 0's word register flops for bits 20 to 0 as if their clock came
 100 ps early (``flow/tiler_slice_1067/repair.tcl``), a reserve that sign-off does not see and the ECO spends.
+
+GS6: GS4's placement with the supplies connected
+------------------------------------------------
+
+GS6 went from synthesis to GDS with the slice's strip points skipped again (commit 47ecdfa, with the
+supply fix). Its placement, routing and repair repeated GS4's figures: 55 clusters, +4.2 ps before the routed repair
+and +25.2 ps after it, 53.6% utilisation with the spares and 52.5% without. The whole sign-off run passed 28 checks,
+grid and IR among them, with +22.1 ps of setup at SS and +4.5 ps of hold at FF. Two failed:
+
+* faults, because the SLVT-share case could not swap a spare's master (``[ERROR ODB-0368] Attempt to change master
+  of dont_touch instance spare_12_tie_1``). The case script now lifts ``dont_touch`` around its swaps;
+* record, since runs/signoff.csv still holds release 2.0's row (``fail cell_area_um2: 3814.1, recorded as 3712.3
+  (within 74.2)``). The spares add 83 um2 and the reserve below may move the figures again, so the row is written
+  with ``--record`` from the build that release 2.1 will repeat.
+
+The targets script read the spares' reach on GS6 as on GS4. For every function, about 80% of the slice's logic lies
+within 12 um of route of a free spare and 99% within 27 to 30 um. The farthest cells, 33 to 36 um from the nearest
+spare, stand at the south-east corner in the east port strip (94, 12 um), which takes no cluster, and the strips and
+the macros' halos account for most of the rest.

@@ -207,19 +207,21 @@ Trial runs so far (runs/spare_cells.rst), none of them a release run:
 
 | Figure | Target | Trial result | Run |
 |---|---|---|---|
-| Slice setup, hold with spares | >= +15 ps (MO-3), >= 0 | +22.1 ps, +4.5 ps | GS4 sign-off |
-| Slice utilisation with, without spares | 52% +/- 2 points | 53.6%, 52.5% | GS4 targets script |
-| Slice spares | | 55 clusters, 715 cells, 82.6 um2 | GS4 |
+| Slice setup, hold with spares | >= +15 ps (MO-3), >= 0 | +22.1 ps, +4.5 ps | GS6 sign-off (28 checks pass; faults and record fail, below) |
+| Slice utilisation with, without spares | 52% +/- 2 points | 53.6%, 52.5% | GS6 targets script |
+| Slice spares | | 55 clusters, 715 cells, 82.6 um2 | GS6 |
 | Top spares | | 80 clusters, 1,040 cells, 120.1 um2, west region and east column | top placement trial |
-| Slice logic within 12 um of route of each spare function | | about 81%; the farthest cells lie in the port strips | GS4 targets script |
-| ECO cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | GE1, GE2 |
+| Slice logic within 12 um of route of each spare function | | 78 to 82%, 99% within 27 to 30 um; the farthest cells lie in the port strips | GS6 targets script |
+| ECO cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | GE1, GE2, GE3 |
 | ECO nets routed again | | 261 (held route), 11,161 (full route) | GE1, GE2 sign-off |
-| ECO equivalence with the patched RTL's synthesis | pass | pass | GE1, GE2 |
+| ECO equivalence with the patched RTL's synthesis, frozen cells and pins | pass | pass | GE1 to GE3 |
+| ECO slice setup at SS | >= 0 | -156 ps on lane 0's output flops | GE3 |
 
-GS4's spare gates had no supply connection, which grid and IR caught, and the ECO trials missed setup on the word
-register's output flops, whose path from `lane_out_ready[0]` had 62 to 107 ps of slack before the change. Both are
-fixed in the scripts and not yet confirmed by a run. The base grade does not read any of these files, and
-`make -n -B signoff` gives the same commands as before.
+The held route (GE1) failed sign-off's routing check on 66 corner-spacing violations against held wires, so the ECO
+routes every signal net again. The output flops of the word register had 62 to 107 ps of setup before the change,
+which a spare XOR2 and its wire exceed, so GE3 missed setup there. The grade's routed repair now keeps a 100 ps
+reserve on those flops for the change. GS6's sign-off also failed its faults check, on a case script that could not
+swap a spare's master (fixed), and its record check, whose row is release 2.0's. None of this is signed off yet.
 
 ## Layout of the repository
 
