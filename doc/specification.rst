@@ -489,12 +489,16 @@ that repair leaves them alone. Spare instances are named ``spare_<cluster>_<func
 ``spare_<cluster>_tie``.
 
 Clusters stand on a grid of 12 um, cluster centres at 6 um + 12 um x k from the core's corner in each direction, so
-any point of the rows lies within 8.5 um in a straight line and 12 um of route of a centre. Twelve microns of M2 and
+any point of the rows where the grid is whole lies within 8.5 um in a straight line and 12 um of route of a centre.
+The grid is not whole in the port strips and beside the macros: on the slice about 80% of the logic lies within 12 um
+of route of each spare function, 99% within 30 um, and the farthest cells, 36 um away, stand in the east port strip
+(targets script, run GS6). Twelve microns of M2 and
 M3 are 0.39 kohm and 2.1 fF. At SS such a wire adds 42 ps behind a spare xp33 gate (32 ps to its own delay and
 10 ps to the next stage's, from its slower edge) and 4 ps behind the spare BUFx4, so a spare gate that must drive
-further than that takes the buffer. Where a grid point falls in a macro's 2 um halo or in the strip of port
-registers along the west and east edges, the cluster takes the nearest free place within 6 um. A point inside a
-macro or, at the top, inside the slices, their channels and the clock corridor below them gets no cluster.
+further than that takes the buffer. Where a grid point falls in a macro's 2 um halo, the cluster takes the nearest free place within 6 um. A point
+inside a macro or in the slice's strips of port registers along its west and east edges gets no cluster, nor, at the
+top, a point inside the slices, their channels and the clock corridor below them. The top's east column is narrow
+and its strip of port registers covers its grid points, so those move west out of the strip.
 
 The raster team's pending request changes the end-of-bin record, which the readout walker builds and lane 0's skid
 register (the word register) takes. Both regions get clusters at half pitch (6 um). The walker's region is the box of
@@ -514,16 +518,16 @@ placement, the trees and repair work around them, and the utilisation includes t
      - Spare cells
      - Area
      - Utilisation with spares, without
-   * - ``tiler_slice_1067``
-     - XX
-     - XX
-     - XX um2
-     - XX%, XX%
-   * - ``jimma_tiler_1067``
+   * - ``tiler_slice_1067`` (run GS6)
+     - 55
+     - 715
+     - 82.6 um2
+     - 53.6%, 52.5%
+   * - ``jimma_tiler_1067`` (placement trial)
      - 80
      - 1,040
      - 120.1 um2
-     - (top, no band)
+     - 31.7%, 30.8% (no band at the top)
 
 Sign-off takes the spares with no listing. The structure check finds no unread input, undriven net or constant
 output in them, since their outputs are open and their tie cells drive only their inputs. The equivalence and RTL
@@ -534,7 +538,8 @@ equiv and rtl pass with 4,100 and 4,160 registers compared).
 A metal-only change cannot resize, and routing the slice again moved untouched coverage paths by 3.8 to 9.6 ps in the
 base's ECOs. The grade's slice therefore repairs setup 20 ps beyond the constraints after the clock tree and 25 ps
 on the routed database, where the grade without spares used 0 and 10 ps, so that it signs off with at least 15 ps.
-SLVT is swapped in first by setup repair, since a threshold swap costs no area.
+SLVT is swapped in first by setup repair, since a threshold swap costs no area. Run GS6 signed off at +22.1 ps with
+SLVT on 66 cells (0.3%).
 
 The grade's second revision, ``tiler_slice_1067_eco`` and ``jimma_tiler_1067_eco``, makes the ECO of the second
 revision (above) in the grade's metal only. ``eco/grade_1067/metal_only.tcl`` states the RTL difference as spare
