@@ -364,7 +364,7 @@ spare-pictures: $(SLICE_FINAL) $(TOP_FINAL)
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_picture.tcl RUN_LOG_NAME_STEM=spare_picture || exit 1; \
 	  convert $$picture -fill none -stroke '#ff3030' -strokewidth 5 \
 	    -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + $$3 + 6, $$2}' $$picture.marks)" \
-	    -resize 1600x $(CURDIR)/$(BUILD)/$${level}_spares_marked.png || exit 1; \
+	    -resize 1000x -colors 32 $(CURDIR)/$(BUILD)/$${level}_spares_marked.png || exit 1; \
 	done
 
 # Standard-cell leakage of both levels at TT and SS, a figure for the record

@@ -523,4 +523,5 @@ The placed pictures in runs/images/ are saved from the placed databases by OpenR
 flow's own final picture of the whole layout, scaled with ImageMagick, all three from release 1.2:
 ``tiler_slice_route.png`` (S13), ``tiler_slice_eco_route.png`` (ECO 9) and ``jimma_tiler_route.png`` (T21, 1,600
 pixels wide). ``tiler_slice_1067_route.png`` (GS3) and ``jimma_tiler_1067_route.png`` (GT3) are the grade's, from release
-2.0, made the same way.
+2.0, made the same way. ``tiler_slice_1067_spares.png`` is GS6's placement with a red ring on each spare cluster, made
+by ``make GRADE=1067 spare-pictures`` (the slice's half of it, run by hand while the top was not built).

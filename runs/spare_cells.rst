@@ -155,7 +155,12 @@ grid and IR among them, with +22.1 ps of setup at SS and +4.5 ps of hold at FF. 
   (within 74.2)``). The spares add 83 um2 and the reserve below may move the figures again, so the row is written
   with ``--record`` from the build that release 2.1 will repeat.
 
-The targets script read the spares' reach on GS6 as on GS4. For every function, about 80% of the slice's logic lies
+.. image:: images/tiler_slice_1067_spares.png
+   :width: 600
+
+The picture shows GS6's clusters: the coarse grid, the half-pitch rows through the readout walker between the macro
+rows, and the block of clusters west of the word register in the east strip. The targets script read the spares'
+reach on GS6 as on GS4. For every function, about 80% of the slice's logic lies
 within 12 um of route of a free spare and 99% within 27 to 30 um. The farthest cells, 33 to 36 um from the nearest
 spare, stand at the south-east corner in the east port strip (94, 12 um), which takes no cluster, and the strips and
 the macros' halos account for most of the rest.
