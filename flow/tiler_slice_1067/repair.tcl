@@ -26,6 +26,16 @@ proc word_register_reserve {} {
     error "word register reserve: [llength $pins] clock pins found, 42 expected"
   }
   set_clock_uncertainty -setup $::word_register_uncertainty $pins
+
+  # Bit 20 of the header carries slice_id[1], which the constraints bound by
+  # set_max_delay alone, so the clock's reserve misses that path, and GE3
+  # missed the 0.9 ns bound on it by 144 ps. Its bound here is 100 ps tighter.
+  set data_pins {}
+  foreach pin $pins {
+    lappend data_pins [sta::find_pin [string range [get_full_name $pin] 0 end-4]/D]
+  }
+  source $::env(GRADE_BUDGETS)
+  set_max_delay [expr {$crossing_bound - 100.0}] -ignore_clock_latency -from [get_ports slice_id*] -to $data_pins
 }
 rename read_sdc stock_read_sdc
 proc read_sdc {args} {
