@@ -89,12 +89,39 @@ dict for {function insts} $free {
   puts $report "free spares: [llength $insts] $function"
 }
 
+# clusters by their tie cell
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_tie_1$} [$inst getName] -> number]} {
+    dict set clusters $inst $number
+  }
+}
+
 proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
-# nearest free spare of a function to a point, and its distance
+# A free spare of a function in the cluster that the current form prefers
+# (::cluster), or an empty string
+proc in_cluster {function} {
+  if {![info exists ::cluster]} {
+    return ""
+  }
+  foreach inst [expr {[dict exists $::free $function] ? [dict get $::free $function] : {}}] {
+    if {[string match "spare_${::cluster}_*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# nearest free spare of a function to a point, and its distance; one in the
+# preferred cluster first
 proc nearest {function point} {
+  set inst [in_cluster $function]
+  if {$inst ne ""} {
+    return [list $inst [distance [centre $inst] $point]]
+  }
   set best ""
   set best_distance 0
   foreach inst [expr {[dict exists $::free $function] ? [dict get $::free $function] : {}}] {
@@ -419,6 +446,12 @@ proc forms {flag} {
 
 # nearest free spare that can invert, and its function
 proc nearest_inverter {point} {
+  foreach function {inverter nand} {
+    set inst [in_cluster $function]
+    if {$inst ne ""} {
+      return [list $function [distance [centre $inst] $point]]
+    }
+  }
   lassign [nearest inverter $point] inverter inverter_distance
   lassign [nearest nand $point] nand nand_distance
   if {$inverter ne "" && ($nand eq "" || $inverter_distance <= $nand_distance)} {
@@ -515,6 +548,46 @@ proc cheapest {flag point} {
   return $best
 }
 
+# The nearest cluster that holds free spares for every function of a form,
+# so that a flop's new gates stand together and their nets stay short (in
+# GE4 a form's gates lay in four clusters, and its NAND2 took 182 ps). An
+# inverter can be a NAND2. Returns the cluster's number, or an empty string.
+proc cluster_for {functions point} {
+  set counts [dict create]
+  foreach function $functions {
+    dict incr counts $function
+  }
+  set best ""
+  set best_distance 0
+  foreach tie [dict keys $::clusters] {
+    set number [dict get $::clusters $tie]
+    set enough 1
+    dict for {function count} $counts {
+      set found 0
+      foreach pool [expr {$function eq "inverter" ? {inverter nand} : [list $function]}] {
+        foreach inst [expr {[dict exists $::free $pool] ? [dict get $::free $pool] : {}}] {
+          if {[string match "spare_${number}_*" [$inst getName]]} {
+            incr found
+          }
+        }
+      }
+      if {$found < $count} {
+        set enough 0
+        break
+      }
+    }
+    if {!$enough} {
+      continue
+    }
+    set distance [distance [centre $tie] $point]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $number
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # the output register's form: term = load & value, then D ^ term
 proc output_form {bit data inverted_value point label} {
   set waits $::output_waits
@@ -540,12 +613,15 @@ foreach kind {out_data skid_data} {
     set point [centre $flop]
     if {$kind eq "out_data"} {
       dict incr forms xor
+      set ::cluster [cluster_for [expr {$flag ? {nor xor} : {nor nor inverter xor}}] $point]
       set next [output_form $bit $data $inverted_value $point ${kind}_${bit}_next]
     } else {
       set form [cheapest $flag $point]
       dict incr forms $form
+      set ::cluster [cluster_for [dict get [forms $flag] $form] $point]
       set next [build $form $kind $bit $data $inverted_value $point ${kind}_${bit}_next]
     }
+    unset ::cluster
     set pin [$flop findITerm D]
     $pin disconnect
     $pin connect $next
