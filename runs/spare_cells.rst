@@ -164,3 +164,34 @@ reach on GS6 as on GS4. For every function, about 80% of the slice's logic lies
 within 12 um of route of a free spare and 99% within 27 to 30 um. The farthest cells, 33 to 36 um from the nearest
 spare, stand at the south-east corner in the east port strip (94, 12 um), which takes no cluster, and the strips and
 the macros' halos account for most of the rest.
+
+GE4: ECO on GS6
+---------------
+
+GE4 ran the ECO with its own hold buffer and the output flops first on GS6, whose spares have their supplies. No cell
+changed, 11,872 of the grade's nets were routed again and 170 were new. The whole sign-off run passed every check
+but slack, grid, IR and the frozen check among them, and the ECO's own scan shift (17 chains) and four-state reset
+simulation passed on its netlist. The lane_out_ready path now met setup, and the misses moved to the record's early
+part::
+
+    fail setup/func/SS: -0.10697 ns (at least 0), u_readout.phase[2]$_DFF_P_/QN to
+      u_lanes.g_lane[0].u_skid.out_data[2]$_DFFE_PP_/D; 23 of 8501 endpoints miss, by 0.9816 ns in all
+
+    1    3.3603    0.1374    0.0868    0.4428 ^ spare_15_nand_2/Y (NAND2xp33_ASAP7_75t_L)
+    ...
+    2    7.0541    0.2202    0.1412    0.8258 v spare_34_nor_2/Y (NOR2xp33_ASAP7_75t_L)
+    1    6.1960    0.2616    0.1820    1.0078 ^ spare_53_nand_2/Y (NAND2xp33_ASAP7_75t_L)
+    1    2.6052    0.1275    0.1002    1.1080 v spare_35_nor_1/Y (NOR2xp33_ASAP7_75t_L)
+    1    7.2557    0.1878    0.1082    1.2162 ^ spare_34_xor_1/Y (XOR2xp5_ASAP7_75t_L)
+
+The four gates of one flop's form came from four clusters (34, 53, 35, 34), so every net between them crossed up to
+30 um behind an xp33 gate. The script now takes a flop's gates from the nearest cluster that holds them all.
+
+GS7: the word register's reserve
+--------------------------------
+
+GS7 repeated GS6 with the reserve in the routed repair (commit 30985de, its repair stage run again on GS6's route).
+Timed with the flow's own parasitics and without the reserve, lane 0's ``out_data[19:0]`` flops gained about 40 ps
+(127 to 148 ps of setup slack, against 86 to 107 ps in GS6) for two more resized cells, while the rest of the slice
+kept its figures (the repair's worst endpoint stayed at +25.2 ps). The skid register's flops did not move (275 to
+287 ps, 133 to 190 ps for bits 20 to 18). The reserve on ``slice_id``'s bound came after GS7 and has not run.
