@@ -8,7 +8,7 @@ top, headers with first and last bits, ring framing), and DR-15 to DR-23 come fr
 SG-1 to SG-6 come from the review of the 1066.7 MHz speed grade's budgets (specification, Speed grade 1066.7 MHz).
 Their covering runs are the grade's release 2.0 runs, slice GS3 and top GT3 (runs/grade_closure.rst). MO-1 to MO-5
 come from the review of the grade's spare cells and metal-only ECO (specification, Spare cells and the metal-only
-ECO). Their covering runs so far are the trial runs GS4, GE1 and GE2 (runs/spare_cells.rst), not a release.
+ECO). Their covering runs so far are trial runs (GS4 to GS7, GE1 to GE4, runs/spare_cells.rst), not a release.
 
 A test named as ``NAME`` alone is a run of the top-level bench (``+test=NAME``, in design.json). Every such run passes
 in the whole sign-off runs of release 1.2 (slice S13, top T21), on the RTL and in the gate-level simulations of the
@@ -211,8 +211,8 @@ release 1.2.
      - The held route of ECO 10 first; every signal net routed again over its guides when sign-off's routing fails,
        with every cell held in place by ``base_layers``
      - GE1 (held route on GS4): 261 nets routed again, 25,802 kept, but 66 corner-spacing violations against held
-       wires in sign-off's routing check; GE2 (full route): routing, frozen with ``base_layers`` and equiv pass, 0
-       cells added, removed, resized or moved
+       wires in sign-off's routing check; GE2 to GE4 (full route): routing, frozen with ``base_layers`` and equiv
+       pass, 0 cells added, removed, resized or moved
    * - MO-2
      - ``[frozen] layers`` listing the layers that the change needs fails every new route and leaves the layers that
        must not change unchecked
@@ -227,8 +227,9 @@ release 1.2.
      - high
      - The grade's slice repairs setup 20 ps beyond the constraints after the tree and 25 ps on the routed database,
        threshold swaps first
-     - GS4's sign-off: +22.1 ps at SS with SLVT on 66 cells (0.3%); GE2 lost no setup on untouched paths (its misses
-       all end at the changed flops)
+     - GS4's and GS6's sign-off: +22.1 ps at SS with SLVT on 66 cells (0.3%); GE2 to GE4 lost no setup on untouched
+       paths (their misses all end at the changed flops). The word register's own flops need a reserve of their own
+       (GS7, runs/spare_cells.rst), and the ECO's setup is not yet met
    * - MO-4
      - A 12 um grid leaves cells 8.5 um straight and 12 um of route from a cluster, not 6 um, and the record's bits
        19:14 load ``skip_bound`` on the one-cycle pointer chase, where the base ECO lost 86 ps to a long branch
