@@ -136,6 +136,10 @@ budgets are in `constraints/budgets_1067.tcl`, its flow settings in `flow/script
 `flow/tiler_slice_1067` and `flow/jimma_tiler_1067`, and `make signoff-1067` builds it in `build/flow_1067`. SLVT is
 loaded but barred everywhere except in setup repair.
 
+Release 2.0, below, is the grade without spare cells, as built at commit 6404d7f. From this commit on the grade's
+scripts add spare cells and the metal-only ECO revision (release 2.1, further below, not yet run), so the figures in
+the next table describe release 2.0's databases and not what `make signoff-1067` builds now.
+
 Release 2.0 is one `make -k -j3 signoff-1067 SIGNOFF_FLAGS=--release` from a fresh clone of commit 6404d7f with an
 empty build folder, next to a read-only copy of the lock (07:30 to 11:03). It built the slice (run GS3) and the top
 (run GT3) from synthesis, and both release runs gave `SIGNOFF PASS` (30 and 31 checks). The own scripts and their
