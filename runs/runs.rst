@@ -513,6 +513,25 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GE4
+     - ``tiler_slice_1067_eco``
+     - Metal-only ECO on GS6, output flops first, own hold buffer; every check passes but slack
+     - -107.0
+     - -
+     - -
+     - 26,213
+     - 3,814
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GS7
+     - ``tiler_slice_1067``
+     - GS6 with the word register's 100 ps reserve in the routed repair; sign-off with ``--record``: SIGNOFF PASS,
+       29 checks (not a release run)
+     - +22.1
+     - 0
+     - +4.5
+     - 26,213
+     - 3,814
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

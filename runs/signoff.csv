@@ -67,19 +67,19 @@ tiler_slice,wire_length_um,171838
 tiler_slice_1067,bench_appends_per_cycle,4
 tiler_slice_1067,bench_cycles,8896
 tiler_slice_1067,bench_readout_per_cycle,0.997
-tiler_slice_1067,cell_area_um2,3712.29
+tiler_slice_1067,cell_area_um2,3814.08
 tiler_slice_1067,core_area_um2,9212.23
 tiler_slice_1067,die_area_um2,9263.55
 tiler_slice_1067,excepted_endpoints,548
 tiler_slice_1067,exceptions,7
-tiler_slice_1067,hold_slack_ns,0.00451
+tiler_slice_1067,hold_slack_ns,0.004486
 tiler_slice_1067,max_delays_ns,0.9
 tiler_slice_1067,period_ns,0.9375
-tiler_slice_1067,power_mw,42.9435
-tiler_slice_1067,setup_slack_ns,0.00848
+tiler_slice_1067,power_mw,43.2987
+tiler_slice_1067,setup_slack_ns,0.022065
 tiler_slice_1067,synth_cells,20701
-tiler_slice_1067,timed_endpoints,21879
-tiler_slice_1067,wire_length_um,173608
+tiler_slice_1067,timed_endpoints,22209
+tiler_slice_1067,wire_length_um,176234
 tiler_slice_eco,bench_appends_per_cycle,4
 tiler_slice_eco,bench_cycles,8910
 tiler_slice_eco,bench_readout_per_cycle,0.997

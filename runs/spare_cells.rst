@@ -195,3 +195,7 @@ Timed with the flow's own parasitics and without the reserve, lane 0's ``out_dat
 (127 to 148 ps of setup slack, against 86 to 107 ps in GS6) for two more resized cells, while the rest of the slice
 kept its figures (the repair's worst endpoint stayed at +25.2 ps). The skid register's flops did not move (275 to
 287 ps, 133 to 190 ps for bits 20 to 18). The reserve on ``slice_id``'s bound came after GS7 and has not run.
+
+GS7's whole sign-off run, with ``--record`` to write the grade slice's row of runs/signoff.csv from it, ended
+``SIGNOFF PASS tiler_slice_1067: 29 passed`` with +22.1 ps of setup at SS, +4.5 ps of hold at FF and 43.3 mW, faults
+included. It is a trial on a database built in steps across commits 47ecdfa and 30985de, not a release run.
