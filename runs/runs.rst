@@ -532,6 +532,26 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GE6
+     - ``tiler_slice_1067_eco``
+     - Metal-only ECO on GS7, each flop's gates from one cluster; every check but slack and electrical passes, 11
+       endpoints of the word register miss
+     - -108.6
+     - -
+     - -
+     - 26,213
+     - 3,814
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GT4
+     - ``jimma_tiler_1067``
+     - Top with 80 spare clusters on release 2.0's slice views, GDS (trial, 6 threads); sign-off against GS7's views:
+       LVS fails on the mixed slice, the rest run passes
+     - +15.2
+     - 0
+     - +0.3
+     - -
+     - -
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

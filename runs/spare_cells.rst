@@ -199,3 +199,38 @@ kept its figures (the repair's worst endpoint stayed at +25.2 ps). The skid regi
 GS7's whole sign-off run, with ``--record`` to write the grade slice's row of runs/signoff.csv from it, ended
 ``SIGNOFF PASS tiler_slice_1067: 29 passed`` with +22.1 ps of setup at SS, +4.5 ps of hold at FF and 43.3 mW, faults
 included. It is a trial on a database built in steps across commits 47ecdfa and 30985de, not a release run.
+
+GE6: ECO on GS7 with each flop's gates in one cluster
+-----------------------------------------------------
+
+GE6 ran the current ECO script on GS7. No cell changed, 11,717 of the grade's nets were routed again and 160 were new.
+Routing, frozen, equiv, LVS and the rest passed, and the misses fell to 11 endpoints, all on lane 0's word register::
+
+    fail setup/func/SS: -0.10857 ns (at least 0), slice_id[1] to u_lanes.g_lane[0].u_skid.skid_data[20]$_DFFE_PP_/D;
+      11 of 8501 endpoints miss, by 0.3723 ns in all
+    fail slew/func/SS: 2 pins over; worst u_lanes.g_lane[0].u_skid.skid_data[0]$_DFFE_PP_/D 0.3316 ns (at most 0.32)
+
+==========================================  ===========
+Endpoint (setup at SS)                      Slack (ps)
+==========================================  ===========
+``skid_data[20]`` (from ``slice_id[1]``)    -108.6
+``skid_data[0]``                            -60.8
+``out_data[0]``, ``[3]``, ``[2]``, ``[1]``  -55.4, -40.7, -35.6, -24.8
+``out_data[20]``                            +3.1
+untouched worst (``u_coverage.edge_x[1]``)  +42.0
+==========================================  ===========
+
+The flag's skid flop misses on ``slice_id``'s 0.9 ns bound, which GS7's reserve did not cover; the reserve now covers
+it, but no slice has been built with it yet. The low bits' flops took the last clusters near the word register, 35
+to 42 um away, and their slew limit was missed by 11.6 ps behind one of those OAI22 gates. The next slice needs more
+spares beside the word register or a larger reserve on its low bits. Untouched paths lost nothing (MO-3).
+
+GT4: top placement trial with spares
+------------------------------------
+
+The top went from floorplan to GDS with its 80 clusters on release 2.0's slice views (run by hand in a scratch folder,
+6 threads), as a trial of the top's spares only. Its whole sign-off run against GS7's slice views read +15.2 ps of
+setup at SS and +0.3 ps of hold at FF, with grid, IR, power, equiv and routing passing. LVS failed, as it must for
+this pairing: the top's GDS holds release 2.0's slice and sign-off's library GS7's (``fail gds/cells: 1 cells differ
+between the GDS and the database: tiler_slice is not drawn as in its library``). The top has not been built on a
+spare slice, and the ECO top has not been built.

@@ -219,13 +219,16 @@ Trial runs so far (runs/spare_cells.rst), none of them a release run:
 | ECO cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | GE1, GE2, GE3 |
 | ECO nets routed again | | 261 (held route), 11,161 (full route) | GE1, GE2 sign-off |
 | ECO equivalence with the patched RTL's synthesis, frozen cells and pins | pass | pass | GE1 to GE3 |
-| ECO slice setup at SS | >= 0 | -156 ps on lane 0's output flops | GE3 |
+| ECO slice setup at SS | >= 0 | -108.6 ps, 11 endpoints, all on lane 0's word register | GE6 |
+| Slice sign-off with spares | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record written in the same run, not a release) | GS7 |
+| Top setup, hold with spares | >= 0 | +15.2 ps, +0.3 ps (on release 2.0's slice views; LVS fails on that pairing) | GT4 |
 
 The held route (GE1) failed sign-off's routing check on 66 corner-spacing violations against held wires, so the ECO
-routes every signal net again. The output flops of the word register had 62 to 107 ps of setup before the change,
-which a spare XOR2 and its wire exceed, so GE3 missed setup there. The grade's routed repair now keeps a 100 ps
-reserve on those flops for the change. GS6's sign-off also failed its faults check, on a case script that could not
-swap a spare's master (fixed), and its record check, whose row is release 2.0's. None of this is signed off yet.
+routes every signal net again. The word register's output flops had 62 to 107 ps of setup before the change, less
+than a spare XOR2 and its wire cost, so the grade's routed repair keeps a 100 ps reserve on those flops (GS7). GE6
+still misses setup on 11 of them: the flag's skid flop on `slice_id`'s bound, which the reserve now covers but no run
+has built, and the low bits, whose spares lie 35 to 42 um away. None of this is signed off, and release 2.1, which
+must build all four levels in one clean run, has not started.
 
 ## Layout of the repository
 
