@@ -347,7 +347,7 @@ A later fix takes the same way as the grade's ECO revision (``eco/grade_1067/met
 5. Route, then run sign-off with ``[frozen]`` keeping ports, pins, pin order, outline, clock tree and base layers.
 
 A cluster gives about six gates that a change can use. The half-pitch regions by the readout walker and lane 0's word
-register hold the most. The grade's own ECO took 147 of the slice's spares (run XX), mostly beside the word register,
+register hold the most. The grade's own ECO took 174 of the slice's spares (run GE6), mostly beside the word register,
 so a later fix there finds fewer nearby and should expect up to 30 um of route to its spares.
 
 ECO revision
