@@ -348,7 +348,7 @@ A later fix takes the same way as the grade's ECO revision (``eco/grade_1067/met
 
 A cluster gives about six gates that a change can use. The half-pitch regions by the readout walker and lane 0's word
 register hold the most. The grade's own ECO took 174 of the slice's spares (run GE6), mostly beside the word register,
-so a later fix there finds fewer nearby and should expect up to 30 um of route to its spares.
+so a later fix there finds fewer nearby and should expect up to 42 um of route to its spares (GE6).
 
 ECO revision
 ------------
