@@ -238,16 +238,35 @@ proc spare_hold {} {
 }
 
 # Cluster centres: a grid of the given pitch over the core, and in each dense
-# region the points of a grid at half that pitch, which holds the coarse one.
+# region the points of a finer grid that holds the coarse one. A region is a
+# box, whose grid has half the pitch, or a box and a divisor of the pitch.
 proc spare_grid_points {pitch dense_regions} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set half [expr {$pitch / 2}]
+  set divisor 2
+  foreach region $dense_regions {
+    if {[llength $region] == 5} {
+      set divisor [expr {max($divisor, [lindex $region 4])}]
+    }
+  }
+  if {$pitch % $divisor} {
+    spare_error "pitch $pitch does not divide by $divisor"
+  }
+  set step [expr {$pitch / $divisor}]
   set points {}
-  for {set x [expr {[$core xMin] + $half}]} {$x < [$core xMax]} {incr x $half} {
-    for {set y [expr {[$core yMin] + $half}]} {$y < [$core yMax]} {incr y $half} {
-      set coarse [expr {($x - [$core xMin] - $half) % $pitch == 0 && ($y - [$core yMin] - $half) % $pitch == 0}]
-      if {$coarse || [spare_in_boxes $x $y $dense_regions]} {
+  for {set x [expr {[$core xMin] + $half}]} {$x < [$core xMax]} {incr x $step} {
+    for {set y [expr {[$core yMin] + $half}]} {$y < [$core yMax]} {incr y $step} {
+      set dx [expr {$x - [$core xMin] - $half}]
+      set dy [expr {$y - [$core yMin] - $half}]
+      set taken [expr {$dx % $pitch == 0 && $dy % $pitch == 0}]
+      foreach region $dense_regions {
+        set fine [expr {$pitch / ([llength $region] == 5 ? [lindex $region 4] : 2)}]
+        if {$dx % $fine == 0 && $dy % $fine == 0 && [spare_in_boxes $x $y [list [lrange $region 0 3]]]} {
+          set taken 1
+        }
+      }
+      if {$taken} {
         lappend points [list $x $y]
       }
     }
