@@ -297,9 +297,14 @@ proc spare_box_of {pattern share} {
   list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]
 }
 
-proc spare_grow {box margin} {
+# A box grown by a margin on each side, or by one margin across and another
+# up and down
+proc spare_grow {box margin {y_margin ""}} {
   lassign $box x_low y_low x_high y_high
-  list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]
+  if {$y_margin eq ""} {
+    set y_margin $margin
+  }
+  list [expr {$x_low - $margin}] [expr {$y_low - $y_margin}] [expr {$x_high + $margin}] [expr {$y_high + $y_margin}]
 }
 
 # Every macro's box, grown by its halo or not
