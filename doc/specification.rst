@@ -501,10 +501,15 @@ top, a point inside the slices, their channels and the clock corridor below them
 and its strip of port registers covers its grid points, so those move west out of the strip.
 
 The raster team's pending request changes the end-of-bin record, which the readout walker builds and lane 0's skid
-register (the word register) takes. Both regions get clusters at half pitch (6 um). The walker's region is the box of
-the middle 80% of its cells after global placement, grown by 3 um. The word register's 64 flops stand in the east
-port rows, so its region reaches 20 um around them: the change needs about two gates for each of the 42 flops that
-take the record's bits, and a cluster offers about six that serve.
+register (the word register) takes. The walker's region gets clusters at half pitch (6 um): the box of the middle 80%
+of its cells after global placement, grown by 3 um. The word register's 64 flops stand in the east port rows. Each
+bit's pair of flops that takes the record, one in the output register and one in the skid register, takes one
+cluster's two NOR2, XOR2, OAI22 and inverters, all on D paths, so the 21 pairs need 21 clusters close to the
+register. Its region therefore has quarter pitch (3 um): the register's box grown by 10 um across and 7 um up and
+down, less the strip, which holds three columns of seven clusters. With half pitch up to 20 um around the register
+instead, the low bits took clusters 35 to 42 um away, and their wires cost the output flop for bit 0 203 ps of its
+148 ps of slack (run GE6). Quarter pitch together with that half-pitch ring took the slice's utilisation to 54.2%,
+over its band (run GS8).
 
 The placement stage creates and fixes the clusters after global placement and before the chains are stitched, at
 both levels (``flow/scripts/spare_cells.tcl``, called from each level's ``place_spares.tcl``), so that detailed

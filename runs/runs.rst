@@ -552,6 +552,25 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -
      - -
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GS8
+     - ``tiler_slice_1067``
+     - Quarter-pitch spares within 10 um of the word register as well as the half-pitch ring (77 clusters); GDS;
+       sign-off fails only faults, since the targets script finds 54.2% utilisation, over the band
+     - +24.4
+     - 0
+     - +4.3
+     - 26,547
+     - 3,855
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GE7
+     - ``tiler_slice_1067_eco``
+     - Metal-only ECO on GS8; every check passes but the two stale pending rows and the missing record row
+     - +22.7
+     - -
+     - +4.2
+     - 26,547
+     - 3,855
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

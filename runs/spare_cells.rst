@@ -234,3 +234,32 @@ setup at SS and +0.3 ps of hold at FF, with grid, IR, power, equiv and routing p
 this pairing: the top's GDS holds release 2.0's slice and sign-off's library GS7's (``fail gds/cells: 1 cells differ
 between the GDS and the database: tiler_slice is not drawn as in its library``). The top has not been built on a
 spare slice, and the ECO top has not been built.
+
+GS8: quarter pitch beside the word register
+-------------------------------------------
+
+GS8 (commit 86ed66e) added a third dense region to GS7's placement: quarter pitch (3 um) within 10 um of the word
+register's box, west of the strip, on top of the half-pitch ring of 20 um. The slice took 77 clusters (1,001 cells,
+115.6 um2), 22 more than GS7, and went to GDS in 40 minutes at 8 threads. Its whole sign-off run passed every check
+but one, with +24.4 ps of setup at SS and +4.3 ps of hold at FF, and failed ``faults``: the clean run of the SLVT case
+is the targets script, which failed on the utilisation band::
+
+    targets tiler_slice utilisation 54.2 % (3927 um2 of cells in 7246 um2), target 52.0 +/- 2.0 %: FAIL
+    targets tiler_slice utilisation without the spare cells 52.6 % (116 um2 of spares)
+
+The band allows 101 um2 of spares over the slice's 52.6% without them. Dry runs of the placement script on GS8's
+global placement counted 30 clusters for the coarse grid alone, 39 with the walker's half pitch, 66 with the word
+register's quarter pitch and no ring, and 53 with quarter pitch only 8 um around it, which leaves the register 15
+clusters. GS9 keeps quarter pitch alone, 10 um across and 7 um up and down: 60 clusters, 90.1 um2 in the dry run.
+
+GE7: ECO on GS8
+---------------
+
+GE7 ran the ECO script unchanged on GS8 (``make GRADE=1067 eco-slice``, 8 threads). Each output flop's XOR2 now lies
+5.6 to 18.7 um from the pins that it serves, against up to 41 um in GE6, and each skid flop's gate 4.6 to 17.6 um.
+175 spares were taken, no cell changed, and 11,822 nets were routed again with 161 new. The sign-off run against GS8
+passed slack and electrical for the first time: +22.7 ps of setup at SS (worst on an SRAM address from another bank's
+read data, untouched by the change), +4.2 ps of hold at FF, and no slew miss. It failed only on the two pending rows,
+which no longer matched a miss and are removed, and on the missing record row. Frozen (base_layers), routing, LVS,
+equiv and rtl passed.
+
