@@ -490,9 +490,9 @@ that repair leaves them alone. Spare instances are named ``spare_<cluster>_<func
 
 Clusters stand on a grid of 12 um, cluster centres at 6 um + 12 um x k from the core's corner in each direction, so
 any point of the rows where the grid is whole lies within 8.5 um in a straight line and 12 um of route of a centre.
-The grid is not whole in the port strips and beside the macros: on the slice about 80% of the logic lies within 12 um
-of route of each spare function, 99% within 30 um, and the farthest cells, 36 um away, stand in the east port strip
-(targets script, run GS6). Twelve microns of M2 and
+The grid is not whole in the port strips and beside the macros: on the slice 77 to 80% of the logic lies within 12 um
+of route of each spare function, 99% within 31 um, and the farthest cells, 36 um away, stand in the east port strip
+(targets script, run GS9). Twelve microns of M2 and
 M3 are 0.39 kohm and 2.1 fF. At SS such a wire adds 42 ps behind a spare xp33 gate (32 ps to its own delay and
 10 ps to the next stage's, from its slower edge) and 4 ps behind the spare BUFx4, so a spare gate that must drive
 further than that takes the buffer. Where a grid point falls in a macro's 2 um halo, the cluster takes the nearest free place within 6 um. A point
@@ -523,11 +523,11 @@ placement, the trees and repair work around them, and the utilisation includes t
      - Spare cells
      - Area
      - Utilisation with spares, without
-   * - ``tiler_slice_1067`` (run GS6)
-     - 55
-     - 715
-     - 82.6 um2
-     - 53.6%, 52.5%
+   * - ``tiler_slice_1067`` (run GS9)
+     - 60
+     - 780
+     - 90.1 um2
+     - 53.9%, 52.7%
    * - ``jimma_tiler_1067`` (placement trial)
      - 80
      - 1,040
@@ -543,8 +543,8 @@ equiv and rtl pass with 4,100 and 4,160 registers compared).
 A metal-only change cannot resize, and routing the slice again moved untouched coverage paths by 3.8 to 9.6 ps in the
 base's ECOs. The grade's slice therefore repairs setup 20 ps beyond the constraints after the clock tree and 25 ps
 on the routed database, where the grade without spares used 0 and 10 ps, so that it signs off with at least 15 ps.
-SLVT is swapped in first by setup repair, since a threshold swap costs no area. Run GS6 signed off at +22.1 ps with
-SLVT on 66 cells (0.3%).
+SLVT is swapped in first by setup repair, since a threshold swap costs no area. Run GS9 signed off at +25.2 ps with
+SLVT on 182 cells (0.7%).
 
 The grade's second revision, ``tiler_slice_1067_eco`` and ``jimma_tiler_1067_eco``, makes the ECO of the second
 revision (above) in the grade's metal only. ``eco/grade_1067/metal_only.tcl`` states the RTL difference as spare

@@ -67,19 +67,35 @@ tiler_slice,wire_length_um,171838
 tiler_slice_1067,bench_appends_per_cycle,4
 tiler_slice_1067,bench_cycles,8896
 tiler_slice_1067,bench_readout_per_cycle,0.997
-tiler_slice_1067,cell_area_um2,3814.08
+tiler_slice_1067,cell_area_um2,3835.78
 tiler_slice_1067,core_area_um2,9212.23
 tiler_slice_1067,die_area_um2,9263.55
 tiler_slice_1067,excepted_endpoints,548
 tiler_slice_1067,exceptions,7
-tiler_slice_1067,hold_slack_ns,0.004486
+tiler_slice_1067,hold_slack_ns,0.004548
 tiler_slice_1067,max_delays_ns,0.9
 tiler_slice_1067,period_ns,0.9375
-tiler_slice_1067,power_mw,43.2987
-tiler_slice_1067,setup_slack_ns,0.022065
+tiler_slice_1067,power_mw,43.3508
+tiler_slice_1067,setup_slack_ns,0.025177
 tiler_slice_1067,synth_cells,20701
-tiler_slice_1067,timed_endpoints,22209
-tiler_slice_1067,wire_length_um,176234
+tiler_slice_1067,timed_endpoints,22239
+tiler_slice_1067,wire_length_um,177413
+tiler_slice_1067_eco,bench_appends_per_cycle,4
+tiler_slice_1067_eco,bench_cycles,8896
+tiler_slice_1067_eco,bench_readout_per_cycle,0.997
+tiler_slice_1067_eco,cell_area_um2,3835.78
+tiler_slice_1067_eco,core_area_um2,9212.23
+tiler_slice_1067_eco,die_area_um2,9263.55
+tiler_slice_1067_eco,excepted_endpoints,548
+tiler_slice_1067_eco,exceptions,7
+tiler_slice_1067_eco,hold_slack_ns,0.004123
+tiler_slice_1067_eco,max_delays_ns,0.9
+tiler_slice_1067_eco,period_ns,0.9375
+tiler_slice_1067_eco,power_mw,43.3757
+tiler_slice_1067_eco,setup_slack_ns,0.016731
+tiler_slice_1067_eco,synth_cells,20685
+tiler_slice_1067_eco,timed_endpoints,22267
+tiler_slice_1067_eco,wire_length_um,180774
 tiler_slice_eco,bench_appends_per_cycle,4
 tiler_slice_eco,bench_cycles,8910
 tiler_slice_eco,bench_readout_per_cycle,0.997

@@ -14,7 +14,11 @@ if {$moved eq ""} {
 }
 lassign [$moved getLocation] x y
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+# spares are FIRM, which odb keeps from moving: free it, move it, fix it again
+set status [$moved getPlacementStatus]
 $moved setDoNotTouch 0
+$moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + $site}] $y
+$moved setPlacementStatus $status
 puts "move_spare: [$moved getName] moved from $x to [expr {$x + $site}]"
 write_db $::env(CASE_OUT)
