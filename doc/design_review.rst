@@ -8,7 +8,7 @@ top, headers with first and last bits, ring framing), and DR-15 to DR-23 come fr
 SG-1 to SG-6 come from the review of the 1066.7 MHz speed grade's budgets (specification, Speed grade 1066.7 MHz).
 Their covering runs are the grade's release 2.0 runs, slice GS3 and top GT3 (runs/grade_closure.rst). MO-1 to MO-5
 come from the review of the grade's spare cells and metal-only ECO (specification, Spare cells and the metal-only
-ECO). Their covering runs so far are trial runs (GS4 to GS7, GE1 to GE4, runs/spare_cells.rst), not a release.
+ECO). Their covering runs so far are trial runs (GS4 to GS9, GE1 to GE8, runs/spare_cells.rst), not a release.
 
 A test named as ``NAME`` alone is a run of the top-level bench (``+test=NAME``, in design.json). Every such run passes
 in the whole sign-off runs of release 1.2 (slice S13, top T21), on the RTL and in the gate-level simulations of the
@@ -227,18 +227,20 @@ release 1.2.
      - high
      - The grade's slice repairs setup 20 ps beyond the constraints after the tree and 25 ps on the routed database,
        threshold swaps first
-     - GS4's and GS6's sign-off: +22.1 ps at SS with SLVT on 66 cells (0.3%); GE2 to GE4 lost no setup on untouched
-       paths (their misses all end at the changed flops). The word register's own flops need a reserve of their own
-       (GS7, runs/spare_cells.rst), and the ECO's setup is not yet met
+     - GS4's and GS6's sign-off: +22.1 ps at SS with SLVT on 66 cells (0.3%), GS9's +25.2 ps with SLVT on 182 cells
+       (0.7%). The word register's own flops need a reserve of their own (GS7, runs/spare_cells.rst). GE8's
+       sign-off: +16.7 ps at SS, on an untouched coverage path that lost 11.1 ps to the new route
    * - MO-4
      - A 12 um grid leaves cells 8.5 um straight and 12 um of route from a cluster, not 6 um, and the record's bits
        19:14 load ``skip_bound`` on the one-cycle pointer chase, where the base ECO lost 86 ps to a long branch
      - medium
      - Reach stated as 12 um of route with its delay at SS (42 ps behind an xp33 gate); half pitch by the readout
-       walker and the word register; each ``skip_bound`` flop drives a spare BUFx4 taken first and nearest, and only
-       its pin joins the chase's net
-     - Targets script on GS4: 81% of the slice's logic within 12 um of route of each function, the farthest cells in
-       the port strips; the ECO's report gives each buffer's distance
+       walker; each ``skip_bound`` flop drives a spare BUFx4 taken first and nearest, and only its pin joins the
+       chase's net. The word register's 21 bit pairs each take a cluster's gates on their D paths, and at half pitch
+       the low bits' clusters lay 35 to 42 um away (GE6), so that region has quarter pitch (GS9)
+     - Targets script on GS9: 77 to 80% of the slice's logic within 12 um of route of each function, the farthest
+       cells in the port strips; the ECO's report gives each gate's distance (GE8: every XOR2 within 20 um), and
+       GE8's sign-off meets setup on the pointer chase and the word register
    * - MO-5
      - The ECO top's ``[frozen]`` check started from its own 6_final.odb, which is the final layout itself, so the
        check could not run

@@ -346,9 +346,10 @@ A later fix takes the same way as the grade's ECO revision (``eco/grade_1067/met
    off the one-cycle loops (the readout's pointer chase, the bin-state forwarding loop).
 5. Route, then run sign-off with ``[frozen]`` keeping ports, pins, pin order, outline, clock tree and base layers.
 
-A cluster gives about six gates that a change can use. The half-pitch regions by the readout walker and lane 0's word
-register hold the most. The grade's own ECO took 174 of the slice's spares (run GE6), mostly beside the word register,
-so a later fix there finds fewer nearby and should expect up to 42 um of route to its spares (GE6).
+A cluster gives about six gates that a change can use. The half-pitch region by the readout walker and the
+quarter-pitch region by lane 0's word register hold the most. The grade's own ECO took 175 of the slice's 780 spares
+(run GE8), among them the XOR2 and both NOR2 of 21 of the 23 clusters within 10 um of the word register, so a later
+fix there finds few free XOR2 and NOR2 nearby.
 
 ECO revision
 ------------

@@ -571,6 +571,25 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 26,547
      - 3,855
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GS9
+     - ``tiler_slice_1067``
+     - Quarter-pitch spares alone by the word register (60 clusters), 53.9% utilisation; sign-off with ``--record``:
+       SIGNOFF PASS, 28 checks (not a release run)
+     - +25.2
+     - 0
+     - +4.5
+     - 26,391
+     - 3,836
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GE8
+     - ``tiler_slice_1067_eco``
+     - Metal-only ECO on GS9; sign-off with ``--record``: SIGNOFF PASS, 28 checks (not a release run)
+     - +16.7
+     - 0
+     - +4.1
+     - 26,391
+     - 3,836
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

@@ -263,3 +263,36 @@ read data, untouched by the change), +4.2 ps of hold at FF, and no slew miss. It
 which no longer matched a miss and are removed, and on the missing record row. Frozen (base_layers), routing, LVS,
 equiv and rtl passed.
 
+GS9: quarter pitch alone beside the word register
+-------------------------------------------------
+
+GS9 (commit a93554f) dropped GS8's half-pitch ring and kept quarter pitch within 10 um across and 7 um up and down of
+the word register's box: 60 clusters (780 cells, 90.1 um2), three columns of seven beside the register. The slice
+went to GDS in 40 minutes at 8 threads, with +25.2 ps at the flow's final report. Its whole sign-off run, with
+``--record``, ended ``SIGNOFF PASS tiler_slice_1067: 28 passed``, with +25.2 ps of setup at SS, +4.5 ps of hold at
+FF and 43.4 mW, the three faults included. The targets script, run there as the SLVT case's clean run, read::
+
+    targets tiler_slice utilisation 53.9 % (3908 um2 of cells in 7246 um2), target 52.0 +/- 2.0 %: PASS
+    targets tiler_slice utilisation without the spare cells 52.7 % (90 um2 of spares)
+    targets tiler_slice SLVT 0.7 % (182 of 26391 cells), limit 28 %: PASS
+
+The band's upper edge is 0.1 point away, so the slice has no room for more spares at this outline. Each function's
+spares have 77 to 80% of the logic within 12 um of route and 99% within 28 to 31 um. It is not a release run: the
+database was built in the scratch clone from commit a93554f.
+
+GE8: ECO on GS9
+---------------
+
+GE8 ran the ECO script on GS9 with ``make GRADE=1067 eco-slice`` (8 threads, 40 minutes). It took 175 spares, each
+output flop's XOR2 5.6 to 20.0 um from the pins that it serves. No cell was added, removed, resized or moved; 12,072
+nets were routed again (280 touched) and 161 are new. The whole sign-off run against GS9, with ``--record``, ended
+``SIGNOFF PASS tiler_slice_1067_eco: 28 passed``: +16.7 ps of setup at SS, +4.1 ps of hold at FF, 43.4 mW. The word
+register's paths have 61 ps or more. The worst path is an untouched coverage path, which lost 11.1 ps to the new
+route and extraction (+27.8 ps in GS9), a little more than the 3.8 to 9.6 ps of the base's ECOs, inside the slice's
+25 ps margin (MO-3).
+
+``make GRADE=1067 clock-wires`` found 503 of 723 clock nets with new wires, as in GE6, under the existing pending row.
+The ECO's bad inputs passed with ``make GRADE=1067 check-cases-eco``, after the moved-spare case was made to free the
+FIRM spare before moving it: on GE8 it first stopped on ``[ERROR ODB-0359] Attempt to change the origin of FIRM
+instance spare_9_nand_1``.
+
