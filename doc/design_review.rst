@@ -246,4 +246,5 @@ release 1.2.
        check could not run
      - low
      - Start from the grade top's DEF, keeping every layer
-     - ``signoff/jimma_tiler_1067_eco.toml``; not yet run on a built ECO top
+     - ``signoff/jimma_tiler_1067_eco.toml``; GTE1's sign-off (trial): frozen passes all 26 items, 0 cells changed
+       and 0 nets routed again

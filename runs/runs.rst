@@ -590,6 +590,26 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 26,391
      - 3,836
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GT5
+     - ``jimma_tiler_1067``
+     - Top with 80 spare clusters on GS9's views, GDS; sign-off with ``--record``: SIGNOFF PASS, 28 checks (not a
+       release run)
+     - +16.0
+     - 0
+     - +5.3
+     - 34,705
+     - 4,802
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GTE1
+     - ``jimma_tiler_1067_eco``
+     - GT5 with GE8's slice (``make GRADE=1067 eco-top``); sign-off with ``--record``: SIGNOFF PASS, 29 checks,
+       frozen from GT5's DEF with every layer (not a release run)
+     - +16.0
+     - 0
+     - +5.3
+     - 34,705
+     - 4,802
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -600,5 +620,5 @@ The placed pictures in runs/images/ are saved from the placed databases by OpenR
 flow's own final picture of the whole layout, scaled with ImageMagick, all three from release 1.2:
 ``tiler_slice_route.png`` (S13), ``tiler_slice_eco_route.png`` (ECO 9) and ``jimma_tiler_route.png`` (T21, 1,600
 pixels wide). ``tiler_slice_1067_route.png`` (GS3) and ``jimma_tiler_1067_route.png`` (GT3) are the grade's, from release
-2.0, made the same way. ``tiler_slice_1067_spares.png`` is GS6's placement with a red ring on each spare cluster, made
-by ``make GRADE=1067 spare-pictures`` (the slice's half of it, run by hand while the top was not built).
+2.0, made the same way. ``tiler_slice_1067_spares.png`` (GS9) and ``jimma_tiler_1067_spares.png`` (GT5) are the final grade levels with a
+red ring on each spare cluster, made by ``make GRADE=1067 spare-pictures``.

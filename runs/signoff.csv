@@ -18,20 +18,37 @@ jimma_tiler,wire_length_um,234272
 jimma_tiler_1067,bench_appends_per_cycle,4
 jimma_tiler_1067,bench_cycles,8896
 jimma_tiler_1067,bench_readout_per_cycle,0.997
-jimma_tiler_1067,cell_area_um2,4681.05
+jimma_tiler_1067,cell_area_um2,4802.19
 jimma_tiler_1067,core_area_um2,55628.9
 jimma_tiler_1067,die_area_um2,55918.6
 jimma_tiler_1067,excepted_endpoints,504
 jimma_tiler_1067,exceptions,9
-jimma_tiler_1067,hold_slack_ns,0.002586
+jimma_tiler_1067,hold_slack_ns,0.005268
 jimma_tiler_1067,max_delays_ns,0.9
 jimma_tiler_1067,multicycles,21
 jimma_tiler_1067,period_ns,0.9375
-jimma_tiler_1067,power_mw,207.38
-jimma_tiler_1067,setup_slack_ns,0.016423
+jimma_tiler_1067,power_mw,209.43
+jimma_tiler_1067,setup_slack_ns,0.015991
 jimma_tiler_1067,synth_cells,29771
-jimma_tiler_1067,timed_endpoints,27852
-jimma_tiler_1067,wire_length_um,242303
+jimma_tiler_1067,timed_endpoints,28332
+jimma_tiler_1067,wire_length_um,244424
+jimma_tiler_1067_eco,bench_appends_per_cycle,4
+jimma_tiler_1067_eco,bench_cycles,8896
+jimma_tiler_1067_eco,bench_readout_per_cycle,0.997
+jimma_tiler_1067_eco,cell_area_um2,4802.19
+jimma_tiler_1067_eco,core_area_um2,55628.9
+jimma_tiler_1067_eco,die_area_um2,55918.6
+jimma_tiler_1067_eco,excepted_endpoints,504
+jimma_tiler_1067_eco,exceptions,9
+jimma_tiler_1067_eco,hold_slack_ns,0.005268
+jimma_tiler_1067_eco,max_delays_ns,0.9
+jimma_tiler_1067_eco,multicycles,21
+jimma_tiler_1067_eco,period_ns,0.9375
+jimma_tiler_1067_eco,power_mw,209.585
+jimma_tiler_1067_eco,setup_slack_ns,0.015991
+jimma_tiler_1067_eco,synth_cells,29771
+jimma_tiler_1067_eco,timed_endpoints,28332
+jimma_tiler_1067_eco,wire_length_um,244424
 jimma_tiler_eco,bench_appends_per_cycle,4
 jimma_tiler_eco,bench_cycles,8910
 jimma_tiler_eco,bench_readout_per_cycle,0.997

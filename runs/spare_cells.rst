@@ -155,15 +155,11 @@ grid and IR among them, with +22.1 ps of setup at SS and +4.5 ps of hold at FF. 
   (within 74.2)``). The spares add 83 um2 and the reserve below may move the figures again, so the row is written
   with ``--record`` from the build that release 2.1 will repeat.
 
-.. image:: images/tiler_slice_1067_spares.png
-   :width: 600
-
-The picture shows GS6's clusters: the coarse grid, the half-pitch rows through the readout walker between the macro
-rows, and the block of clusters west of the word register in the east strip. The targets script read the spares'
-reach on GS6 as on GS4. For every function, about 80% of the slice's logic lies
-within 12 um of route of a free spare and 99% within 27 to 30 um. The farthest cells, 33 to 36 um from the nearest
-spare, stand at the south-east corner in the east port strip (94, 12 um), which takes no cluster, and the strips and
-the macros' halos account for most of the rest.
+GS6's clusters stood on the coarse grid, the half-pitch rows through the readout walker between the macro rows, and
+the block of clusters west of the word register in the east strip. The targets script read the spares' reach on GS6 as
+on GS4. For every function, about 80% of the slice's logic lies within 12 um of route of a free spare and 99% within
+27 to 30 um. The farthest cells, 33 to 36 um from the nearest spare, stand at the south-east corner in the east port
+strip (94, 12 um), which takes no cluster, and the strips and the macros' halos account for most of the rest.
 
 GE4: ECO on GS6
 ---------------
@@ -277,7 +273,15 @@ FF and 43.4 mW, the three faults included. The targets script, run there as the 
     targets tiler_slice SLVT 0.7 % (182 of 26391 cells), limit 28 %: PASS
 
 The band's upper edge is 0.1 point away, so the slice has no room for more spares at this outline. Each function's
-spares have 77 to 80% of the logic within 12 um of route and 99% within 28 to 31 um. It is not a release run: the
+spares have 77 to 80% of the logic within 12 um of route and 99% within 28 to 31 um.
+
+.. image:: images/tiler_slice_1067_spares.png
+   :width: 600
+
+The picture shows GS9's final layout with a red ring on each cluster: the coarse grid, the half-pitch rows through
+the readout walker between the macro rows, and the block of three columns of seven at quarter pitch west of the word
+register. ``images/jimma_tiler_1067_spares.png`` shows the top's 80 clusters (GT5) in the west region and the east
+column. It is not a release run: the
 database was built in the scratch clone from commit a93554f.
 
 GE8: ECO on GS9
@@ -295,4 +299,24 @@ route and extraction (+27.8 ps in GS9), a little more than the 3.8 to 9.6 ps of 
 The ECO's bad inputs passed with ``make GRADE=1067 check-cases-eco``, after the moved-spare case was made to free the
 FIRM spare before moving it: on GE8 it first stopped on ``[ERROR ODB-0359] Attempt to change the origin of FIRM
 instance spare_9_nand_1``.
+
+GT5 and GTE1: the top on GS9 and the ECO top
+--------------------------------------------
+
+GT5 built the grade top from synthesis on GS9's final views (``make GRADE=1067 top-final``, 8 threads, 1 h 38 min),
+with the same 80 clusters as GT4 (1,040 cells, 120.1 um2). The flow's final report read +16.0 ps. Its whole sign-off
+run, with ``--record``, ended ``SIGNOFF PASS jimma_tiler_1067: 28 passed``: +16.0 ps of setup at SS, +5.3 ps of hold
+at FF, 209.4 mW and 1.29% of IR drop. LVS passed, so the GDS and the library now hold the same slice.
+
+GTE1 is ``make GRADE=1067 eco-top`` on GT5 with GE8's slice: the top's databases, netlist, constraints and parasitics
+as they are, with the ECO slice's views and GDS. Its whole sign-off run against GT5, with ``--record``, ended ``SIGNOFF
+PASS jimma_tiler_1067_eco: 29 passed`` with GT5's timing (+16.0 ps, +5.3 ps) and 209.6 mW. Its ``frozen`` check,
+started from GT5's DEF and keeping every layer, passed all 26 items, and sign-off counted 0 cells added, removed,
+resized or moved and 0 nets routed again (MO-5).
+
+The own scripts ran on GS9 and GT5 in the scratch clone: scan shift through the 17 chains of the slice and of the
+top, the four-state reset simulation of both levels, the workload at three setup slots, the targets scripts (top:
+SLVT 1.0%, 331 of 34,705 cells; channels 5.62 um) and flat timing over both levels (+16.0 ps of setup at SS, +5.2 ps
+of hold at FF, clock windows within 30 ps) all passed, and all seven bad inputs failed as expected. None of these is a
+release run: release 2.1 must build all four levels in one clean run.
 

@@ -195,40 +195,46 @@ with its spare cells, the top's early run, the metal-only ECO and everything tha
 
 Both levels of the grade place clusters of spare cells after global placement (`flow/scripts/spare_cells.tcl`, with
 each level's `place_spares.tcl`): two scan flops, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and
-a BUFx4 each, tied low by their own `TIELOx1`, on a 12 um grid with half pitch by the readout walker and lane 0's
-word register (specification, Spare cells and the metal-only ECO). The spare flops are on the `core_clk` register
-tree and in the scan chains from the start. The slice repairs setup 20 ps beyond the constraints after the tree and
-25 ps on the routed database, so that it signs off with at least 15 ps for an ECO that cannot resize.
+a BUFx4 each, tied low by their own `TIELOx1`, on a 12 um grid, with half pitch by the readout walker and quarter
+pitch by lane 0's word register (specification, Spare cells and the metal-only ECO). The spare flops are on the
+`core_clk` register tree and in the scan chains from the start. The slice repairs setup 20 ps beyond the constraints
+after the tree and 25 ps on the routed database, so that it signs off with at least 15 ps for an ECO that cannot
+resize, and keeps a 100 ps reserve on the word register's flops that the change loads.
 
 `eco/grade_1067/metal_only.tcl` makes the base's ECO (the bin's final bound in the end-of-bin record, with its flag)
 on those spares: 14 spare flops for the bound's low bits, the rest from spare gates chosen by query, each new net
 checked against the change's function before routing. No cell is added, removed, resized or moved. The ECO routes
 every signal net of the slice again over its guides, as the base's ECO does, after the held route failed sign-off's
-routing check (run GE1). `make signoff-1067` now builds and signs off all four levels of the grade, its own scripts
-on both revisions and the ECO's bad inputs.
+routing check (run GE1). `make signoff-1067` builds and signs off all four levels of the grade, its own scripts on
+both revisions and the ECO's bad inputs.
 
-Trial runs so far (runs/spare_cells.rst), none of them a release run:
+All four levels have passed a whole sign-off run in trial builds (runs/spare_cells.rst), each with `--record`, which
+wrote their rows of runs/signoff.csv. They were built stage by stage in a scratch clone at commits a93554f to
+7e531d0, with the same scripts as now; none of them is a release run, and release 2.1, which must build all four
+levels in one clean run, has not started.
 
 | Figure | Target | Trial result | Run |
 |---|---|---|---|
-| Slice setup, hold with spares | >= +15 ps (MO-3), >= 0 | +22.1 ps, +4.5 ps | GS6 sign-off (28 checks pass; faults and record fail, below) |
-| Slice utilisation with, without spares | 52% +/- 2 points | 53.6%, 52.5% | GS6 targets script |
-| Slice spares | | 55 clusters, 715 cells, 82.6 um2 | GS6 |
-| Top spares | | 80 clusters, 1,040 cells, 120.1 um2, west region and east column | top placement trial |
-| Slice logic within 12 um of route of each spare function | | 78 to 82%, 99% within 27 to 30 um; the farthest cells lie in the port strips | GS6 targets script |
-| ECO cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | GE1, GE2, GE3 |
-| ECO nets routed again | | 261 (held route), 11,161 (full route) | GE1, GE2 sign-off |
-| ECO equivalence with the patched RTL's synthesis, frozen cells and pins | pass | pass | GE1 to GE3 |
-| ECO slice setup at SS | >= 0 | -108.6 ps, 11 endpoints, all on lane 0's word register | GE6 |
-| Slice sign-off with spares | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record written in the same run, not a release) | GS7 |
-| Top setup, hold with spares | >= 0 | +15.2 ps, +0.3 ps (on release 2.0's slice views; LVS fails on that pairing) | GT4 |
+| Slice setup, hold with spares | >= +15 ps (MO-3), >= 0 | +25.2 ps, +4.5 ps | GS9 sign-off: SIGNOFF PASS, 28 checks |
+| Slice utilisation with, without spares | 52% +/- 2 points | 53.9%, 52.7% | GS9 targets script |
+| Slice spares | | 60 clusters, 780 cells, 90.1 um2 | GS9 |
+| Top spares | | 80 clusters, 1,040 cells, 120.1 um2, west region and east column | GT5 |
+| Slice logic within 12 um of route of each spare function | | 77 to 80%, 99% within 28 to 31 um; the farthest cells lie in the port strips | GS9 targets script |
+| ECO slice setup, hold | >= 0 | +16.7 ps, +4.1 ps | GE8 sign-off: SIGNOFF PASS, 28 checks |
+| ECO cells added, removed, resized, moved | 0 | 0, 0, 0, 0 at both levels | GE8, GTE1 sign-off |
+| ECO spares taken | | 175 of 780 | GE8 (eco/grade_1067/metal_only.tcl report) |
+| ECO nets routed again | | slice 11,347 (sign-off's count; the ECO's own report: 12,072, 280 of them touched, 161 new), top 0 | GE8, GTE1 sign-off |
+| ECO changed layers | | slice M2 to M6 and V1 to V5 (every signal layer); top none | GE8 report, GTE1 frozen check |
+| ECO clock wires | unchanged | 503 of 723 clock nets with new wires (pending row) | GE8, `make GRADE=1067 clock-wires` |
+| Top setup, hold | >= 0 | +16.0 ps, +5.3 ps | GT5 sign-off: SIGNOFF PASS, 28 checks |
+| ECO top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen keeps every layer | GTE1 |
+| Own scripts and bad inputs | pass | pass, 7 of 7 cases and both ECO cases fail as expected | GS9, GT5, GE8 |
 
 The held route (GE1) failed sign-off's routing check on 66 corner-spacing violations against held wires, so the ECO
-routes every signal net again. The word register's output flops had 62 to 107 ps of setup before the change, less
-than a spare XOR2 and its wire cost, so the grade's routed repair keeps a 100 ps reserve on those flops (GS7). GE6
-still misses setup on 11 of them: the flag's skid flop on `slice_id`'s bound, which the reserve now covers but no run
-has built, and the low bits, whose spares lie 35 to 42 um away. None of this is signed off, and release 2.1, which
-must build all four levels in one clean run, has not started.
+routes every signal net again. The word register's 21 bit pairs each take one cluster's gates on their D paths. At
+half pitch the low bits took clusters 35 to 42 um away and missed setup by up to 108.6 ps (GE6). Quarter pitch beside
+the register brought every XOR2 within 20 um (GE8). With the half-pitch ring kept as well, the slice's utilisation
+went over its band (54.2%, GS8).
 
 ## Layout of the repository
 
