@@ -528,11 +528,11 @@ placement, the trees and repair work around them, and the utilisation includes t
      - 780
      - 90.1 um2
      - 53.9%, 52.7%
-   * - ``jimma_tiler_1067`` (placement trial)
+   * - ``jimma_tiler_1067`` (run GT5)
      - 80
      - 1,040
      - 120.1 um2
-     - 31.7%, 30.8% (no band at the top)
+     - 34.1%, 33.3% (no band at the top)
 
 Sign-off takes the spares with no listing. The structure check finds no unread input, undriven net or constant
 output in them, since their outputs are open and their tie cells drive only their inputs. The equivalence and RTL

@@ -317,6 +317,10 @@ resized or moved and 0 nets routed again (MO-5).
 The own scripts ran on GS9 and GT5 in the scratch clone: scan shift through the 17 chains of the slice and of the
 top, the four-state reset simulation of both levels, the workload at three setup slots, the targets scripts (top:
 SLVT 1.0%, 331 of 34,705 cells; channels 5.62 um) and flat timing over both levels (+16.0 ps of setup at SS, +5.2 ps
-of hold at FF, clock windows within 30 ps) all passed, and all seven bad inputs failed as expected. None of these is a
+of hold at FF, clock windows within 30 ps) all passed, and all seven bad inputs failed as expected. On the ECO
+revision (GE8 with GTE1, ``make GRADE=1067 own-checks-eco``) scan shift, four-state reset, targets and flat timing
+passed too (+16.0 ps of setup at SS, +4.8 ps of hold at FF). ``make GRADE=1067 handoff handoff-eco`` wrote the
+hand-off views of all four levels and read each back, and ``make GRADE=1067 leakage`` gave 23.2 and 227.0 uW of
+standard-cell leakage at TT and SS for the slice, 24.8 and 228.9 uW for the top's own cells. None of these is a
 release run: release 2.1 must build all four levels in one clean run.
 

@@ -228,7 +228,9 @@ levels in one clean run, has not started.
 | ECO clock wires | unchanged | 503 of 723 clock nets with new wires (pending row) | GE8, `make GRADE=1067 clock-wires` |
 | Top setup, hold | >= 0 | +16.0 ps, +5.3 ps | GT5 sign-off: SIGNOFF PASS, 28 checks |
 | ECO top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen keeps every layer | GTE1 |
-| Own scripts and bad inputs | pass | pass, 7 of 7 cases and both ECO cases fail as expected | GS9, GT5, GE8 |
+| Own scripts and bad inputs | pass | pass on both revisions, 7 of 7 cases and both ECO cases fail as expected | GS9, GT5, GE8, GTE1 |
+| Hand-off views | written and read back | all four levels | GS9, GT5, GE8, GTE1 (`make GRADE=1067 handoff handoff-eco`) |
+| Standard-cell leakage, TT and SS | none | slice 23.2, 227.0 uW; top 24.8, 228.9 uW | GS9, GT5 (`make GRADE=1067 leakage`) |
 
 The held route (GE1) failed sign-off's routing check on 66 corner-spacing violations against held wires, so the ECO
 routes every signal net again. The word register's 21 bit pairs each take one cluster's gates on their D paths. At
