@@ -8,7 +8,8 @@ top, headers with first and last bits, ring framing), and DR-15 to DR-23 come fr
 SG-1 to SG-6 come from the review of the 1066.7 MHz speed grade's budgets (specification, Speed grade 1066.7 MHz).
 Their covering runs are the grade's release 2.0 runs, slice GS3 and top GT3 (runs/grade_closure.rst). MO-1 to MO-5
 come from the review of the grade's spare cells and metal-only ECO (specification, Spare cells and the metal-only
-ECO). Their covering runs so far are trial runs (GS4 to GS9, GE1 to GE8, runs/spare_cells.rst), not a release.
+ECO). The trial runs GS4 to GS9 and GE1 to GE8 found the fixes. The covering runs are release 2.1's slice GS10, ECO
+slice GE9, top GT6 and ECO top GTE2, which rebuilt GS9, GE8 and GT5 exactly (runs/spare_cells.rst).
 
 A test named as ``NAME`` alone is a run of the top-level bench (``+test=NAME``, in design.json). Every such run passes
 in the whole sign-off runs of release 1.2 (slice S13, top T21), on the RTL and in the gate-level simulations of the
@@ -211,8 +212,8 @@ release 1.2.
      - The held route of ECO 10 first; every signal net routed again over its guides when sign-off's routing fails,
        with every cell held in place by ``base_layers``
      - GE1 (held route on GS4): 261 nets routed again, 25,802 kept, but 66 corner-spacing violations against held
-       wires in sign-off's routing check; GE2 to GE4 (full route): routing, frozen with ``base_layers`` and equiv
-       pass, 0 cells added, removed, resized or moved
+       wires in sign-off's routing check; GE2 to GE4 and release 2.1's GE9 (full route): routing, frozen with
+       ``base_layers`` and equiv pass, 0 cells added, removed, resized or moved, 11,347 nets routed again (GE9)
    * - MO-2
      - ``[frozen] layers`` listing the layers that the change needs fails every new route and leaves the layers that
        must not change unchecked
@@ -220,7 +221,7 @@ release 1.2.
      - ``layers`` names only layers that must stay unchanged: at the slice none after the full route, at the top every
        layer
      - GE2: ``layers = ["M1"]`` failed on 6,918 new vias to M1 pins, so the slice lists none; the ECO top's
-       configuration keeps M1 to M9 and V1 to V8
+       configuration keeps M1 to M9 and V1 to V8, and its frozen check passes in GTE2
    * - MO-3
      - Release 2.0's slice signed off at +8.5 ps, and the base's ECOs lost up to 9.6 ps on untouched paths from the
        new extraction, which a metal-only change cannot size back
@@ -228,8 +229,9 @@ release 1.2.
      - The grade's slice repairs setup 20 ps beyond the constraints after the tree and 25 ps on the routed database,
        threshold swaps first
      - GS4's and GS6's sign-off: +22.1 ps at SS with SLVT on 66 cells (0.3%), GS9's +25.2 ps with SLVT on 182 cells
-       (0.7%). The word register's own flops need a reserve of their own (GS7, runs/spare_cells.rst). GE8's
-       sign-off: +16.7 ps at SS, on an untouched coverage path that lost 11.1 ps to the new route
+       (0.7%), GS10's (release 2.1) the same. The word register's own flops need a reserve of their own (GS7,
+       runs/spare_cells.rst). GE8's and GE9's sign-off: +16.7 ps at SS, on an untouched coverage path that lost
+       11.1 ps to the new route
    * - MO-4
      - A 12 um grid leaves cells 8.5 um straight and 12 um of route from a cluster, not 6 um, and the record's bits
        19:14 load ``skip_bound`` on the one-cycle pointer chase, where the base ECO lost 86 ps to a long branch
@@ -238,13 +240,13 @@ release 1.2.
        walker; each ``skip_bound`` flop drives a spare BUFx4 taken first and nearest, and only its pin joins the
        chase's net. The word register's 21 bit pairs each take a cluster's gates on their D paths, and at half pitch
        the low bits' clusters lay 35 to 42 um away (GE6), so that region has quarter pitch (GS9)
-     - Targets script on GS9: 77 to 80% of the slice's logic within 12 um of route of each function, the farthest
-       cells in the port strips; the ECO's report gives each gate's distance (GE8: every XOR2 within 20 um), and
-       GE8's sign-off meets setup on the pointer chase and the word register
+     - Targets script on GS9 and GS10: 77 to 80% of the slice's logic within 12 um of route of each function, the
+       farthest cells in the port strips; the ECO's report gives each gate's distance (GE8 and GE9: every XOR2
+       within 20 um), and GE9's sign-off meets setup on the pointer chase and the word register
    * - MO-5
      - The ECO top's ``[frozen]`` check started from its own 6_final.odb, which is the final layout itself, so the
        check could not run
      - low
      - Start from the grade top's DEF, keeping every layer
-     - ``signoff/jimma_tiler_1067_eco.toml``; GTE1's sign-off (trial): frozen passes all 26 items, 0 cells changed
-       and 0 nets routed again
+     - ``signoff/jimma_tiler_1067_eco.toml``; GTE1's (trial) and GTE2's (release 2.1) sign-off: frozen passes all
+       26 items, 0 cells changed and 0 nets routed again

@@ -610,6 +610,44 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - 34,705
      - 4,802
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
+   * - GS10
+     - ``tiler_slice_1067``
+     - Release 2.1, from synthesis with 60 spare clusters; release sign-off: SIGNOFF PASS, 30
+       checks
+     - +25.2
+     - 0
+     - +4.5
+     - 26,391
+     - 3,836
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
+   * - GE9
+     - ``tiler_slice_1067_eco``
+     - Release 2.1, metal-only ECO on GS10; release sign-off: SIGNOFF PASS, 30 checks
+     - +16.7
+     - 0
+     - +4.1
+     - 26,391
+     - 3,836
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
+   * - GT6
+     - ``jimma_tiler_1067``
+     - Release 2.1, from synthesis on GS10's views; release sign-off: SIGNOFF PASS, 31 checks
+     - +16.0
+     - 0
+     - +5.3
+     - 34,705
+     - 4,802
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
+   * - GTE2
+     - ``jimma_tiler_1067_eco``
+     - Release 2.1, GT6 with GE9's slice; release sign-off: SIGNOFF PASS, 31 checks, frozen
+       from GT6's DEF with every layer
+     - +16.0
+     - 0
+     - +5.3
+     - 34,705
+     - 4,802
+     - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.

@@ -324,3 +324,51 @@ hand-off views of all four levels and read each back, and ``make GRADE=1067 leak
 standard-cell leakage at TT and SS for the slice, 24.8 and 228.9 uW for the top's own cells. None of these is a
 release run: release 2.1 must build all four levels in one clean run.
 
+
+Release 2.1: GS10, GE9, GT6 and GTE2
+------------------------------------
+
+``make -k -j3 signoff-1067 SIGNOFF_FLAGS=--release`` ran from 23:27 to 03:08 in a fresh clone of commit 20c242b with
+an empty build folder, next to a read-only copy of the lock, at 8 threads. It built the slice from synthesis to GDS
+(GS10, by 00:23), the ECO on its spares (GE9, by 00:47) and the top on the slice's views (GT6, by 02:26), formed the
+ECO top (GTE2), and ran the four sign-off runs as release runs::
+
+    SIGNOFF PASS tiler_slice_1067: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS tiler_slice_1067_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS jimma_tiler_1067: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS jimma_tiler_1067_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ``record`` check compared the release's figures with the rows that GS9, GE8, GT5 and GTE1 wrote, and passed.
+The final DEF files of GS10, GE9 and GT6 have the same checksums as those of GS9, GE8 and GT5, so the release
+rebuilt the trial layouts exactly, and the pictures made from GS9 and GT5 show the release's layouts. The ECO's
+report is the same as GE8's::
+
+    spares used: 175
+    nets_rerouted: 12072 of the grade's nets routed again (280 touched), 161 new, 13976 keep their wires
+    shapes changed by layer: M2 88886, M3 105513, M4 29295, M5 5792, M6 1526, V1 26833, V2 135937, V3 44060, ...
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           GS10            GE9             GT6             GTE2
+===============================  ==============  ==============  ==============  ==============
+Setup, SS                        +25.2 ps        +16.7 ps        +16.0 ps        +16.0 ps
+Hold, FF                         +4.5 ps         +4.1 ps         +5.3 ps         +5.3 ps
+Placed cells                     26,391          26,391          34,705          34,705
+Power (workload, TT)             43.4 mW         43.4 mW         209.4 mW        209.6 mW
+IR drop                          0.48%           0.48%           1.29%           1.29%
+Nets routed again                                11,347                          0
+===============================  ==============  ==============  ==============  ==============
+
+The own scripts passed in the same run on both revisions: scan shift through all 17 chains (571 cycles at the slice,
+1,602 at the top), the four-state reset at both levels, the targets scripts (slice 53.9% with the spares and 52.7%
+without, SLVT 0.7% at the slice and 1.0% at the top, channels 5.62 um) and flat timing over both levels (+16.0 ps of
+setup at SS, +5.2 ps of hold at FF, and +4.8 ps on the ECO revision, every clock window within 30 ps). The workload
+at three setup slots gave 4.000 appends and 0.997 readout words per cycle. All seven bad inputs and both ECO bad
+inputs failed as expected. The hand-off views of all four levels were written and read back, and the leakage was
+23.2 and 227.0 uW at TT and SS for the slice and 24.8 and 228.9 uW for the top's own cells.
+
+The make target ended with an error from one step only::
+
+    clock_wires: FAIL (503 of 723 clock nets differ from the base)
+
+That is the clock-wire comparison on the ECO slice, open under its pending row, with the same count as in GE6 and
+GE8.

@@ -22,8 +22,8 @@ A second speed grade builds the same RTL at 1066.7 MHz, as `tiler_slice_1067` an
 (Speed grade 1066.7 MHz, below). The base grade was rebuilt from a clean clone at the same commit and gave release
 1.2's figures in four release runs. The base grade has no spare cells, so a fix to it after tape-out needs every mask
 again. The grade now carries spare cells at both levels and takes the base's ECO as a metal-only change on them
-(`tiler_slice_1067_eco`, `jimma_tiler_1067_eco`). That is release 2.1, which has not been run yet: its trial runs
-are below, and nothing of it is signed off.
+(`tiler_slice_1067_eco`, `jimma_tiler_1067_eco`). That is release 2.1 (commit 20c242b), signed off at all four
+levels of the grade (Spare cells and the metal-only ECO, below).
 
 RTL freeze is declared at commit dd3f5e3, the last RTL change to the base revision. The ECO's RTL change is a patch
 in `eco/`, which make applies to a copy.
@@ -137,8 +137,8 @@ budgets are in `constraints/budgets_1067.tcl`, its flow settings in `flow/script
 loaded but barred everywhere except in setup repair.
 
 Release 2.0, below, is the grade without spare cells, as built at commit 6404d7f. From this commit on the grade's
-scripts add spare cells and the metal-only ECO revision (release 2.1, further below, not yet run), so the figures in
-the next table describe release 2.0's databases and not what `make signoff-1067` builds now.
+scripts add spare cells and the metal-only ECO revision (release 2.1, further below), so the figures in the next
+table describe release 2.0's databases and not what `make signoff-1067` builds now.
 
 Release 2.0 is one `make -k -j3 signoff-1067 SIGNOFF_FLAGS=--release` from a fresh clone of commit 6404d7f with an
 empty build folder, next to a read-only copy of the lock (07:30 to 11:03). It built the slice (run GS3) and the top
@@ -191,7 +191,7 @@ CI runs the grade top's lock and design checks, `signoff run --early` on the gra
 includes its lock check, and `signoff validate` of the two ECO configurations. It leaves out the grade's placement
 with its spare cells, the top's early run, the metal-only ECO and everything that needs a routed grade.
 
-### Spare cells and the metal-only ECO (release 2.1, not yet run)
+### Spare cells and the metal-only ECO (release 2.1)
 
 Both levels of the grade place clusters of spare cells after global placement (`flow/scripts/spare_cells.tcl`, with
 each level's `place_spares.tcl`): two scan flops, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and
@@ -208,29 +208,38 @@ every signal net of the slice again over its guides, as the base's ECO does, aft
 routing check (run GE1). `make signoff-1067` builds and signs off all four levels of the grade, its own scripts on
 both revisions and the ECO's bad inputs.
 
-All four levels have passed a whole sign-off run in trial builds (runs/spare_cells.rst), each with `--record`, which
-wrote their rows of runs/signoff.csv. They were built stage by stage in a scratch clone at commits a93554f to
-7e531d0, with the same scripts as now; none of them is a release run, and release 2.1, which must build all four
-levels in one clean run, has not started.
+Release 2.1 is one `make -k -j3 signoff-1067 SIGNOFF_FLAGS=--release` from a fresh clone of commit 20c242b with an
+empty build folder, next to a read-only copy of the lock (23:27 to 03:08). It built the slice (run GS10) and the top
+(GT6) from synthesis, took the ECO on the slice's spares (GE9) and formed the ECO top (GTE2), and ran the four
+sign-off runs as release runs, the own scripts on both revisions with their bad inputs, the clock-wire comparison,
+the hand-off views of both revisions and the leakage. All four release runs gave `SIGNOFF PASS`, and their `record`
+checks matched the rows that the trial builds GS9, GE8, GT5 and GTE1 wrote to runs/signoff.csv. The three final DEF
+files are byte for byte those of the trial builds, so every figure below is theirs as well (runs/spare_cells.rst,
+Release 2.1).
 
-| Figure | Target | Trial result | Run |
+| Figure | Target | Release 2.1 | Run |
 |---|---|---|---|
-| Slice setup, hold with spares | >= +15 ps (MO-3), >= 0 | +25.2 ps, +4.5 ps | GS9 sign-off: SIGNOFF PASS, 28 checks |
-| Slice utilisation with, without spares | 52% +/- 2 points | 53.9%, 52.7% | GS9 targets script |
-| Slice spares | | 60 clusters, 780 cells, 90.1 um2 | GS9 |
-| Top spares | | 80 clusters, 1,040 cells, 120.1 um2, west region and east column | GT5 |
-| Slice logic within 12 um of route of each spare function | | 77 to 80%, 99% within 28 to 31 um; the farthest cells lie in the port strips | GS9 targets script |
-| ECO slice setup, hold | >= 0 | +16.7 ps, +4.1 ps | GE8 sign-off: SIGNOFF PASS, 28 checks |
-| ECO cells added, removed, resized, moved | 0 | 0, 0, 0, 0 at both levels | GE8, GTE1 sign-off |
-| ECO spares taken | | 175 of 780 | GE8 (eco/grade_1067/metal_only.tcl report) |
-| ECO nets routed again | | slice 11,347 (sign-off's count; the ECO's own report: 12,072, 280 of them touched, 161 new), top 0 | GE8, GTE1 sign-off |
-| ECO changed layers | | slice M2 to M6 and V1 to V5 (every signal layer); top none | GE8 report, GTE1 frozen check |
-| ECO clock wires | unchanged | 503 of 723 clock nets with new wires (pending row) | GE8, `make GRADE=1067 clock-wires` |
-| Top setup, hold | >= 0 | +16.0 ps, +5.3 ps | GT5 sign-off: SIGNOFF PASS, 28 checks |
-| ECO top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen keeps every layer | GTE1 |
-| Own scripts and bad inputs | pass | pass on both revisions, 7 of 7 cases and both ECO cases fail as expected | GS9, GT5, GE8, GTE1 |
-| Hand-off views | written and read back | all four levels | GS9, GT5, GE8, GTE1 (`make GRADE=1067 handoff handoff-eco`) |
-| Standard-cell leakage, TT and SS | none | slice 23.2, 227.0 uW; top 24.8, 228.9 uW | GS9, GT5 (`make GRADE=1067 leakage`) |
+| Slice setup, hold with spares | >= +15 ps (MO-3), >= 0 | +25.2 ps, +4.5 ps | GS10 sign-off: SIGNOFF PASS, 30 checks |
+| Slice utilisation with, without spares | 52% +/- 2 points | 53.9%, 52.7% | GS10 targets script |
+| Slice spares | | 60 clusters, 780 cells, 90.1 um2 | GS10 |
+| Top spares | | 80 clusters, 1,040 cells, 120.1 um2, west region and east column | GT6 |
+| Slice logic within 12 um of route of each spare function | | 77 to 80%, 99% within 28 to 31 um; the farthest cells lie in the port strips | GS10 targets script |
+| SLVT share | <= 28% at each level | slice 0.7% (182 cells), top 1.0% (331 cells) | targets script |
+| ECO slice setup, hold | >= 0 | +16.7 ps, +4.1 ps | GE9 sign-off: SIGNOFF PASS, 30 checks |
+| ECO cells added, removed, resized, moved | 0 | 0, 0, 0, 0 at both levels | GE9, GTE2 sign-off |
+| ECO spares taken | | 175 of 780 | GE9 (eco/grade_1067/metal_only.tcl report) |
+| ECO nets routed again | | slice 11,347 (sign-off's count; the ECO's own report: 12,072, 280 of them touched, 161 new), top 0 | GE9, GTE2 sign-off |
+| ECO changed layers | | slice M2 to M6 and V1 to V5 (every signal layer); top none | GE9 report, GTE2 frozen check |
+| ECO clock wires | unchanged | 503 of 723 clock nets with new wires (pending row) | GE9, clock-wire script |
+| Top setup, hold | >= 0 | +16.0 ps, +5.3 ps | GT6 sign-off: SIGNOFF PASS, 31 checks |
+| Top IR drop, power (workload, TT) | 2.0% | 1.29%, 209.4 mW | GT6 sign-off |
+| ECO top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, frozen keeps every layer | GTE2 |
+| Own scripts and bad inputs | pass | pass: scan shift (17 chains), four-state reset, targets and flat timing on both revisions (+16.0 ps setup; +5.2 ps hold at FF, +4.8 ps on the ECO revision), setup slots on the base (4.000 appends per cycle at three slots); 7 of 7 cases and both ECO cases fail as expected | GS10, GT6, GE9, GTE2 |
+| Hand-off views | written and read back | all four levels | `handoff`, `handoff-eco` |
+| Standard-cell leakage, TT and SS | none | slice 23.2, 227.0 uW; top 24.8, 228.9 uW | GS10, GT6 (`leakage`) |
+
+The make target ends with an error, because the clock-wire script fails as listed in signoff/pending. Everything
+else in it passed.
 
 The held route (GE1) failed sign-off's routing check on 66 corner-spacing violations against held wires, so the ECO
 routes every signal net again. The word register's 21 bit pairs each take one cluster's gates on their D paths. At
