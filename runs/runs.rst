@@ -4,7 +4,10 @@ Runs
 Every flow run that decided something, in order. Timing is at the SS corner (WC libraries) after detailed placement,
 with ideal clocks, 5% derate and 32 ps setup uncertainty, so hold figures are before any clock tree or hold repair
 and are shown only for completeness. A run that reaches GDS gives the whole sign-off run's figures instead, on
-extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no routing or DRC violation.
+extracted parasitics. Overflow is the global route's. The flow stops on any overflow (GRT-0116), so a run that
+reached detailed routing had none. An ECO routes its touched nets by an incremental global route, which reports no
+overflow figure. DRC is the count of violations in sign-off's routing and DRC checks, or the detailed router's own
+count (router) where no sign-off ran. A dash marks a stage that was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +18,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Overflow
+     - DRC
      - Cells
      - Area (um2)
      - Record
@@ -24,6 +29,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -92.4
      - -394.7
      - -2.9
+     - -
+     - -
      - 22,492
      - 3,098
      - Slice placement
@@ -33,6 +40,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -73.3
      - -748.1
      - -5.0
+     - -
+     - -
      - 22,513
      - 3,108
      - Slice placement
@@ -42,6 +51,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -44.5
      - -138.8
      - -8.0
+     - -
+     - -
      - 22,511
      - 3,109
      - Slice placement
@@ -51,6 +62,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +46.0
      - 0
      - -12.1
+     - -
+     - -
      - 22,275
      - 3,080
      - Slice placement
@@ -60,6 +73,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      -
      -
      -
+     - -
+     - -
      -
      -
      - Top placement
@@ -69,6 +84,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      -
      -
      -
+     - -
+     - -
      -
      -
      - Top placement
@@ -78,6 +95,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -428.0
      - -88,311
      - -13.0
+     - -
+     - -
      - 30,904
      - 3,805
      - Top placement
@@ -87,6 +106,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -312.1
      - -169,324
      - -10.5
+     - -
+     - -
      - 31,117
      - 3,856
      - Top placement
@@ -96,6 +117,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -178.6
      - -60,422
      - -6.9
+     - -
+     - -
      - 30,729
      - 3,844
      - Top placement
@@ -105,6 +128,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +48.2
      - 0
      - -9.5
+     - -
+     - -
      - 23,988
      - 3,341
      - Slice placement
@@ -114,6 +139,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -34.5
      - -325
      - -5.7
+     - -
+     - -
      - 33,979
      - 4,440
      - Top placement
@@ -123,6 +150,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +3.5
      - 0
      - -5.0 (FF)
+     - 0
+     - 0
      - 25,157
      - 3,698
      - Slice to GDS
@@ -132,6 +161,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +2.5
      - 0
      - (before the tree)
+     - 78,613
+     - -
      - 34,093
      - 4,413
      - Top placement
@@ -141,6 +172,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -1.5
      - -2.7
      - +1.5
+     - 0
+     - 0
      - 25,218
      - 3,704
      - Slice to GDS
@@ -150,6 +183,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +8.1 (after the tree)
      - 0
      - +4.7 (FF, after the tree)
+     - 0
+     - -
      -
      -
      - Top clock tree and routing
@@ -159,6 +194,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -0.3
      - -0.3
      - +1.2 (FF)
+     - 0
+     - 0
      - 32,148
      - 4,523
      - Top clock tree and routing
@@ -168,6 +205,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +15.4
      - 0
      - +0.8 (FF)
+     - 0
+     - 0
      - 32,193
      - 4,527
      - Top clock tree and routing
@@ -177,6 +216,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -2.8
      -
      -
+     - 0
+     - not run
      -
      -
      - Closure runs
@@ -186,6 +227,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +13.8
      - 0
      - +4.5
+     - 0
+     - 0
      - 25,259
      - 3,709
      - Closure runs
@@ -195,6 +238,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +8.0
      - 0
      - +3.8
+     - 0
+     - 0
      - 25,122
      - 3,692
      - Closure runs
@@ -204,6 +249,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -2.9
      - -2.9
      - -3.2 (FF)
+     - 0
+     - 0
      -
      - 4,580
      - Closure runs
@@ -213,6 +260,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +6.5
      - 0
      - -1.6 (FF)
+     - 0
+     - 0
      - 32,592
      - 4,578
      - Closure runs
@@ -223,6 +272,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +4.6
      - 0
      - +4.5
+     - 0
+     - 0
      - 32,689
      - 4,588
      - Closure runs
@@ -232,6 +283,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +3.2
      - 0
      - +3.3
+     - not reported
+     - 0
      - 25,256
      - 3,708
      - Closure runs (ECO route)
@@ -241,6 +294,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +4.1
      - 0
      - +3.8
+     - not reported
+     - 0
      - 25,256
      - 3,708
      - Closure runs (ECO route)
@@ -250,6 +305,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -63.4 (flat)
      -
      - +3.8 (flat, FF)
+     - 0
+     - not run
      -
      -
      - Closure runs (flat timing)
@@ -259,6 +316,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +8.2
      - 0
      - +3.5
+     - 0
+     - 0
      - 32,729
      - 4,594
      - Closure runs (flat timing)
@@ -269,6 +328,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +7.6
      - 0
      - +3.4
+     - 0
+     - 0
      - 32,621
      - 4,584
      - Closure runs (clock arrival windows)
@@ -278,6 +339,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      -
      -
      -
+     - not reported
+     - stopped (DRT-1231)
      -
      -
      - ECO route on held wires
@@ -287,6 +350,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      -
      -
      -
+     - not reported
+     - 92 (router)
      -
      -
      - ECO route on held wires
@@ -296,6 +361,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +5.7
      -
      - +2.8
+     - not reported
+     - 0 (router)
      -
      -
      - ECO route on held wires
@@ -305,6 +372,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +10.1
      -
      - +3.0
+     - not reported
+     - 0 (router)
      -
      -
      - ECO route on held wires
@@ -314,6 +383,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +11.5
      -
      - +5.0
+     - 0
+     - not run
      -
      -
      - ECO route on held wires
@@ -323,6 +394,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +15.6
      - 0
      - +5.0
+     - 0
+     - 0
      - 25,033
      - 3,685
      - Closure runs (slice outline at 52%)
@@ -333,6 +406,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -4.5
      - -9.1
      - +4.5
+     - 0
+     - 0
      - 32,445
      - 4,580
      - Closure runs (top pin plan and input branch)
@@ -343,6 +418,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      -
      -
      -
+     - 0
+     - routing fails
      -
      -
      - ECO route on held wires
@@ -353,6 +430,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +17.1
      - 0
      - +5.0
+     - 0
+     - 0
      - 25,028
      - 3,684
      - Closure runs (slice outline at 52%)
@@ -363,6 +442,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -0.1
      - -0.1
      - +4.6
+     - 0
+     - 0
      -
      -
      - Closure runs (top pin plan and input branch)
@@ -373,6 +454,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +11.4
      - 0
      - +5.1
+     - not reported
+     - 0
      - 25,165
      -
      - Closure runs (slice outline at 52%)
@@ -383,6 +466,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +7.6
      - 0
      - +3.8
+     - not reported
+     - routing, DRC fail
      - 25,165
      -
      - ECO route on held wires (third attempt)
@@ -393,6 +478,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +16.6
      - 0
      - +5.6
+     - 0
+     - 0
      - 32,253
      - 4,557
      - Closure runs (release 1.2)
@@ -403,6 +490,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +5.4
      - 0
      - +4.8
+     - 0
+     - 0
      - 25,305
      - 3,710
      - Grade 1066.7 MHz: closure runs
@@ -413,6 +502,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +9.4
      - 0
      - +4.3
+     - 0
+     - 0
      - 25,315
      - 3,712
      - Grade 1066.7 MHz: closure runs
@@ -423,6 +514,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +19.3
      - 0
      - +2.0
+     - 0
+     - 0
      - 33,688
      - 4,690
      - Grade 1066.7 MHz: closure runs
@@ -433,6 +526,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +20.8
      - 0
      - +1.8
+     - 0
+     - not run
      - -
      - -
      - Grade 1066.7 MHz: closure runs
@@ -442,6 +537,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +8.5
      - 0
      - +4.5
+     - 0
+     - 0
      - 25,315
      - 3,712
      - Grade 1066.7 MHz: closure runs
@@ -451,6 +548,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +16.4
      - 0
      - +2.6
+     - 0
+     - 0
      - 33,693
      - 4,681
      - Grade 1066.7 MHz: closure runs
@@ -461,6 +560,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +22.1
      - 0
      - +4.5
+     - 0
+     - 0
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -471,6 +572,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -924.7
      - -
      - +2.7
+     - not reported
+     - routing fails
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -481,6 +584,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -257.9
      - -
      - +3.2
+     - not reported
+     - routing 0, DRC not recorded
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -491,6 +596,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -156.2
      - -
      - +3.2
+     - not reported
+     - routing 0, DRC not recorded
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -499,6 +606,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - Strip points moved beside the strips (66 clusters); repair stage stops on RSZ-0074, then on GRT-0116
      - -
      - -
+     - -
+     - stopped (GRT-0116)
      - -
      - -
      - -
@@ -510,6 +619,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +22.1
      - 0
      - +4.5
+     - 0
+     - 0
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -519,6 +630,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -107.0
      - -
      - -
+     - not reported
+     - 0
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -529,6 +642,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +22.1
      - 0
      - +4.5
+     - 0
+     - 0
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -539,6 +654,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - -108.6
      - -
      - -
+     - not reported
+     - 0
      - 26,213
      - 3,814
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -549,6 +666,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +15.2
      - 0
      - +0.3
+     - 0
+     - 0
      - -
      - -
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -559,6 +678,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +24.4
      - 0
      - +4.3
+     - 0
+     - 0
      - 26,547
      - 3,855
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -568,6 +689,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +22.7
      - -
      - +4.2
+     - not reported
+     - 0
      - 26,547
      - 3,855
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -578,6 +701,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +25.2
      - 0
      - +4.5
+     - 0
+     - 0
      - 26,391
      - 3,836
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -587,6 +712,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +16.7
      - 0
      - +4.1
+     - not reported
+     - 0
      - 26,391
      - 3,836
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -597,6 +724,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +16.0
      - 0
      - +5.3
+     - 0
+     - 0
      - 34,705
      - 4,802
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -607,6 +736,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +16.0
      - 0
      - +5.3
+     - 0 (GT5's)
+     - 0
      - 34,705
      - 4,802
      - Grade 1066.7 MHz: spare cells and the metal-only ECO
@@ -617,6 +748,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +25.2
      - 0
      - +4.5
+     - 0
+     - 0
      - 26,391
      - 3,836
      - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
@@ -626,6 +759,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +16.7
      - 0
      - +4.1
+     - not reported
+     - 0
      - 26,391
      - 3,836
      - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
@@ -635,6 +770,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +16.0
      - 0
      - +5.3
+     - 0
+     - 0
      - 34,705
      - 4,802
      - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
@@ -645,6 +782,8 @@ extracted parasitics. S6, S7, T9 and T10 had no global-route overflow and no rou
      - +16.0
      - 0
      - +5.3
+     - 0 (GT6's)
+     - 0
      - 34,705
      - 4,802
      - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)

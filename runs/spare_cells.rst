@@ -356,13 +356,13 @@ Placed cells                     26,391          26,391          34,705         
 Power (workload, TT)             43.4 mW         43.4 mW         209.4 mW        209.6 mW
 IR drop                          0.48%           0.48%           1.29%           1.29%
 Nets routed again                                11,347                          0
-Global-route overflow            0               not run         0               not run
+Global-route overflow            0               not reported    0               0 (GT6's)
 Router, DRC violations           0, 0            0, 0            0, 0            0, 0
 ===============================  ==============  ==============  ==============  ==============
 
-GE9 routes the slice's signal nets again over GS10's guides and GTE2 reuses GT6's route, so neither runs global
-routing of its own. Global routing of GS10 used 32.8% of the resources and of GT6 18.3%. The DRC figures are
-sign-off's; the markers in the rules that stock blocks also break are not counted, as sign-off does not judge them.
+Global routing of GS10 used 32.8% of the resources and of GT6 18.3%. GE9 routes its touched nets by an incremental
+global route, which reports no overflow figure, and GTE2 keeps GT6's route. The DRC figures are sign-off's. The
+markers in the rules that stock blocks also break are left out, since sign-off does not judge them.
 
 The own scripts passed in the same run on both revisions: scan shift through all 17 chains (571 cycles at the slice,
 1,602 at the top), the four-state reset at both levels, the targets scripts (slice 53.9% with the spares and 52.7%
