@@ -1310,6 +1310,7 @@ module jimma_tiler_tb;
     check_counters();
 
     short_batches();
+    binning_span();
   endtask
 
   // Batches of one flat primitive each, until BATCHES has passed 1,024. Every window of such a primitive is
@@ -1353,6 +1354,37 @@ module jimma_tiler_tb;
     if (16'(value - binning_before) != 16'(windows))
       fail($sformatf("BINNING_CYCLES grew by %0d over batches of one primitive, expected %0d windows",
                      16'(value - binning_before), windows));
+    check_counters();
+  endtask
+
+  // BINNING_CYCLES counts from a pass's first update to its last, both counted, whatever the windows around
+  // them hold. A flat primitive over the whole grid in a 4 x 4 batch has its updates in windows 0, 1, 16 and 17
+  // of its 256: 18 cycles. In a 2 x 2 batch the same primitive has its one update in its first window, and a
+  // primitive of one window behind it brings the last update 256 windows later: 257 cycles.
+  task automatic binning_span();
+    int unsigned expected [2];
+    expected[0] = 18;
+    expected[1] = 257;
+    for (int round = 0; round < 2; round++) begin
+      config_t values;
+      batch_job job;
+      logic [15:0] value_before;
+      logic [15:0] value;
+      values = make_config(4 >> round, 4 >> round, 16'h2000, 16'h4000, 16'h8000);
+      job = new_job(values, 1'b1, 0);
+      job.words.push_back(flat(0, 31, 0, 31, 20'h01000).pack());
+      if (round == 1)
+        job.words.push_back(flat(0, 1, 0, 1, 20'h00800).pack());
+      wait_idle();
+      repeat (MIRROR_EDGES) @(posedge ring_clk);
+      ring_read(0, REG_BINNING_CYCLES, value_before);
+      run_job(job);
+      repeat (MIRROR_EDGES) @(posedge ring_clk);
+      ring_read(0, REG_BINNING_CYCLES, value);
+      if (16'(value - value_before) != 16'(expected[round]))
+        fail($sformatf("BINNING_CYCLES grew by %0d over a pass whose first and last updates span %0d windows",
+                       16'(value - value_before), expected[round]));
+    end
     check_counters();
   endtask
 
