@@ -203,6 +203,8 @@ module jimma_tiler
   top_counters u_counters (
     .clk            (core_clk),
     .rst_n          (core_sync_rst_n),
+    .advance        (advance),
+    .window_mask    (window_mask),
     .flit_valid     (chain_flit.valid),
     .flit_mask      (chain_flit.mask),
     .flit_end_pass  (chain_flit.end_pass),
