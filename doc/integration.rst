@@ -200,16 +200,15 @@ clocks running.
      - 16 ``core_clk`` cycles
      - Drops every primitive, batch and stream word in flight, and returns the core's configuration to its reset
        values, so the ring master must write the configuration again. ``prim_ready`` and ``tile_valid`` fall before
-       the next rising edge. Each slice then clears its bins, and the first primitive is accepted about 140 cycles
-       after the release.
+       the next rising edge. Each slice then clears its bins before the first primitive is accepted
+       (Jimma-Tiler interface, section Resets).
    * - ``ring_rst_n``
      - 16 ``ring_clk`` cycles
      - Drops the flits on the ring and returns the configuration registers, as the ring reads them, to their reset
        values. ``ring_out_valid`` falls before the next rising edge. The core keeps its pending and active
        configuration.
 
-A counter read within 40 ``ring_clk`` cycles after either reset returns an undefined value. A configuration write
-that is still crossing to the core when ``core_rst_n`` is asserted alone reaches the core after the reset.
+A counter read within 40 ``ring_clk`` cycles after either reset returns an undefined value.
 
 Scan
 ----
@@ -357,8 +356,8 @@ ECO revision
 The ECO keeps the macros, the partition pins, the top and the clock tree as they are, so its outline, pins and
 supplies are those above. Its new flops join existing scan chains, so the ECO revision's chain lengths come from its
 own chain list. The ECO changes the end-of-bin record of each stream. In the base revision bits 29:0 of that record
-are zero. In the ECO revision bit 20 is set and bits 19:0 carry the bin's final depth bound, which is the bound after
-the last pass (Jimma-Tiler interface, section Stream words).
+are zero. In the ECO revision bit 20 is set and bits 19:0 carry the bin's bound at the end of that pass, and the record
+that follows a header with last set carries the final bound (Jimma-Tiler interface, section Stream words).
 
 Every visible fragment of the bin lies at or nearer that bound, because the bound is either far or no nearer than the
 far depth of a primitive that covers the whole bin. A raster pipe resolves a tile only at the end-of-bin record that

@@ -264,8 +264,9 @@ Register ring
 -------------
 
 The ring carries 16-bit flits with a valid bit, one flit per ``ring_clk`` cycle. A frame is a run of adjacent valid
-flits, and frames are separated by at least one idle cycle. Only the first two flits of a frame have a meaning; the
-nodes pass longer frames on unchanged and ignore their rest, and ignore a frame of one flit.
+flits, and frames are separated by at least one idle cycle. Only the first two flits of a frame have a meaning. In a
+longer frame the first two flits act as a frame of two, and the rest pass on unchanged. A frame of one flit is
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +286,9 @@ node above 4 comes back with its placeholder.
 
 After its reset, a node passes flits on without decoding them until it has seen one idle cycle, so a frame cut by the
 reset is dropped and the next one is decoded correctly. The first cycle after the release does not count as idle,
-because the register ahead of the node may still show its reset value.
+because the register ahead of the node may still show its reset value. A frame whose first flit enters ``ring_in``
+four or more ``ring_clk`` cycles after ``ring_rst_n`` rises, after an idle cycle, is decoded. An earlier one may pass
+undecoded.
 
 Node 0 registers
 ~~~~~~~~~~~~~~~~
@@ -343,7 +346,7 @@ Slice node registers
      - Entries taken in the current pass (``10:0``), cleared when its readout ends
    * - 1
      - ``PASSES``
-     - Passes read out, the initial clear included
+     - Passes of every batch, also those in which the slice owns no bin, the initial clear included
    * - 2
      - ``UPDATES``
      - Updates received
@@ -357,12 +360,13 @@ Slice node registers
    * - 5
      - ``READOUT_CYCLES``
      - Core cycles from the first bin-state read of each readout to its last word's transfer into the slice's lane 0
-       skid register, both counted
+       skid register, both counted. With lane 0 never stalled, a readout counts one cycle for each header, entry
+       walked and end-of-bin record, plus 2. A slice that owns no bin of the batch counts none.
    * - 6
      - ``WORDS``
      - Words sent on the slice's own stream, counted at the east edge of the slice
 
-Counters are copied from the core into the ring domain continuously, so a read returns a value that is at most about
+Counters are copied from the core into the ring domain continuously, so a read returns a value that is at most
 20 ``ring_clk`` cycles old. ``TOP_STATUS`` is kept in the ring domain itself, and the configuration registers read back
 what the ring last wrote.
 
@@ -371,7 +375,8 @@ Configuration
 
 A write to a configuration register is held in the ring domain and passed to the core by a request and acknowledge;
 ``busy`` is set from the write's data flit until the core has taken it, and several writes that meet a transfer in
-flight are passed together once it ends. Every transfer carries all four configuration registers as the ring holds
+flight are passed together once it ends. With ``core_rst_n`` high, busy clears within 24 ``ring_clk`` cycles after
+the last write's data flit enters ``ring_in``. Every transfer carries all four configuration registers as the ring holds
 them, so after a ring reset alone the first write also sends the reset values of the other three. The core keeps the
 values as pending. The configuration of a batch is the pending set held just before the rising edge at which the
 batch's first primitive is accepted; a transfer that lands on that same edge applies to the next batch. After ``prim_last`` is accepted,
@@ -404,16 +409,16 @@ Both resets are asserted asynchronously and released synchronously inside the bl
      - Drops the flits on the ring and returns the configuration registers, as the ring reads them, to their reset
        values. The core keeps its pending and active configuration.
 
-During its reset, a port neither offers nor accepts a transfer: ``prim_ready``, ``tile_valid`` and
-``ring_out_valid`` are low and ``ring_in_valid`` is ignored. ``prim_ready``, ``tile_valid`` and ``ring_out_valid``
-fall before the next rising edge of their clock after the reset is asserted, because each is gated by a reset
-synchroniser beside its port. After a core reset the first primitive is accepted
-once the slices have cleared their bins, about 140 cycles after the release. After a core reset alone, write the
-configuration again. A transfer between the clocks that a reset of either side cuts is repeated or dropped whole. In particular, a
-configuration write that is still crossing to the core when ``core_rst_n`` is asserted alone reaches the core after
-the reset, so the core then holds the written values rather than the reset values. At power-up both resets are
-asserted together, with both clocks running. A counter read within 40 ``ring_clk`` cycles of the end of either reset
-returns an undefined value, because the first copy from the core has not arrived yet.
+During its reset, a port neither offers nor accepts a transfer: ``prim_ready``, ``tile_valid`` and ``ring_out_valid``
+are low and ``ring_in_valid`` is ignored. ``prim_ready``, ``tile_valid`` and ``ring_out_valid`` fall before the next
+rising edge of their clock after the reset is asserted, because each is gated by a reset synchroniser beside its port.
+After a core reset the first primitive is accepted once the slices have cleared their bins, at most 150 ``core_clk``
+cycles after the release. After a core reset alone, write the configuration again. A transfer between the clocks that
+a reset of either side cuts is repeated or dropped whole. A configuration write whose data flit enters ``ring_in``
+fewer than 4 ``ring_clk`` cycles before ``core_rst_n`` falls alone, or while it is low, reaches the core after the
+reset. One that busy has shown complete does not. In between, the core ends with either set, whole. At power-up both
+resets are asserted together, with both clocks running. A counter read within 40 ``ring_clk`` cycles of the end of
+either reset returns an undefined value, because the first copy from the core has not arrived yet.
 
 Slice ports
 -----------
