@@ -10,6 +10,11 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] s
 set scenes {WC BC}
 set block [ord::get_db_block]
 
+# The base grade's common stage leaves the flow's barred cells free, and the
+# top's repair took an HB1xp67 delay cell as the repeater of a 126 um wire
+# (run T22, 417 ps of slew in sign-off), so the top bars them here as well.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Read for each corner, as sign-off does. Read once, the fast corner's hold
 # comes out better than sign-off's.
 foreach scene $scenes {
@@ -513,3 +518,7 @@ repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40 -verb
 # over what this stage had left on the top, so the top keeps wider margins.
 set setup_margin 20
 set slew_margin 15
+
+# It routes the clock nets again too, which cost a scan path between two
+# branches 5.6 ps of hold at FF (run T22), so the top's hold repair keeps 10 ps.
+set ::env(HOLD_SLACK_MARGIN) 10
