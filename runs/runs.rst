@@ -426,7 +426,7 @@ count (router) where no sign-off ran. A dash marks a stage that was not reached.
    * - S13
      - ``tiler_slice``
      - GDS, S11's route with the repair stage reading the parasitics for each corner; whole sign-off run, SIGNOFF PASS,
-       record renewed; rebuilt from a clean checkout in release 1.2 with the same figures
+       record renewed; rebuilt from a clean checkout in releases 1.2 and 1.3 with the same figures
      - +17.1
      - 0
      - +5.0
@@ -450,7 +450,7 @@ count (router) where no sign-off ran. A dash marks a stage that was not reached.
    * - ECO 9
      - ``tiler_slice`` second revision
      - GDS on S13, every net routed again; whole sign-off run, SIGNOFF PASS; rebuilt from a clean checkout in
-       release 1.2 with the same figures
+       releases 1.2 and 1.3 with the same figures
      - +11.4
      - 0
      - +5.1
@@ -744,7 +744,7 @@ count (router) where no sign-off ran. A dash marks a stage that was not reached.
    * - GS10
      - ``tiler_slice_1067``
      - Release 2.1, from synthesis with 60 spare clusters; release sign-off: SIGNOFF PASS, 30
-       checks
+       checks; rebuilt in release 2.2 with the same figures
      - +25.2
      - 0
      - +4.5
@@ -755,7 +755,8 @@ count (router) where no sign-off ran. A dash marks a stage that was not reached.
      - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
    * - GE9
      - ``tiler_slice_1067_eco``
-     - Release 2.1, metal-only ECO on GS10; release sign-off: SIGNOFF PASS, 30 checks
+     - Release 2.1, metal-only ECO on GS10; release sign-off: SIGNOFF PASS, 30 checks; rebuilt in release 2.2 with
+       the same figures
      - +16.7
      - 0
      - +4.1
@@ -787,6 +788,64 @@ count (router) where no sign-off ran. A dash marks a stage that was not reached.
      - 34,705
      - 4,802
      - Grade 1066.7 MHz: spare cells and the metal-only ECO (Release 2.1)
+   * - T22
+     - ``jimma_tiler``
+     - Release 1.3, GDS on S13 from synthesis with node 0's binning cycles on the walker; release sign-off fails four
+       slews (HB1xp67 repeaters) and hold by 0.6 ps on one scan path
+     - +7.1 (flow)
+     - 0
+     - -0.6
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - Binning cycles (first top)
+   * - T23
+     - ``jimma_tiler``
+     - Release 1.3, T22's route with the repair step barring the flow's barred cells and keeping 10 ps of hold;
+       release sign-off fails hold by 0.35 ps on the same path
+     - +11.6
+     - 0
+     - -0.35
+     - 0
+     - 0
+     - 32,520
+     - 4,550
+     - Binning cycles (second top)
+   * - TE1
+     - ``jimma_tiler_eco``
+     - Release 1.3, T23 with ECO 9's slice; release sign-off fails hold as T23 does
+     - +11.6
+     - 0
+     - -0.35
+     - 0 (T23's)
+     - 0, 0
+     - 32,520
+     - 4,550
+     - Binning cycles (second top)
+   * - GT7
+     - ``jimma_tiler_1067``
+     - Release 2.2, from synthesis on GS10's views, repair as T23's; release sign-off fails hold by 2.7 ps on one
+       scan path
+     - +19.4
+     - 0
+     - -2.7
+     - 0
+     - 0
+     - 35,328
+     - 4,828
+     - Binning cycles (second top)
+   * - GTE3
+     - ``jimma_tiler_1067_eco``
+     - Release 2.2, GT7 with GE9's slice; release sign-off fails hold as GT7 does
+     - +19.4
+     - 0
+     - -2.7
+     - 0 (GT7's)
+     - 0
+     - 35,328
+     - 4,828
+     - Binning cycles (second top)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
@@ -794,8 +853,8 @@ T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering
 The placed pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
 ``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
-flow's own final picture of the whole layout, scaled with ImageMagick, all three from release 1.2:
-``tiler_slice_route.png`` (S13), ``tiler_slice_eco_route.png`` (ECO 9) and ``jimma_tiler_route.png`` (T21, 1,600
-pixels wide). ``tiler_slice_1067_route.png`` (GS3) and ``jimma_tiler_1067_route.png`` (GT3) are the grade's, from release
-2.0, made the same way. ``tiler_slice_1067_spares.png`` (GS9) and ``jimma_tiler_1067_spares.png`` (GT5) are the final grade levels with a
+flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` (S13) and
+``tiler_slice_eco_route.png`` (ECO 9) from release 1.2, ``jimma_tiler_route.png`` (T23, 1,600 pixels wide) from
+release 1.3, and the grade's ``tiler_slice_1067_route.png`` (GS10) and ``jimma_tiler_1067_route.png`` (GT7) from
+release 2.2, made the same way. ``tiler_slice_1067_spares.png`` (GS9) and ``jimma_tiler_1067_spares.png`` (GT5) are the final grade levels with a
 red ring on each spare cluster, made by ``make GRADE=1067 spare-pictures``.

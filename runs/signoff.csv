@@ -2,69 +2,69 @@ name,figure,value
 jimma_tiler,bench_appends_per_cycle,4
 jimma_tiler,bench_cycles,8910
 jimma_tiler,bench_readout_per_cycle,0.997
-jimma_tiler,cell_area_um2,4557.36
+jimma_tiler,cell_area_um2,4549.76
 jimma_tiler,core_area_um2,55628.9
 jimma_tiler,die_area_um2,55918.6
 jimma_tiler,excepted_endpoints,472
 jimma_tiler,exceptions,7
-jimma_tiler,hold_slack_ns,0.005617
+jimma_tiler,hold_slack_ns,-0.000347
 jimma_tiler,max_delays_ns,1
 jimma_tiler,period_ns,1.06667
-jimma_tiler,power_mw,183.233
-jimma_tiler,setup_slack_ns,0.016639
-jimma_tiler,synth_cells,29771
-jimma_tiler,timed_endpoints,27852
-jimma_tiler,wire_length_um,234272
+jimma_tiler,power_mw,183.34
+jimma_tiler,setup_slack_ns,0.011605
+jimma_tiler,synth_cells,29738
+jimma_tiler,timed_endpoints,27857
+jimma_tiler,wire_length_um,232435
 jimma_tiler_1067,bench_appends_per_cycle,4
 jimma_tiler_1067,bench_cycles,8896
 jimma_tiler_1067,bench_readout_per_cycle,0.997
-jimma_tiler_1067,cell_area_um2,4802.19
+jimma_tiler_1067,cell_area_um2,4827.66
 jimma_tiler_1067,core_area_um2,55628.9
 jimma_tiler_1067,die_area_um2,55918.6
-jimma_tiler_1067,excepted_endpoints,504
+jimma_tiler_1067,excepted_endpoints,508
 jimma_tiler_1067,exceptions,9
-jimma_tiler_1067,hold_slack_ns,0.005268
+jimma_tiler_1067,hold_slack_ns,-0.002678
 jimma_tiler_1067,max_delays_ns,0.9
 jimma_tiler_1067,multicycles,21
 jimma_tiler_1067,period_ns,0.9375
-jimma_tiler_1067,power_mw,209.43
-jimma_tiler_1067,setup_slack_ns,0.015991
-jimma_tiler_1067,synth_cells,29771
-jimma_tiler_1067,timed_endpoints,28332
-jimma_tiler_1067,wire_length_um,244424
+jimma_tiler_1067,power_mw,209.419
+jimma_tiler_1067,setup_slack_ns,0.019398
+jimma_tiler_1067,synth_cells,29738
+jimma_tiler_1067,timed_endpoints,28337
+jimma_tiler_1067,wire_length_um,250274
 jimma_tiler_1067_eco,bench_appends_per_cycle,4
 jimma_tiler_1067_eco,bench_cycles,8896
 jimma_tiler_1067_eco,bench_readout_per_cycle,0.997
-jimma_tiler_1067_eco,cell_area_um2,4802.19
+jimma_tiler_1067_eco,cell_area_um2,4827.66
 jimma_tiler_1067_eco,core_area_um2,55628.9
 jimma_tiler_1067_eco,die_area_um2,55918.6
-jimma_tiler_1067_eco,excepted_endpoints,504
+jimma_tiler_1067_eco,excepted_endpoints,508
 jimma_tiler_1067_eco,exceptions,9
-jimma_tiler_1067_eco,hold_slack_ns,0.005268
+jimma_tiler_1067_eco,hold_slack_ns,-0.002678
 jimma_tiler_1067_eco,max_delays_ns,0.9
 jimma_tiler_1067_eco,multicycles,21
 jimma_tiler_1067_eco,period_ns,0.9375
-jimma_tiler_1067_eco,power_mw,209.585
-jimma_tiler_1067_eco,setup_slack_ns,0.015991
-jimma_tiler_1067_eco,synth_cells,29771
-jimma_tiler_1067_eco,timed_endpoints,28332
-jimma_tiler_1067_eco,wire_length_um,244424
+jimma_tiler_1067_eco,power_mw,209.574
+jimma_tiler_1067_eco,setup_slack_ns,0.019398
+jimma_tiler_1067_eco,synth_cells,29738
+jimma_tiler_1067_eco,timed_endpoints,28337
+jimma_tiler_1067_eco,wire_length_um,250274
 jimma_tiler_eco,bench_appends_per_cycle,4
 jimma_tiler_eco,bench_cycles,8910
 jimma_tiler_eco,bench_readout_per_cycle,0.997
-jimma_tiler_eco,cell_area_um2,4557.36
+jimma_tiler_eco,cell_area_um2,4549.76
 jimma_tiler_eco,core_area_um2,55628.9
 jimma_tiler_eco,die_area_um2,55918.6
 jimma_tiler_eco,excepted_endpoints,472
 jimma_tiler_eco,exceptions,7
-jimma_tiler_eco,hold_slack_ns,0.005617
+jimma_tiler_eco,hold_slack_ns,-0.000347
 jimma_tiler_eco,max_delays_ns,1
 jimma_tiler_eco,period_ns,1.06667
-jimma_tiler_eco,power_mw,183.485
-jimma_tiler_eco,setup_slack_ns,0.016639
-jimma_tiler_eco,synth_cells,29771
-jimma_tiler_eco,timed_endpoints,27852
-jimma_tiler_eco,wire_length_um,234272
+jimma_tiler_eco,power_mw,183.599
+jimma_tiler_eco,setup_slack_ns,0.011605
+jimma_tiler_eco,synth_cells,29738
+jimma_tiler_eco,timed_endpoints,27857
+jimma_tiler_eco,wire_length_um,232435
 tiler_slice,bench_appends_per_cycle,4
 tiler_slice,bench_cycles,8910
 tiler_slice,bench_readout_per_cycle,0.997

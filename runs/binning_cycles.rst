@@ -1,0 +1,141 @@
+Binning cycles: releases 1.3 and 2.2
+====================================
+
+Node 0's ``BINNING_CYCLES`` must add, for each pass, the core cycles from the pass's first update to its last, both
+counted. ``top_counters`` counted them on the chain flit register. A touched window's flit waits in the flit
+control's pending register until the primitive's next touched window is sent, its last window is walked or the pass
+is cut, so that ``end_primitive`` can land on the last flit sent. A flit therefore enters the chain between one cycle
+and the rest of its primitive's walk after its window. The pass's first update was counted late by the gap to the
+primitive's next touched window, and its last one late by the empty windows after it.
+
+The locked top testbench holds a test for it (task ``binning_span`` in ``+test=passes``). On the RTL of commit
+9cd5930 it failed in sign-off's bench check::
+
+    fail run/test=passes: BENCH FAIL passes: BINNING_CYCLES grew by 255 over a pass whose first and last updates span 18 windows at 74408.700 ns
+
+Commit da51b9e counts on the walker's decisions instead: a window with a touched bin that advances, registered once.
+The pass still ends on the end-of-pass flit, which enters the chain before the walker can resume, because the walker
+waits for every slice to report that pass done. ``UPDATES`` stays on the chain flits. With that change the bench
+passed all 11 runs, with the workload's figures unchanged (8,910 cycles, 4.00 appends and 0.997 readout words per
+cycle), and the top's mutants gave 29 of 30 caught, with the same survivor as before (the bin-state read enable
+stuck at 1). The new qualifier inverted is caught by ``small``.
+
+The change is in the top's RTL only. Both slices and both ECO slices keep their stage hashes, while every top level
+of both grades must be built again from synthesis.
+
+First top: T22
+--------------
+
+``make -k -j3 signoff SIGNOFF_FLAGS=--release`` and ``make -k -j3 signoff-1067 SIGNOFF_FLAGS=--release`` ran side by
+side from 11:19 in two fresh clones of da51b9e with empty build folders, each next to a read-only copy of the lock,
+at 8 threads each. The sign-off runs, ECO slices and hand-off views ran at a lower priority than the two tops. The
+slices were rebuilt by 12:08 with their stage hashes, and their four release runs passed with release 1.2's and
+release 2.1's figures, so each ``record`` check passed against the committed rows::
+
+    SIGNOFF PASS tiler_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS tiler_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tiler_slice_1067: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS tiler_slice_1067_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base top, T22, reached GDS at 14:04 and failed its release run on slew and hold::
+
+    fail slew/func/SS: 4 pins over; worst wire4843/A 0.4173 ns (at most 0.32), wire6095/Y 0.3935 ns (at most 0.32)
+    fail hold/func/FF: -0.000575 ns (at least 0), u_buffer.fetch_word[213]$_DFFE_PP_/QN to u_buffer.fetch_word[102]$_DFFE_PP_/SI; 1 of 11470 endpoints miss, by 0.000575 ns in all
+
+Both came from the repair stage on the routed database. ``wire6095`` is an ``HB1xp67`` delay cell at x = 528 um that
+the stage's slew repair had taken as the repeater of a 126 um wire to ``wire4843`` at x = 440 um, and ``wire6090``
+another one on a 45 um wire. The flow's own stages bar those cells in every session, and the grade's repair stage
+bars them too, but the base grade's common repair stage does not. Its bar had been left off so that release 1.2's
+stage results stayed as they were, which no longer matters at the top now that its RTL has changed. The hold miss is
+a scan path from a flop on the west branch of ``core_clk`` (leaf 11) to one on the input branch (leaf 48). The stage
+had repaired it to its 5 ps margin, and the second detailed route, which routes the clock nets again, took 5.6 ps.
+
+Commit 7b1a3b1 bars the flow's barred cells in the top's own repair step (``flow/jimma_tiler/repair.tcl``), which is
+a repeat of the bar for the grade, and has the top's hold repair keep 10 ps. The step is read by the tops of both
+grades, so both makes were stopped and started again at that commit in the same clones (14:20). Every stage before
+the tops' repair stages kept its hash, and the tops went on from their route stages' databases.
+
+Second top: T23 and GT7
+-----------------------
+
+The repair stage now read, at the base and at the grade::
+
+    T23  repair_routed: before setup -6.2 ps, hold -1.4 ps, 1 slew violations
+    T23  repair_routed: 555 cells added or resized, 0 cells moved, 1100 nets with a new global route
+    GT7  repair_routed: before setup -3.4 ps, hold -7.4 ps, 0 slew violations
+    GT7  repair_routed: 595 cells added or resized, 5 cells moved, 1203 nets with a new global route
+
+Hold repair left at least 10.0 ps at T23 and GT7, and setup repair +20.1 ps. After the second detailed route the
+flow's final report read +11.6 ps of setup, no slew violator and one hold violator at T23, and +19.4 ps, no slew
+violator and one hold violator at GT7. Both release runs failed on that one path each::
+
+    T23  fail hold/func/FF: -0.000347 ns (at least 0), u_buffer.fetch_word[213]$_DFFE_PP_/QN to u_buffer.fetch_word[102]$_DFFE_PP_/SI; 1 of 11470 endpoints miss, by 0.000347 ns in all
+    GT7  fail hold/func/FF: -0.002678 ns (at least 0), u_buffer.fetch_word[180]$_DFFE_PP_/QN to spare_11_flop_2/SI; 1 of 11629 endpoints miss, by 0.002678 ns in all
+
+The slews are gone, so the bar worked. The larger hold margin did not, because it was never the repair that left
+these paths short. At T23 the path is the same as at T22 and gained only 0.2 ps. In both tops the launching flop
+hangs on a leaf of the west branch of ``core_clk`` and the capturing flop on a leaf of the input branch, the branch
+that runs from mid-strip back to the input strip. The scan stitch joins them QN to SI with about 4 ps of wire, and
+the QN net also drives functional logic, so the path has no delay of its own. At the repair stage both paths had
+10 ps of hold or more. The second detailed route routes the clock nets again, and the two branches' arrivals moved
+apart by over 10 ps, which no margin in a stage before that route can foresee.
+
+Release runs
+------------
+
+The release runs of the resumed makes gave::
+
+    SIGNOFF PASS tiler_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS tiler_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL jimma_tiler (not signed off): 30 passed; failed: slack; not applicable: frozen, antenna, rebuilt
+    SIGNOFF FAIL jimma_tiler_eco (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS tiler_slice_1067: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS tiler_slice_1067_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL jimma_tiler_1067 (not signed off): 29 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt
+    SIGNOFF FAIL jimma_tiler_1067_eco (not signed off): 29 passed; failed: slack, record; not applicable: antenna, rebuilt, faults
+
+The slices' runs are those of the resumed makes, which ran every sign-off again. ``record`` passed at T23 and TE1, whose
+figures stayed within 2% of T21's rows, and failed at GT7 and GTE3 on two of GT5's rows::
+
+    record excepted_endpoints fail 508, recorded as 504 (within 0.02)
+    record wire_length_um fail 2.5027e+05, recorded as 2.4442e+05 (within 4.89e+03)
+
+Both tops' rows in runs/signoff.csv were then renewed from T23 and GT7 by ``--record`` runs of the figure checks
+(size, placement, routing, power, slack, constrained, exceptions) on the release databases, and the ECO tops' rows
+from the same databases.
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           T23             TE1             GT7             GTE3
+===============================  ==============  ==============  ==============  ==============
+Setup, SS                        +11.6 ps        +11.6 ps        +19.4 ps        +19.4 ps
+Hold, SS                         +25.0 ps        +25.0 ps        +21.7 ps        +21.7 ps
+Hold, FF                         -0.35 ps        -0.35 ps        -2.7 ps         -2.7 ps
+Placed cells                     32,520          32,520          35,328          35,328
+Power (workload, TT)             183.3 mW        183.6 mW        209.4 mW        209.6 mW
+IR drop                          1.13%           1.13%           1.29%           1.29%
+Port skew, ``core_clk`` func     25.4 ps         25.4 ps         10.6 ps         10.6 ps
+Global-route overflow            0               0 (T23's)       0               0 (GT7's)
+Router, DRC violations           0, 0            0, 0            0, 0            0, 0
+Frozen check                                     26 of 26                        26 of 26
+===============================  ==============  ==============  ==============  ==============
+
+The own scripts passed at every level but for flat timing's hold at FF, which reads the same two paths (-0.3 ps at
+``u_buffer.fetch_word[102]/SI`` over T23 and S13, -2.7 ps at ``spare_11_flop_2/SI`` over GT7 and GS10). Flat timing's
+clock windows passed: on ``core_clk`` 16.8 ps at SS and 17.5 ps at FF over T23, and on ``ring_clk`` 16.1 and
+11.2 ps. Over GT7 they were 12.7 and 16.5 ps on ``core_clk`` and 20.5 and 6.4 ps on ``ring_clk``, and flat setup
+read +11.6 ps over T23 and +19.4 ps over GT7. Scan shift passed through all 17 chains at both levels of both
+revisions in both grades, and so did the four-state reset and the targets scripts. The workload at three setup slots
+gave 4.000 appends per cycle, and every bad input failed as expected (7 of 7 in each grade and both ECO cases in the
+grade). The hand-off views of both levels of both revisions were written and read back in both grades. The grade
+top's standard-cell leakage is 31.7 uW at TT and 269.7 uW at SS, against 24.8 and 228.9 uW in GT6, because setup
+repair took SLVT on 796 of its cells (2.3%) instead of 331.
+
+What is open
+------------
+
+Both tops miss hold at FF on one scan path each after two attempts, and the rows stand in signoff/pending with the
+figures above. A margin in the repair stage cannot close them, because the route after it moves the clock branches.
+The next attempt is a scripted ECO stage on the routed database that times hold on the final extraction and mends
+the few paths left short without routing the design again: a threshold swap of the launching flop, which keeps its
+footprint and every wire, where its setup paths allow it, or a hold buffer on the scan input with only its own nets
+routed.
