@@ -68,8 +68,8 @@ meets the clock, which the first estimate left out (specification, Size).
 
 `make -k -j3 signoff SIGNOFF_FLAGS=--release` ran from 11:19 in a fresh clone of commit da51b9e with an empty build
 folder, next to a read-only copy of the lock, beside the grade's release 2.2. The slice and the ECO slice rebuilt S13
-and ECO 9 with their stage hashes and figures. The first top, T22, failed its release run on four slews and one hold
-path. The repair stage had taken delay cells as repeaters of long wires, and the second detailed route had cost one
+and ECO 9 with their stage hashes and figures. The first top, T22, failed four slews and one hold path in its release
+run, which was then stopped. The repair stage had taken delay cells as repeaters of long wires, and the second detailed route had cost one
 scan path 5.6 ps of hold. Commit 7b1a3b1 bars those cells in the top's repair step and keeps 10 ps of hold there, and
 the make was started again at that commit in the same clone at 14:20. Every stage before the top's repair kept its
 hash, so the top (T23) went on from T22's route, and the make ended at 16:29. Its release runs gave:
@@ -83,12 +83,12 @@ hash, so the top (T23) went on from T22's route, and the make ended at 16:29. It
 
 Both tops fail only their hold check at FF, on the same path (`u_buffer.fetch_word[213]` to
 `u_buffer.fetch_word[102]/SI`). The make ended with errors from those two runs, from flat timing at both revisions,
-which misses hold at FF on the same path by 0.3 ps, and from the clock-wire script, all listed in signoff/pending.
-The own scripts passed otherwise: scan shift (17 chains), four-state reset and targets at both revisions, 4.000
-appends per cycle at three setup slots, and 7 of 7 bad inputs failing as expected. The hand-off views of both
-revisions were written and read back. The runs are recorded in runs/binning_cycles.rst. The base grade's slice repairs its routed database without barring
-the flow's barred cells, as release 1.2 did, so that its stage results stay those of S13, while the top's own repair
-step bars them.
+which misses hold at FF on the same path by 0.3 ps, and from the clock-wire script, all listed in signoff/pending. The
+own scripts passed otherwise: scan shift (17 chains), four-state reset and targets at both revisions, 4.000 appends
+per cycle at three setup slots, and 7 of 7 bad inputs failing as expected. The hand-off views of both revisions were
+written and read back. The runs are recorded in runs/binning_cycles.rst. The base grade's slice repairs its routed
+database without barring the flow's barred cells, as release 1.2 did, so that its stage results stay those of S13,
+while the top's own repair step bars them.
 
 ### ECO route
 
