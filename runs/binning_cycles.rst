@@ -37,7 +37,8 @@ release 2.1's figures, so each ``record`` check passed against the committed row
     SIGNOFF PASS tiler_slice_1067: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS tiler_slice_1067_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The base top, T22, reached GDS at 14:04 and failed slew and hold in its release run, which was stopped at 14:20 before its DRC, mutant and fault checks had ended::
+The base top, T22, reached GDS at 14:04 and failed slew and hold in its release run, which was stopped at 14:20
+before its DRC, mutant and fault checks had ended::
 
     fail slew/func/SS: 4 pins over; worst wire4843/A 0.4173 ns (at most 0.32), wire6095/Y 0.3935 ns (at most 0.32)
     fail hold/func/FF: -0.000575 ns (at least 0), u_buffer.fetch_word[213]$_DFFE_PP_/QN to u_buffer.fetch_word[102]$_DFFE_PP_/SI; 1 of 11470 endpoints miss, by 0.000575 ns in all
