@@ -94,6 +94,8 @@ SLICE_VIEWS_6_final_HASH := $(call stage_hash,flow/scripts/write_views.tcl,$(SLI
 
 TOP_SYNTH_HASH := $(call stage_hash,$(TOP_RTL) constraints/jimma_tiler.sdc $(GRADE_BUDGETS) flow/jimma_tiler/config.mk flow/scripts/common.mk $(GRADE_COMMON) $(call grade_files,jimma_tiler,config.mk),$(SLICE_VIEWS_$(SLICE_VIEW_SOURCE)_HASH))
 $(call level_hashes,TOP,jimma_tiler)
+TOP_HOLD_SWAP := flow/jimma_tiler/final_hold.tcl
+TOP_FINAL_HASH := $(call stage_hash,$(TOP_HOLD_SWAP),$(TOP_REPAIR_HASH))
 
 SLICE_SYNTH := $(SLICE)/stamps/synth-$(SLICE_SYNTH_HASH)
 SLICE_FLOORPLAN := $(SLICE)/stamps/floorplan-$(SLICE_FLOORPLAN_HASH)
@@ -248,10 +250,14 @@ $(TOP_REPAIR): $(TOP_ROUTE)
 	$(call orfs,jimma_tiler) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The top's final stage mends its last hold misses on the final extraction
+# by threshold swaps that keep every wire, so the DEF and the GDS are written
+# after them.
 $(TOP_FINAL): $(TOP_REPAIR)
 	$(call clear_stamps,$(TOP),7)
 	$(call orfs,jimma_tiler) clean_finish
 	$(call orfs,jimma_tiler) do-finish
+	$(call orfs_run,jimma_tiler,$(TOP_HOLD_SWAP),6_final_hold)
 	$(call orfs,jimma_tiler) do-gds
 	touch $@
 
