@@ -8,14 +8,14 @@ top, headers with first and last bits, ring framing), and DR-15 to DR-23 come fr
 SG-1 to SG-6 come from the review of the 1066.7 MHz speed grade's budgets (specification, Speed grade 1066.7 MHz).
 Their covering runs are the grade's release 2.0 runs, slice GS3 and top GT3 (runs/grade_closure.rst). MO-1 to MO-5
 come from the review of the grade's spare cells and metal-only ECO (specification, Spare cells and the metal-only
-ECO). The trial runs GS4 to GS9 and GE1 to GE8 found the fixes. The covering runs are release 2.2's slice GS10, ECO
-slice GE9, top GT7 and ECO top GTE3 (runs/binning_cycles.rst). GS10 and GE9 were first built in release 2.1, where
+ECO). The trial runs GS4 to GS9 and GE1 to GE8 found the fixes. The covering runs are release 2.3's slice GS10, ECO
+slice GE9, top GT8 and ECO top GTE4 (runs/binning_cycles.rst). GS10 and GE9 were first built in release 2.1, where
 they rebuilt GS9 and GE8 exactly (runs/spare_cells.rst).
 
 A test named as ``NAME`` alone is a run of the top-level bench (``+test=NAME``, in design.json). Every such run passes
-in the whole sign-off runs of release 1.3 (slice S13, top T23), on the RTL and in the gate-level simulations of the
+in the whole sign-off runs of release 1.4 (slice S13, top T24), on the RTL and in the gate-level simulations of the
 synthesised and final netlists. Other covering runs are named in the table, and every one of them is part of
-release 1.3 unless the table names another release.
+release 1.4 unless the table names another release.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ release 1.3 unless the table names another release.
      - high
      - A slot is written again three cycles after the primitive's last flit, the depth of the slot reads in one slice
      - ``small`` (one-window primitives back to back) with the slice's slot assertion; ``workload`` gives 4.0 appends
-       per cycle at five setup slots (sign-off of S13 and T23) and at three and four
+       per cycle at five setup slots (sign-off of S13 and T24) and at three and four
        (``tests/setup_slots/setup_slots.sh``, Function checks)
    * - DR-3
      - A core reset mid-pass left stale list heads, so the readout looped and the block hung
@@ -46,7 +46,7 @@ release 1.3 unless the table names another release.
      - Every slice clears its 256 bin words after reset; SRAMs off while ``scan_enable`` is high; a chase stops after
        the pass's entry count
      - ``core_reset`` (reset mid-binning and mid-readout, next batch exact), ``handshake_reset`` (both resets from an
-       unknown state); the four-state reset simulation (``tests/four_state``) on the final netlists of S13 and T23,
+       unknown state); the four-state reset simulation (``tests/four_state``) on the final netlists of S13 and T24,
        with no unknown control output in 400 core and 60 ring cycles after reset at either level
    * - DR-4
      - A ring write landing while the core loads the configuration gave a torn set
@@ -55,7 +55,7 @@ release 1.3 unless the table names another release.
        starts
      - ``ring``, ``handshake_reset``; the sign-off crossing check passes with the held words as ``qualified``
        crossings behind their synchronised requests: the configuration and counter words at the top and the status
-       mirror in the slice (sign-off of T23 and S13). The check is structural, so the word's stability rests on the
+       mirror in the slice (sign-off of T24 and S13). The check is structural, so the word's stability rests on the
        bench runs
    * - DR-5
      - A read response inserted on the ring collided with a passing write flit
@@ -67,8 +67,8 @@ release 1.3 unless the table names another release.
      - high
      - Clocks run unloaded to mid-strip and branch east and west
      - Top sign-off clocks check passes at SS, TT and FF (port registers within 25.4 ps of the mean against
-       53.3 ps, run T23); flat timing's 30 ps window over port registers and slice flops passes at SS and FF
-       (``core_clk`` 16.8 and 17.5 ps, ``ring_clk`` 16.1 and 11.2 ps, run T23), with an input branch in each tree
+       53.3 ps, run T24); flat timing's 30 ps window over port registers and slice flops passes at SS and FF
+       (``core_clk`` 16.8 and 17.5 ps, ``ring_clk`` 16.1 and 11.2 ps, run T24), with an input branch in each tree
        since run T19
    * - DR-7
      - A 100 x 100 um slice gave 30 to 43% utilisation
@@ -213,7 +213,7 @@ release 1.3 unless the table names another release.
      - The held route of ECO 10 first; every signal net routed again over its guides when sign-off's routing fails,
        with every cell held in place by ``base_layers``
      - GE1 (held route on GS4): 261 nets routed again, 25,802 kept, but 66 corner-spacing violations against held
-       wires in sign-off's routing check; GE2 to GE4 and release 2.2's GE9 (full route): routing, frozen with
+       wires in sign-off's routing check; GE2 to GE4 and release 2.3's GE9 (full route): routing, frozen with
        ``base_layers`` and equiv pass, 0 cells added, removed, resized or moved, 11,347 nets routed again (GE9)
    * - MO-2
      - ``[frozen] layers`` listing the layers that the change needs fails every new route and leaves the layers that
@@ -222,7 +222,7 @@ release 1.3 unless the table names another release.
      - ``layers`` names only layers that must stay unchanged: at the slice none after the full route, at the top every
        layer
      - GE2: ``layers = ["M1"]`` failed on 6,918 new vias to M1 pins, so the slice lists none; the ECO top's
-       configuration keeps M1 to M9 and V1 to V8, and its frozen check passes in GTE3
+       configuration keeps M1 to M9 and V1 to V8, and its frozen check passes in GTE4
    * - MO-3
      - Release 2.0's slice signed off at +8.5 ps, and the base's ECOs lost up to 9.6 ps on untouched paths from the
        new extraction, which a metal-only change cannot size back
@@ -230,7 +230,7 @@ release 1.3 unless the table names another release.
      - The grade's slice repairs setup 20 ps beyond the constraints after the tree and 25 ps on the routed database,
        threshold swaps first
      - GS4's and GS6's sign-off: +22.1 ps at SS with SLVT on 66 cells (0.3%), GS9's +25.2 ps with SLVT on 182 cells
-       (0.7%), GS10's (releases 2.1 and 2.2) the same. The word register's own flops need a reserve of their own (GS7,
+       (0.7%), GS10's (releases 2.1 to 2.3) the same. The word register's own flops need a reserve of their own (GS7,
        runs/spare_cells.rst). GE8's and GE9's sign-off: +16.7 ps at SS, on an untouched coverage path that lost
        11.1 ps to the new route
    * - MO-4
@@ -249,5 +249,5 @@ release 1.3 unless the table names another release.
        check could not run
      - low
      - Start from the grade top's DEF, keeping every layer
-     - ``signoff/jimma_tiler_1067_eco.toml``; GTE1's (trial), GTE2's (release 2.1) and GTE3's (release 2.2) sign-off: frozen passes all
-       26 items, 0 cells changed and 0 nets routed again
+     - ``signoff/jimma_tiler_1067_eco.toml``; GTE1's (trial), GTE2's (release 2.1), GTE3's (release 2.2) and
+       GTE4's (release 2.3) sign-off: frozen passes all 26 items, 0 cells changed and 0 nets routed again

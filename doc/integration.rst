@@ -4,11 +4,10 @@ Jimma-Tiler integration notes
 Jimma-Tiler is delivered as one hardened block, ``jimma_tiler``, which holds four placed copies of the hardened slice
 ``tiler_slice``. It is a 5:1 strip that sits between two shader clusters, with the setup unit on its west side and the
 four raster pipes on its east side. Ports, words and registers are defined in the interface document (Jimma-Tiler
-interface). Every figure below names the run that made it. The outline, pins and clocks are those of release 1.3,
-slice run S13 and top run T23. In release 1.3 the slice gives ``SIGNOFF PASS`` at both revisions, while the top misses
-hold at FF by 0.35 ps on one scan path at both, so neither revision is signed off. The ECO revision also misses its
-clock-wire target, because 503 of the ECO slice's 723 clock nets get new wires, and would not be signed off for that
-alone (README). The run records (Closure runs) give the history.
+interface). Every figure below names the run that made it. The outline, pins and clocks are those of release 1.4,
+slice run S13 and top run T24. In release 1.4 the slice and the top give ``SIGNOFF PASS`` at both revisions, and the
+base revision is signed off. The ECO revision misses its clock-wire target, because 503 of the ECO slice's 723 clock
+nets get new wires, so it is not signed off (README). The run records (Closure runs) give the history.
 
 Outline and pins
 ----------------
@@ -34,7 +33,7 @@ Outline and pins
 
 No signal pin is on the north or south edge of the block, so the shader clusters can abut it there. The chip grid
 connects to the top's M7 straps from M8. Each signal pin is a 0.2 x 0.024 um rectangle on M4 at the die edge. The
-top's pins, as the database of run T23 gives them:
+top's pins, as the database of run T24 gives them:
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +85,7 @@ The block may drop 3% of the supply statically on each rail. The drops of the tw
      - 2.0%
      - 1.13% (7.9 mV)
      - 183.3 mW, slices included
-     - sign-off of T23
+     - sign-off of T24
    * - ``tiler_slice``
      - 1.0%
      - 0.42% (2.9 mV)
@@ -125,9 +124,9 @@ of 1.0 ns, so the two clocks need no relation at chip level either.
      - 107.2, 78.3, 62.6 ps
 
 Insertion is the mean clock arrival at the level's own registers, from its clock pin, as sign-off
-measured it (slice S13, top T23). The top's figure does not count the slices' flops, which the top's tree feeds
+measured it (slice S13, top T24). The top's figure does not count the slices' flops, which the top's tree feeds
 with their own insertion taken into account. The top's port registers lie within 25.4 ps of that mean (bound
-53.3 ps). Flat timing over both levels in release 1.3 finds the top's port registers and the slices' mean flop
+53.3 ps). Flat timing over both levels in release 1.4 finds the top's port registers and the slices' mean flop
 arrivals within 16.8 ps of their common mean on ``core_clk`` at SS and 17.5 ps at FF, and within 16.1 and 11.2 ps on
 ``ring_clk``, against a window of 30 ps.
 
@@ -167,13 +166,12 @@ port. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on 
      - 1.0 ns max delay, no hold check
      - same
 
-In release 1.3 every port budget is met at the top, with +11.6 ps of setup slack at SS (run T23), and flat timing
-over both levels reads the same setup slack. The top's one hold miss, 0.35 ps at FF, is on a scan path inside the
-top and is open in signoff/pending. Flat timing once read the func-mode path
-from ``scan_in[10]`` into ``u_slice0`` 37.1 ps short (run T15), because that input reached the slice with a 530 ps
-edge that the slice's views do not model. The top repeats such nets (runs T17 to T23).
-Note that the block's own views have the same limit: each input's setup and hold are single values written with a
-BUFx4 driving the pin, so the inputs should be driven with edges of that order.
+In release 1.4 every port budget is met at the top, with +11.6 ps of setup slack at SS and +6.5 ps of hold slack at FF
+(run T24), and flat timing over both levels reads the same setup slack. Flat timing once read the func-mode path from
+``scan_in[10]`` into ``u_slice0`` 37.1 ps short (run T15), because that input reached the slice with a 530 ps edge
+that the slice's views do not model. The top repeats such nets (runs T17 to T24). Note that the block's own views have
+the same limit: each input's setup and hold are single values written with a BUFx4 driving the pin, so the inputs
+should be driven with edges of that order.
 
 Throughput
 ----------
@@ -251,7 +249,7 @@ scan test clears the bin state again.
      - as shifted in
 
 Every stage is an ``SDFHx1`` whose only output is QN, so each stage inverts and a chain of odd length delivers its
-input inverted. The lengths come from the chain list of the top in release 1.3 (T23), and the scan shift simulation on
+input inverted. The lengths come from the chain list of the top in release 1.4 (T24), and the scan shift simulation on
 that routed top shifted every chain.
 
 Hand-off views
@@ -295,13 +293,13 @@ environment and measure the mean clock arrival with a script of the sign-off too
 case analysis, every port budget against a named reference register and every exception by name, and needs neither.
 The reasons for the exceptions stay in the constraints of the repository. The reference register of each clock is the
 one nearest the mean arrival at SS, TT and FF together, while sign-off picks one for each corner. Port paths can
-therefore read a few ps differently here. With the base views of release 1.3, the slice reads +17.1 ps of setup
+therefore read a few ps differently here. With the base views of release 1.4, the slice reads +17.1 ps of setup
 slack at SS and +4.6 ps of hold slack at FF in ``func``, where its sign-off read +17.1 ps and +5.0 ps, and the top
-reads +11.6 ps and -0.1 ps, where its sign-off read +11.6 ps and -0.35 ps.
+reads +11.6 ps and +6.0 ps, where its sign-off read +11.6 ps and +6.5 ps.
 
 Note that in ``shift`` OpenSTA passes no clock edge through the kit's clock gate (``ICGx1_ASAP7_75t_R``) while its SE
 pin is held at 1, so with the stock libraries every flop behind a gate goes untimed (1,750 scan inputs in the slice).
-The slice's ``shift`` figures read with these views in release 1.3 (+152.7 ps of setup slack, +5.6 ps of hold slack)
+The slice's ``shift`` figures read with these views in release 1.4 (+152.7 ps of setup slack, +5.6 ps of hold slack)
 therefore leave those flops out, while its sign-off, which times them, read +150.6 ps and +5.0 ps.
 
 After writing, make reads every view back in OpenROAD and stops on a fault. The netlist is linked on the kit's LEFs
@@ -323,7 +321,7 @@ but the timing. ``make GRADE=1067 handoff`` writes its views, in the same files,
 budgets (``constraints/budgets_1067.tcl``): 937.5 ps on ``core_clk`` in ``func``, 422 ps on ``prim_*``, 470 ps on
 ``tile_*``, 488.5 ps of port delay on the slice's ``core_clk`` ports, 0.9 ns on every crossing and reset bound, and
 the shift budget with an 11-cycle setup check on the core scan inputs in ``func``. The views were written from
-release 2.2's databases, GS10 and GT7 (README, Speed grade 1066.7 MHz).
+release 2.3's databases, GS10 and GT8 (README, Speed grade 1066.7 MHz).
 
 Spare cells
 -----------

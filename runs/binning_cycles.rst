@@ -1,5 +1,5 @@
-Binning cycles: releases 1.3 and 2.2
-====================================
+Binning cycles: releases 1.3, 1.4, 2.2 and 2.3
+==============================================
 
 Node 0's ``BINNING_CYCLES`` must add, for each pass, the core cycles from the pass's first update to its last, both
 counted. ``top_counters`` counted them on the chain flit register. A touched window's flit waits in the flit
@@ -131,12 +131,77 @@ grade). The hand-off views of both levels of both revisions were written and rea
 top's standard-cell leakage is 31.7 uW at TT and 269.7 uW at SS, against 24.8 and 228.9 uW in GT6, because setup
 repair took SLVT on 796 of its cells (2.3%) instead of 331.
 
+Third top: T24 and GT8
+----------------------
+
+A margin in a stage before the second detailed route cannot close these paths, so commit f6d29ab mends them after it.
+The top's final stage now runs ``flow/jimma_tiler/final_hold.tcl`` between the flow's final report and the GDS. It
+reads the final database and its own extraction once for each corner, as the repair stage does, and takes every hold
+endpoint under 5 ps at BC. The launching flop of each such path, if it is an LVT flop, takes its RVT twin where the
+flop's setup at WC through its outputs keeps 15 ps. In the kit's LEFs the two twins differ only in the threshold
+layers of their obstructions, so every wire stays as routed, and the stage writes the database, the DEF and the
+netlist again for the GDS. The stage is in the top's final hash only, so the slices kept every stage.
+
+Replayed on T23's and GT7's final databases before the commit, the stage read the same slacks as sign-off
+(-0.35 ps and -2.7 ps) and wrote a DEF that differs from the routed one in that flop's master alone. Both makes were
+then started again at f6d29ab in the same clones at 17:44, redid only the tops' final stages and every later target,
+and ended at 19:00 and 19:02. The stage read::
+
+    T24  final_hold: before setup 11.6 ps, hold -0.3 ps
+    T24  final_hold: u_buffer.fetch_word\[213\]$_DFFE_PP_ to u_buffer.fetch_word[102]$_DFFE_PP_/SI at -0.3 ps: SDFHx1_ASAP7_75t_R, hold 10.7 ps, setup 64.9 to 24.4 ps at WC
+    T24  final_hold: after 1 swaps (0 kept off) setup 11.6 ps, hold 6.5 ps
+    GT8  final_hold: before setup 19.4 ps, hold -2.7 ps
+    GT8  final_hold: u_buffer.fetch_word\[180\]$_DFFE_PP_ to spare_11_flop_2/SI at -2.7 ps: SDFHx2_ASAP7_75t_R, hold 8.9 ps, setup 62.1 to 27.3 ps at WC
+    GT8  final_hold: after 1 swaps (0 kept off) setup 19.4 ps, hold 8.4 ps
+
+The RVT flop's clock-to-output is 11 to 12 ps slower at FF and costs its own setup paths 35 to 41 ps at SS, which
+both flops had to spare. The ECO tops TE2 and GTE4 are copies of T24 and GT8 with the ECO slices.
+
+The four top release runs of those makes failed only on the pending rows of the misses, which nothing failed under
+any more::
+
+    fail pending/hold/*/FF: nothing fails under the pending row jimma_tiler:slack:hold/*/FF: remove the row
+
+Commit a006bf5 removed those rows and the flat-timing row. The four top release runs were then run again from the
+makes' own commands at that commit, on the same databases, and gave::
+
+    SIGNOFF PASS jimma_tiler: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS jimma_tiler_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS jimma_tiler_1067: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS jimma_tiler_1067_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed in all four against the rows renewed from T23 and GT7. The four tops' rows in runs/signoff.csv were
+then renewed from the same databases by ``--record`` runs of the figure checks, which changed only the hold rows. The
+slices' runs are those of the makes, which gave ``SIGNOFF PASS`` with the figures of release 1.3 and 2.2.
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           T24             TE2             GT8             GTE4
+===============================  ==============  ==============  ==============  ==============
+Setup, SS                        +11.6 ps        +11.6 ps        +19.4 ps        +19.4 ps
+Hold, SS                         +25.7 ps        +25.7 ps        +24.7 ps        +24.7 ps
+Hold, FF                         +6.5 ps         +6.5 ps         +8.4 ps         +8.4 ps
+Placed cells                     32,520          32,520          35,328          35,328
+Power (workload, TT)             183.3 mW        183.6 mW        209.4 mW        209.6 mW
+IR drop                          1.13%           1.13%           1.29%           1.29%
+Router, DRC violations           0, 0            0, 0            0, 0            0, 0
+Frozen check                                     26 of 26                        26 of 26
+===============================  ==============  ==============  ==============  ==============
+
+The own scripts of the makes passed at every level of both revisions in both grades. Flat timing reads hold at FF of
++5.0 ps over T24 and S13 and +5.1 ps over TE2 and ECO 9, both inside a slice, and +5.2 and +4.8 ps over the grade's
+two revisions; setup reads +11.6, +11.4, +19.4 and +16.7 ps. The clock windows over T24 are 16.8 and 17.5 ps on
+``core_clk`` and 16.1 and 11.2 ps on ``ring_clk`` (SS, FF), and over GT8 12.7, 16.5, 20.5 and 6.4 ps. Scan shift
+passed through all 17 chains of both levels of both revisions in both grades, and so did the four-state reset and the
+targets scripts. The workload at three setup slots gave 4.000 appends per cycle, every bad input failed as expected,
+and the hand-off views of all eight levels were written and read back; the top's views read +11.6 ps of setup and +6.0
+ps of hold in ``func`` at the base, and +19.4 and +8.1 ps at the grade. The clock-wire script fails at both ECO
+revisions, with 503 of 723 clock nets moved, under its row in signoff/pending. These makes, with the repeated top
+runs, are releases 1.4 and 2.3.
+
 What is open
 ------------
 
-Both tops miss hold at FF on one scan path each after two attempts, and the rows stand in signoff/pending with the
-figures above. A margin in the repair stage cannot close them, because the route after it moves the clock branches.
-The next attempt is a scripted ECO stage on the routed database that times hold on the final extraction and mends
-the few paths left short without routing the design again: a threshold swap of the launching flop, which keeps its
-footprint and every wire, where its setup paths allow it, or a hold buffer on the scan input with only its own nets
-routed.
+The tops' hold misses are closed at the third attempt: a 5 ps margin in the repair stage (T22) and the cell bar with a
+10 ps margin (T23, GT7) left them, and the threshold swap on the final layout closed them (T24, GT8). The ECO
+revisions still miss the clock-wire target in both grades, under the row in signoff/pending, so release 1.4's and
+release 2.3's base revisions are signed off and their ECO revisions are not.

@@ -846,15 +846,63 @@ count (router) where no sign-off ran. A dash marks a stage that was not reached.
      - 35,328
      - 4,828
      - Binning cycles (second top)
+   * - T24
+     - ``jimma_tiler``
+     - Release 1.4, T23's route with the final stage's threshold swap of one flop; release sign-off: SIGNOFF PASS,
+       31 checks
+     - +11.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 32,520
+     - 4,550
+     - Binning cycles (third top)
+   * - TE2
+     - ``jimma_tiler_eco``
+     - Release 1.4, T24 with ECO 9's slice; release sign-off: SIGNOFF PASS, 31 checks, frozen 26 of 26
+     - +11.6
+     - 0
+     - +6.5
+     - 0 (T24's)
+     - 0, 0
+     - 32,520
+     - 4,550
+     - Binning cycles (third top)
+   * - GT8
+     - ``jimma_tiler_1067``
+     - Release 2.3, GT7's route with the final stage's threshold swap of one flop; release sign-off: SIGNOFF PASS,
+       31 checks
+     - +19.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 35,328
+     - 4,828
+     - Binning cycles (third top)
+   * - GTE4
+     - ``jimma_tiler_1067_eco``
+     - Release 2.3, GT8 with GE9's slice; release sign-off: SIGNOFF PASS, 31 checks, frozen 26 of 26
+     - +19.4
+     - 0
+     - +8.4
+     - 0 (GT8's)
+     - 0
+     - 35,328
+     - 4,828
+     - Binning cycles (third top)
 
 Cells and area are the placed standard cells with taps and buffers, macros left out. S1 to S4 and T1 to T4 have four setup slots;
 T5, S5 and T6 have five. S5 and T6 repair setup after the placer's own buffering. The bench and sign-off function checks are recorded in Function checks.
 
 The placed pictures in runs/images/ are saved from the placed databases by OpenROAD's ``save_image``, as
 ``flow/scripts/report_place.tcl`` does, and scaled down (the slice's to 480 pixels wide, the top's to 2,400):
-``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the
-flow's own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` (S13) and
-``tiler_slice_eco_route.png`` (ECO 9) from release 1.2, ``jimma_tiler_route.png`` (T23, 1,600 pixels wide) from
+``tiler_slice_place.png`` from run S5 and ``jimma_tiler_place.png`` from run T6. The routed pictures are the flow's
+own final picture of the whole layout, scaled with ImageMagick: ``tiler_slice_route.png`` (S13) and
+``tiler_slice_eco_route.png`` (ECO 9) from release 1.2, ``jimma_tiler_route.png`` (1,600 pixels wide) from T23 in
 release 1.3, and the grade's ``tiler_slice_1067_route.png`` (GS10) and ``jimma_tiler_1067_route.png`` (GT7) from
-release 2.2, made the same way. ``tiler_slice_1067_spares.png`` (GS9) and ``jimma_tiler_1067_spares.png`` (GT5) are the final grade levels with a
-red ring on each spare cluster, made by ``make GRADE=1067 spare-pictures``.
+release 2.2, made the same way. T24's and GT8's final pictures, scaled the same way, are identical to T23's and GT7's
+pixel for pixel, since the flow draws them before the threshold swap and the swap moves no wire.
+``tiler_slice_1067_spares.png`` (GS9) and ``jimma_tiler_1067_spares.png`` (GT5) are the final grade levels with a red
+ring on each spare cluster, made by ``make GRADE=1067 spare-pictures``.

@@ -7,7 +7,7 @@ jimma_tiler,core_area_um2,55628.9
 jimma_tiler,die_area_um2,55918.6
 jimma_tiler,excepted_endpoints,472
 jimma_tiler,exceptions,7
-jimma_tiler,hold_slack_ns,-0.000347
+jimma_tiler,hold_slack_ns,0.00654
 jimma_tiler,max_delays_ns,1
 jimma_tiler,period_ns,1.06667
 jimma_tiler,power_mw,183.34
@@ -23,7 +23,7 @@ jimma_tiler_1067,core_area_um2,55628.9
 jimma_tiler_1067,die_area_um2,55918.6
 jimma_tiler_1067,excepted_endpoints,508
 jimma_tiler_1067,exceptions,9
-jimma_tiler_1067,hold_slack_ns,-0.002678
+jimma_tiler_1067,hold_slack_ns,0.008426
 jimma_tiler_1067,max_delays_ns,0.9
 jimma_tiler_1067,multicycles,21
 jimma_tiler_1067,period_ns,0.9375
@@ -40,7 +40,7 @@ jimma_tiler_1067_eco,core_area_um2,55628.9
 jimma_tiler_1067_eco,die_area_um2,55918.6
 jimma_tiler_1067_eco,excepted_endpoints,508
 jimma_tiler_1067_eco,exceptions,9
-jimma_tiler_1067_eco,hold_slack_ns,-0.002678
+jimma_tiler_1067_eco,hold_slack_ns,0.008426
 jimma_tiler_1067_eco,max_delays_ns,0.9
 jimma_tiler_1067_eco,multicycles,21
 jimma_tiler_1067_eco,period_ns,0.9375
@@ -57,7 +57,7 @@ jimma_tiler_eco,core_area_um2,55628.9
 jimma_tiler_eco,die_area_um2,55918.6
 jimma_tiler_eco,excepted_endpoints,472
 jimma_tiler_eco,exceptions,7
-jimma_tiler_eco,hold_slack_ns,-0.000347
+jimma_tiler_eco,hold_slack_ns,0.00654
 jimma_tiler_eco,max_delays_ns,1
 jimma_tiler_eco,period_ns,1.06667
 jimma_tiler_eco,power_mw,183.599
