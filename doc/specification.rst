@@ -365,6 +365,11 @@ aiming at 25 ps, so that 5 ps of the bound are left for the second detailed rout
 edge have a branch of their own, which runs back from mid-strip along the corridor and reaches them without crossing
 the first buffer macro, and the ring input registers start next to their pins.
 
+The second detailed route routes the clock nets again and can move two branches apart by more than the repair
+stage's 10 ps hold margin. The top's final stage therefore times hold on the final extraction and gives the
+launching flop of each path under 5 ps at FF its RVT twin, which has the same outline and pins and keeps every wire,
+where the flop's setup through its outputs keeps 15 ps at SS (runs T24 and GT8).
+
 Second revision
 ---------------
 
